@@ -1,0 +1,384 @@
+module ciu_split #(
+  parameter int RESULT_DEPTH = 8,
+  localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1)
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  input  logic                       poly_valid,
+  output logic                       poly_ready,
+  input  logic [139:0]               poly_coef,
+  input  logic [31:0]                poly_tag,
+  input  logic                       poly_invalid,
+
+  input  logic                       order_ready,
+  output logic                       accept_valid,
+  output logic                       accept_context,
+
+  input  logic [1:0][FREE_WIDTH-1:0] result_free,
+  output logic [1:0]                 write_valid,
+  output logic [1:0][63:0]           write_record,
+
+  output logic                       split_event
+);
+
+  localparam logic [1:0] KIND_ROOT = 2'd0;
+  localparam logic [1:0] KIND_CLUSTER = 2'd1;
+  localparam logic [1:0] KIND_NONE = 2'd2;
+  localparam logic [1:0] KIND_INVALID = 2'd3;
+
+  function automatic logic [2:0] count_changes(input logic [6:0] signs);
+    logic [5:0] flips;
+    flips = signs[5:0] ^ signs[6:1];
+    count_changes = 3'(flips[0]) + 3'(flips[1]) + 3'(flips[2]) + 3'(flips[3]) + 3'(flips[4]) + 3'(flips[5]);
+  endfunction
+
+  // context state
+  logic [1:0] busy;
+  logic [1:0] go;
+  logic [1:0] go_right;
+  logic [1:0] any_record;
+  logic [1:0] held_valid;
+  logic [1:0] held_final;
+
+  // stacks
+  logic [1:0] stack_push;
+  logic [1:0] stack_pop;
+  logic [1:0][139:0] stack_push_coef;
+  logic [1:0] stack_push_reversed;
+  logic [1:0][2:0] stack_push_depth;
+  logic [1:0][5:0] stack_push_start;
+  logic [1:0][139:0] top_coef;
+  logic [1:0] top_reversed;
+  logic [1:0][2:0] top_depth;
+  logic [1:0][5:0] top_start;
+  logic [1:0] stack_empty;
+
+  // loop registers
+  logic op_valid;
+  logic op_context;
+  logic op_right;
+  logic [2:0] op_depth;
+  logic [5:0] op_start;
+  logic [6:0][19:0] op_coef;
+  logic sum_valid;
+  logic sum_context;
+  logic sum_right;
+  logic [2:0] sum_depth;
+  logic [5:0] sum_start;
+  logic [6:0][19:0] sum_coef;
+  logic op_clk;
+  logic sum_clk;
+
+  // queue head
+  logic [6:0] head_signs;
+  logic [2:0] head_changes;
+  logic head_trivial;
+  logic [3:0] head_need;
+  logic [1:0] room;
+  logic [1:0] can_take;
+  logic slot_busy;
+  logic take;
+  logic take_context;
+  logic take_split;
+  logic take_trivial;
+
+  for (genvar k = 0; k < 7; k++) begin : g_head_sign
+    assign head_signs[k] = poly_coef[20 * k + 19];
+  end
+
+  assign head_changes = count_changes(head_signs);
+  assign head_trivial = poly_invalid || head_changes < 3'd2;
+  assign head_need = head_trivial ? 4'd1 : {1'b0, head_changes};
+  assign slot_busy = go[0] || go[1];
+
+  // a test needs one result entry for each record it can write, and no half
+  // carries more records than its sign changes, so the root's count bounds it
+  for (genvar c = 0; c < 2; c++) begin : g_room
+    assign room[c] = 32'(result_free[c]) >= 32'(head_need) + 32'(held_valid[c]);
+    assign can_take[c] = !busy[c] && room[c] && (head_trivial || !slot_busy);
+  end
+
+  assign take = poly_valid && order_ready && (can_take[0] || can_take[1]);
+  assign take_context = !can_take[0];
+  assign take_split = take && !head_trivial;
+  assign take_trivial = take && head_trivial;
+  assign poly_ready = take;
+  assign accept_valid = take;
+  assign accept_context = take_context;
+
+  // select stage
+  logic issue;
+  logic issue_context;
+  logic issue_right;
+  logic top_context;
+  logic [6:0][19:0] parent_coef;
+  logic parent_reversed;
+  logic [2:0] parent_depth;
+  logic [5:0] parent_start;
+  logic reverse;
+  logic [6:0][19:0] operand;
+
+  assign top_context = go[1];
+  assign issue = slot_busy || take_split;
+  assign issue_context = slot_busy ? top_context : take_context;
+  assign issue_right = slot_busy && go_right[top_context];
+
+  assign parent_coef = slot_busy ? top_coef[top_context] : poly_coef;
+  assign parent_reversed = slot_busy && top_reversed[top_context];
+  assign parent_depth = slot_busy ? top_depth[top_context] : 3'd0;
+  assign parent_start = slot_busy ? top_start[top_context] : 6'd0;
+  assign reverse = parent_reversed ^ issue_right;
+
+  for (genvar k = 0; k < 7; k++) begin : g_operand
+    assign operand[k] = reverse ? parent_coef[6 - k] : parent_coef[k];
+  end
+
+  ciu_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_context <= issue_context;
+    op_right <= issue_right;
+    op_depth <= parent_depth + 3'd1;
+    op_start <= parent_start | (issue_right ? 6'd32 >> parent_depth : 6'd0);
+    op_coef <= operand;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      split_event <= 1'b0;
+    end else begin
+      op_valid <= issue;
+      split_event <= issue;
+    end
+  end
+
+  // sum stage
+  logic signed [25:0] term [7];
+  logic signed [25:0] sum [7];
+  logic [6:0][19:0] half;
+
+  for (genvar k = 0; k < 7; k++) begin : g_term
+    assign term[k] = 26'(signed'(op_coef[k]));
+  end
+
+  assign sum[0] = term[0];
+  assign sum[1] = term[0] + term[1];
+  assign sum[2] = term[0] + (term[1] <<< 1) + term[2];
+  assign sum[3] = term[0] + term[1] + (term[1] <<< 1) + term[2] + (term[2] <<< 1) + term[3];
+  assign sum[4] = term[0] + (term[1] <<< 2) + (term[2] <<< 2) + (term[2] <<< 1) + (term[3] <<< 2) + term[4];
+  assign sum[5] = term[0] + (term[1] <<< 2) + term[1] + (term[2] <<< 3) + (term[2] <<< 1) + (term[3] <<< 3)
+                + (term[3] <<< 1) + (term[4] <<< 2) + term[4] + term[5];
+  assign sum[6] = term[0] + (term[1] <<< 2) + (term[1] <<< 1) + (term[2] <<< 4) - term[2] + (term[3] <<< 4)
+                + (term[3] <<< 2) + (term[4] <<< 4) - term[4] + (term[5] <<< 2) + (term[5] <<< 1) + term[6];
+
+  // the shifted sums always fit in 20 bits, so the upper bits are dropped
+  for (genvar k = 0; k < 7; k++) begin : g_half
+    assign half[k] = sum[k][k+19:k];
+  end
+
+  ciu_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (op_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_context <= op_context;
+    sum_right <= op_right;
+    sum_depth <= op_depth;
+    sum_start <= op_start;
+    sum_coef <= half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= op_valid;
+    end
+  end
+
+  // test stage
+  logic [6:0] sum_signs;
+  logic [2:0] sum_changes;
+  logic deepest;
+  logic split_again;
+  logic found;
+  logic carry_on;
+  logic [30:0] found_record;
+  logic [30:0] trivial_record;
+  logic [1:0] test_here;
+  logic [1:0] found_here;
+  logic [1:0] finish_here;
+  logic [1:0] take_here;
+  logic [1:0] trivial_here;
+
+  for (genvar k = 0; k < 7; k++) begin : g_sum_sign
+    assign sum_signs[k] = sum_coef[k][19];
+  end
+
+  assign sum_changes = count_changes(sum_signs);
+  assign deepest = (sum_depth == 3'd6);
+  assign split_again = sum_changes >= 3'd2 && !deepest;
+  assign found = sum_changes == 3'd1 || (sum_changes >= 3'd2 && deepest);
+  assign carry_on = split_again || !stack_empty[sum_context];
+
+  // record fields below the last bit: coefficient, kind, depth, start
+  assign found_record = {sum_right ? sum_coef[6] : sum_coef[0],
+                         sum_changes == 3'd1 ? KIND_ROOT : KIND_CLUSTER,
+                         sum_depth,
+                         sum_start};
+  assign trivial_record = {poly_invalid ? 20'd0 : poly_coef[19:0],
+                           poly_invalid ? KIND_INVALID : (head_changes == 3'd0 ? KIND_NONE : KIND_ROOT),
+                           3'd0,
+                           6'd0};
+
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    logic [31:0] tag;
+    logic [19:0] root_coef0;
+    logic [30:0] held_record;
+    logic held_load;
+    logic [30:0] held_next;
+    logic held_clk;
+    logic test_clk;
+
+    assign test_here[c] = sum_valid && sum_context == 1'(c);
+    assign found_here[c] = test_here[c] && found;
+    assign finish_here[c] = test_here[c] && !carry_on;
+    assign take_here[c] = take && take_context == 1'(c);
+    assign trivial_here[c] = take_trivial && take_context == 1'(c);
+
+    // stack: the root is pushed when its test starts, a half when it is split again
+    assign stack_push[c] = (take_split && take_context == 1'(c)) || (test_here[c] && split_again);
+    assign stack_pop[c] = go[c] && go_right[c];
+    assign stack_push_coef[c] = test_here[c] ? sum_coef : poly_coef;
+    assign stack_push_reversed[c] = test_here[c] && sum_right;
+    assign stack_push_depth[c] = test_here[c] ? sum_depth : 3'd0;
+    assign stack_push_start[c] = test_here[c] ? sum_start : 6'd0;
+
+    ciu_split_stack u_stack (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .push          (stack_push[c]),
+      .push_coef     (stack_push_coef[c]),
+      .push_reversed (stack_push_reversed[c]),
+      .push_depth    (stack_push_depth[c]),
+      .push_start    (stack_push_start[c]),
+      .pop           (stack_pop[c]),
+      .top_coef      (top_coef[c]),
+      .top_reversed  (top_reversed[c]),
+      .top_depth     (top_depth[c]),
+      .top_start     (top_start[c]),
+      .empty         (stack_empty[c])
+    );
+
+    // control
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy[c] <= 1'b0;
+        go[c] <= 1'b0;
+        any_record[c] <= 1'b0;
+      end else begin
+        if (take_split && take_context == 1'(c)) begin
+          busy[c] <= 1'b1;
+        end else if (finish_here[c]) begin
+          busy[c] <= 1'b0;
+        end
+
+        go[c] <= test_here[c] && carry_on;
+
+        if (take_here[c]) begin
+          any_record[c] <= 1'b0;
+        end else if (found_here[c]) begin
+          any_record[c] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (test_here[c]) begin
+        go_right[c] <= !split_again;
+      end
+    end
+
+    // test fields
+    ciu_clock_gate u_test_gate (
+      .clk         (clk),
+      .enable      (take_here[c] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (test_clk)
+    );
+
+    always_ff @(posedge test_clk) begin
+      tag <= poly_tag;
+      root_coef0 <= poly_coef[19:0];
+    end
+
+    // the newest record is held back until the test shows whether another follows
+    assign held_load = found_here[c] || (finish_here[c] && !any_record[c]) || trivial_here[c];
+
+    always_comb begin
+      if (found_here[c]) begin
+        held_next = found_record;
+      end else if (trivial_here[c]) begin
+        held_next = trivial_record;
+      end else begin
+        held_next = {root_coef0, KIND_NONE, 3'd0, 6'd0};
+      end
+    end
+
+    ciu_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_record <= held_next;
+    end
+
+    assign write_valid[c] = held_valid[c] && (held_final[c] || found_here[c] || finish_here[c]);
+    assign write_record[c] = {held_record[30:11],
+                              held_final[c] || (finish_here[c] && !found_here[c]),
+                              held_record[10:0],
+                              tag};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[c] <= 1'b0;
+        held_final[c] <= 1'b0;
+      end else if (held_load) begin
+        held_valid[c] <= 1'b1;
+        held_final[c] <= !found_here[c] || finish_here[c];
+      end else if (write_valid[c]) begin
+        held_valid[c] <= 1'b0;
+        held_final[c] <= 1'b0;
+      end
+    end
+  end
+
+  // recurrence
+  logic [1:0] issue_here;
+
+  for (genvar c = 0; c < 2; c++) begin : g_recurrence
+    assign issue_here[c] = issue && issue_context == 1'(c);
+
+    split_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+      issue_here[c] |-> !$past(issue_here[c]) && !$past(issue_here[c], 2));
+
+    split_recurrence : assert property (@(posedge clk) disable iff (!rst_n)
+      $past(issue_here[c], 3) |-> issue_here[c] || !busy[c]);
+  end
+
+endmodule

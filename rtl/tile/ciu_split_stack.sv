@@ -1,0 +1,81 @@
+module ciu_split_stack (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         push,
+  input  logic [139:0] push_coef,
+  input  logic         push_reversed,
+  input  logic [2:0]   push_depth,
+  input  logic [5:0]   push_start,
+  input  logic         pop,
+
+  output logic [139:0] top_coef,
+  output logic         top_reversed,
+  output logic [2:0]   top_depth,
+  output logic [5:0]   top_start,
+  output logic         empty
+);
+
+  localparam int ENTRIES = 6;
+  localparam int ENTRY_WIDTH = 150;
+
+  logic [2:0] level;
+  logic [ENTRY_WIDTH-1:0] entry [ENTRIES];
+  logic [ENTRY_WIDTH-1:0] push_entry;
+  logic [ENTRY_WIDTH-1:0] top_entry;
+  logic [ENTRIES-1:0] entry_clk;
+
+  // fill level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level <= '0;
+    end else if (push) begin
+      level <= level + 3'd1;
+    end else if (pop) begin
+      level <= level - 3'd1;
+    end
+  end
+
+  assign empty = (level == 3'd0);
+
+  // entries
+  assign push_entry = {push_coef, push_reversed, push_depth, push_start};
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    ciu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && level == 3'(i)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [ENTRY_WIDTH-1:0] value;
+
+    always_ff @(posedge entry_clk[i]) begin
+      value <= push_entry;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // top of stack
+  always_comb begin
+    top_entry = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (level == 3'(i + 1)) begin
+        top_entry = entry[i];
+      end
+    end
+  end
+
+  assign top_coef = top_entry[149:10];
+  assign top_reversed = top_entry[9];
+  assign top_depth = top_entry[8:6];
+  assign top_start = top_entry[5:0];
+
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) push |-> level < 3'(ENTRIES));
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) pop |-> level != 3'd0);
+  exclusive_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && pop));
+
+endmodule
