@@ -481,3 +481,341 @@ lockup latch. The top links chain k of every tile in series, south row west to
 east and then north row east to west, between ``scan_in[k]`` and
 ``scan_out[k]`` for k of 0 to 7. The top's own registers form chains 8 to 10
 on ``clk`` and chain 11 on ``hclk``.
+
+Floorplan
+---------
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The tile is a 1.5:1 rectangle of about 110 x 73 um, placed at 60%
+utilization. Its outline is derived in section Sizes and margins and is settled
+by the first synthesis. The long edges run east to west. Every pin is on the
+south edge, and the pins are grouped by interface.
+
+=======  =========================================================  ===============
+Group    Pins                                                       South edge
+=======  =========================================================  ===============
+beat     ``beat_valid``, ``beat_index``, ``beat_data``              west two thirds
+clock    ``clk``                                                    centre
+root     ``root_done``, ``root_count``, ``root_pull``,              east third
+         ``root_valid``, ``root_data``
+control  ``rst_n``, ``enable``, ``beat_credit``, ``split_event``,   east third
+         ``scan_en``, ``scan_in``, ``scan_out``
+=======  =========================================================  ===============
+
+The units are placed in data-flow order from the beat pins to the root pins.
+
+================================  ===================================================
+Unit                              Region
+================================  ===================================================
+record buffer and alignment       southwest, behind the beat pins
+polynomial builder and MAC units  centre west
+polynomial queue                  centre
+split unit and split stack        east half, in bit-slice columns that run north
+                                  from the pins
+result FIFOs and root output      southeast corner, beside the root pins
+================================  ===================================================
+
+The bit-slice columns hold the coefficient registers, the loop's pipeline
+registers and the stack entries, one column for each bit position of the sums.
+Carries then pass between neighbouring columns, and the split loop closes inside
+the split unit's region. A project script places these registers before global
+placement, and a second script checks after routing that each of them is at
+its scripted site.
+
+The tile routes on M1 to M6. M1 and M2 carry the rails and M5 and M6 the
+straps. The supply pins are on M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is about 715 x 178 um, close to 4:1. The twelve tiles stand in two
+rows of six along the long east-west axis, facing a horizontal spine about
+32 um high. The north row is placed as drawn, with its pins to the south. The
+south row is mirrored about the x axis, with its pins to the north. Tiles are
+numbered 0 to 5 in the south row and 6 to 11 in the north row, west to east,
+and tiles t and t + 6 form column t. The channels between neighbouring tiles
+are plain and about 5 um wide, within the 10 um limit.
+
+===========  ==================================================================
+Region       Contents
+===========  ==================================================================
+west block   about 30 um wide, between the west edge and column 0: record
+             input, dispatcher, return unit and output FIFO, with the register
+             block at its south end beside the AHB-Lite pins
+spine        beat bus with its west and midpoint registers, return bus stages,
+             and the credit, count, pull, enable, reset and split lines
+columns      two tiles each, with the column's clock tap in the spine between
+             them
+===========  ==================================================================
+
+The west beat register and the control registers that talk to column 0 sit at
+the spine's west end and are clocked from column 0's tap. Their clock paths to
+the tiles that they drive are then mostly shared, and hold needs little repair.
+
+=====  ======================================================================
+Edge   Pins
+=====  ======================================================================
+west   ``clk`` at the southwest corner, ``rst_n``, ``rec_*``, ``root_*``
+south  ``hclk``, ``ahb_*``, ``scan_en``, ``scan_in``, ``scan_out``, all below
+       the west block
+=====  ======================================================================
+
+The scan ports sit at the west end because chain k of the tiles starts and ends
+there (section Clocks, resets and modes).
+
+The top routes signals on M1 to M7 and crosses the tiles only on M7. M7 straps
+connect to the tiles' M6 supply pins, and M8 and M9 carry the power grid.
+
+Clock tree
+----------
+
+The compute clock enters at the southwest corner. A trunk runs north through
+the west block to the spine and east along the spine to the midpoint of the
+tile array. From there an H-tree, balanced in delay, reaches six taps, one in
+the spine between the two tiles of each column. Each tap drives the ``clk``
+pins of its two tiles and the spine registers of its column. The trunk and the
+H-tree are built by script on M6 and M7 at double width and double spacing.
+
+Inside a tile the clock passes exactly one level of clock gates. The registered
+``enable`` is combined into the enable of each register group's gate rather
+than gating the clock a second time, and the pin registers of ``enable`` and
+``rst_n`` take the clock before the gates.
+
+The fabric clock enters on the south edge and clocks only the register block
+and scan chain 11, through a small tree of its own in the west block.
+
+The compute clock's limits hold at SS and FF.
+
+===============================================================  ======
+Quantity                                                         Limit
+===============================================================  ======
+insertion delay from the ``clk`` port, every register            595 ps
+skew over every register of every tile                           100 ps
+skew between a top register and the tile registers it talks to   30 ps
+===============================================================  ======
+
+Sign-off's latency figure at the top counts only the top's own registers, so
+these limits are checked by the project's flat timing script over the top and
+every tile together. The tile's own insertion delay is measured at its first
+clock tree.
+
+Power
+-----
+
+The supplies come from the bump array above the block. Each rail has a bump
+every 50 um in both directions, and the VSS bumps are offset from the VDD bumps
+by 25 um in both directions. Each bump is a feed point on the M9 straps under
+its pad. The top's grid runs on M8 and M9, and its M7 straps connect the grid
+to every tile's M6 supply pins. Inside the tile, M5 and M6 straps feed the M1
+and M2 rails.
+
+The static drop of each rail is at most 3% with the activity of the sustained
+workload. Because the drops of the two levels add, the limit is shared as 1%
+inside a tile, from its M6 supply pins to its cells, and 2% at the top, from
+the bumps to the tiles' supply pins and to the top's own cells. Each level's
+sign-off checks its own share.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from this specification and the ASAP7 library
+before the first synthesis. A figure that follows from the specified stores
+and formats alone is marked as specified, and any other as an estimate.
+Measured figures are kept in the run records. The scan flip-flop is 1.35 x
+0.27 um (0.3645 um^2).
+
+Tile flip-flops
+~~~~~~~~~~~~~~~
+
+=====================  ==========================================  ======  ==========
+Store                  Bits                                        Flops   Basis
+=====================  ==========================================  ======  ==========
+input pin registers    ``beat_data`` 416, ``beat_valid``,          421     specified
+                       ``beat_index``, ``root_pull``, ``enable``,
+                       ``rst_n``
+output pin registers   ``root_data`` 64, ``root_count`` 3,         71      specified
+                       ``root_valid``, ``root_done``,
+                       ``beat_credit``, ``split_event``
+record slots           2 x 832                                     1,664   specified
+polynomial queue       4 x (7 x 20 coefficients, 32 tag, 1 flag)   692     specified
+split stack            2 contexts x 6 entries x 140                1,680   specified
+split loop             2 x 190 context state, 151 select stage,    703     estimate
+                       172 sum stage
+result FIFOs           2 x 6 x 64                                  768     specified
+MAC pipeline           3 x 80 operands and product, 8 x 20 u and   589     estimate
+                       v, 7 x 27 coefficient sums
+alignment and control  adder pipeline, shared exponent, order      300     estimate
+                       FIFO, state
+total                                                              6,888   estimate
+=====================  ==========================================  ======  ==========
+
+A context's state holds its parent's seven coefficients (140 bits), the tag
+(32), the depth, index and side (10), the count of records written (3), the
+stack pointer (3) and its state (2). The sum stage holds the seven exact sums,
+which are 20 + k bits wide for coefficient k (161 bits). The coefficient sums of
+the builder stay below 2^26 and take 27 bits. The result FIFOs are counted at a
+depth of six, the least that holds a test of six records.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile holds about 29,000 cells (estimate). Each cell that is not a
+flip-flop takes about 0.1 um^2, and the clock tree and timing repair add about
+15% to these cells. The outline follows at 60% utilization and 1.5:1. Storing
+each record after alignment, as 22 aligned 20-bit values, the tag and a flag
+(473 bits), saves 2 x 359 flip-flops and is the first saving to weigh.
+
+=====================================  ================  ====================
+Quantity (estimate)                    Raw record slots  Aligned record slots
+=====================================  ================  ====================
+flip-flops                             6,900             6,200
+flip-flop area                         2,510 um^2        2,260 um^2
+other cells                            22,100            22,800
+their area with 15% growth             2,540 um^2        2,620 um^2
+cell area                              5,050 um^2        4,880 um^2
+outline area at 60%                    8,420 um^2        8,140 um^2
+outline at 1.5:1                       112 x 75 um       110 x 74 um
+=====================================  ================  ====================
+
+The floorplan starts from 110 x 73 um (8,030 um^2). The aligned slots would
+fill it to 61% and raw slots to 63%, so the outline is set from the first
+synthesis's flip-flop and cell counts.
+
+Top outline
+~~~~~~~~~~~
+
+The die is 30 + 6 x 110 + 5 x 5 = 715 um wide (west block, six tiles and five
+channels) and 2 x 73 + 32 = 178 um high (two tiles and the spine), a ratio of
+4.0. The tiles cover 76% of it. With 112 x 75 um tiles it would grow to
+727 x 182 um at the same ratio. The top's own logic is about 17,000 cells and
+the whole block about 12 x 29,000 + 17,000 = 365,000 cells (estimates).
+
+The west block holds about 2,500 flip-flops (estimate), mostly the two-entry
+input FIFO (1,664) and the record and root port registers. Their 910 um^2 take
+less than a third of the 3,200 um^2 of cells that a 30 x 178 um block holds at
+60%.
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+==============================  =======  ========  =================  ==============
+Edge or channel                 Signals  Length    Tracks             Tracks a pin
+==============================  =======  ========  =================  ==============
+tile south edge, beat group     418      73 um     1,527 on M5        3.7
+tile south edge, other groups   91       37 um     764 on M5          8.4
+top west edge                   902      178 um    3,708 on M4        4.1
+top south edge                  113      30 um     625 on M5          5.5
+spine, along its length         603      32 um     1,167 on M4, M6    1.9
+==============================  =======  ========  =================  ==============
+
+The spine carries the beat bus (416 data bits and ``beat_index``), a
+``beat_valid`` for each tile, the 65-bit return bus, and for each tile
+``beat_credit``, ``root_done``, ``root_count``, ``root_pull``,
+``split_event``, ``enable`` and ``rst_n``. Its signal count is an estimate,
+and supply vias take part of its tracks.
+
+Throughput
+~~~~~~~~~~
+
+The block must sustain 0.36 tests a cycle on a workload that averages 20
+splits a test, so each tile must average one test every 12 / 0.36 = 33.3
+cycles.
+
+========================  =====================================  ===================  =======
+Resource                  Capacity                               Need                 Load
+========================  =====================================  ===================  =======
+split loops               24 contexts x 1/3 split a cycle / 20   0.36 tests a cycle   90%
+                          splits = 0.40 tests a cycle
+beat bus                  one record every 2 cycles = 0.5 a      0.36 records a       72%
+                          cycle                                  cycle
+builder, MAC_COUNT 2      27 cycles a test                       33.3 cycles a test   81%
+builder, MAC_COUNT 3      18 cycles a test                       33.3 cycles a test   54%
+builder, MAC_COUNT 4      14 cycles a test                       33.3 cycles a test   42%
+root output               1 record a cycle                       0.36 R records a     36% R
+                                                                 cycle
+========================  =====================================  ===================  =======
+
+R is the workload's average number of records a test. The split loops leave
+11% of margin (0.40 / 0.36). Contexts that wait for a polynomial and results
+that wait for their turn in receipt order spend it, so queue and FIFO depths
+are set from the workload run, which measures it. The four-entry polynomial
+queue lets the builder work ahead during runs of long tests. The root output
+limits R to 1 / 0.36 = 2.78 on average.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+With 110 x 73 um tiles the path from the clock entry to the farthest tile pin
+is as follows. The H-tree part runs from the array midpoint to the centre of
+columns 3 to 5 (172.5 um) and on to column 5 (115 um).
+
+=====================================================  ======
+Segment                                                Length
+=====================================================  ======
+trunk north to the spine's centre line                 89 um
+trunk east to the midpoint of the tile array           373 um
+H-tree to column 5's tap                               288 um
+tap to the tile's ``clk`` pin                          16 um
+total                                                  766 um
+=====================================================  ======
+
+At 0.3 to 0.4 ps/um on the double-width trunk the wire costs 230 to 310 ps
+(estimate). A tile's tree with one gate level takes about 200 ps (estimate), so
+the insertion delay is 430 to 510 ps against the limit of 595 ps, a margin of
+85 to 165 ps. The tile's tree is measured at its first clock tree, and its
+figure replaces this estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile input and output is registered at the pin, and the tile is
+constrained with 700 ps of input and output delay on every signal port. A path
+between a top register and a tile pin register is shared as follows, with the
+38 ps of setup uncertainty taken from the tile's share.
+
+=====================================  ============  =========================
+Path                                   Top's share   Tile's share
+=====================================  ============  =========================
+top register to tile input register    700 ps        1,250 - 700 - 38 = 512 ps
+tile output register to top register   700 ps        512 ps
+=====================================  ============  =========================
+
+The top's 700 ps covers the launching register's clock to output, the wire and
+repeaters of the longest spine segment (about 330 um, with six tiles on the
+beat bus) and up to 30 ps of skew. The top's own ports leave the following
+inside the block.
+
+==================================  =====  ===========  =========================
+Ports                               Clock  External     Inside
+==================================  =====  ===========  =========================
+``rec_*``, ``root_ready`` inputs    clk    560 ps       1,250 - 560 - 38 = 652 ps
+``root_*``, ``rec_ready`` outputs   clk    500 ps       1,250 - 500 - 38 = 712 ps
+AHB-Lite inputs                     hclk   1,100 ps     2,500 - 1,100 - 75 =
+                                                        1,325 ps
+AHB-Lite outputs                    hclk   1,000 ps     2,500 - 1,000 - 75 =
+                                                        1,425 ps
+==================================  =====  ===========  =========================
+
+Static drop
+~~~~~~~~~~~
+
+================  =====  ===================================================
+Level             Share  Measured from
+================  =====  ===================================================
+tile              1%     its M6 supply pins to its cells
+top               2%     the bumps to the tiles' supply pins and own cells
+block             3%     the bumps to any cell
+================  =====  ===================================================
+
+The 715 x 178 um die lies under about 51 bumps of each rail, and each tile
+under about 3.2 (estimates that depend on where the bump array falls). No point
+of the M9 grid is more than 25 x sqrt(2) = 35 um from a bump of each rail.
+
+Scan chains
+~~~~~~~~~~~
+
+With about 6,900 flip-flops a tile's eight chains hold about 860 each, and
+chain k of the top, through all twelve tiles, about 10,300 (estimates). One
+load at 100 MHz then takes about 103 us.
