@@ -228,7 +228,7 @@ Precision
 ~~~~~~~~~
 
 The model is exact by definition. Against a float64 evaluation of f, the
-alignment's resolution is 2^-17 of the largest |D| or |r|. The smallest radius
+alignment's resolution is 2^-17 of the largest ``|D|`` or ``|r|``. The smallest radius
 to distance ratio at which the unit's root intervals agree with float64 is
 given with the workload in the verification plan.
 
