@@ -61,7 +61,6 @@ module ciu_split #(
   logic op_right;
   logic [2:0] op_depth;
   logic [5:0] op_start;
-  logic [6:0][19:0] op_coef;
   logic sum_valid;
   logic sum_context;
   logic sum_right;
@@ -118,7 +117,10 @@ module ciu_split #(
   logic [2:0] parent_depth;
   logic [5:0] parent_start;
   logic reverse;
-  logic [6:0][19:0] operand;
+  logic signed [21:0] parent_triple [5];
+  logic [19:0] parent_half_first;
+  logic [19:0] parent_half_last;
+  logic [4:0][21:0] operand_triple;
 
   assign top_context = go[1];
   assign issue = slot_busy || take_split;
@@ -131,9 +133,23 @@ module ciu_split #(
   assign parent_start = slot_busy ? top_start[top_context] : 6'd0;
   assign reverse = parent_reversed ^ issue_right;
 
-  for (genvar k = 0; k < 7; k++) begin : g_operand
-    assign operand[k] = reverse ? parent_coef[6 - k] : parent_coef[k];
+  // the first two levels of the binomial sums are formed here, ahead of the
+  // orientation choice, because reversing the coefficients only reverses them
+  for (genvar j = 0; j < 5; j++) begin : g_triple
+    assign parent_triple[j] = 22'(signed'(parent_coef[j])) + (22'(signed'(parent_coef[j + 1])) <<< 1)
+                            + 22'(signed'(parent_coef[j + 2]));
   end
+
+  assign parent_half_first = 20'((21'(signed'(parent_coef[0])) + 21'(signed'(parent_coef[1]))) >>> 1);
+  assign parent_half_last = 20'((21'(signed'(parent_coef[5])) + 21'(signed'(parent_coef[6]))) >>> 1);
+
+  for (genvar j = 0; j < 5; j++) begin : g_operand
+    assign operand_triple[j] = reverse ? parent_triple[4 - j] : parent_triple[j];
+  end
+
+  logic [19:0] op_first;
+  logic [19:0] op_half_pair;
+  logic [4:0][21:0] op_triple;
 
   ciu_clock_gate u_op_gate (
     .clk         (clk),
@@ -147,7 +163,9 @@ module ciu_split #(
     op_right <= issue_right;
     op_depth <= parent_depth + 3'd1;
     op_start <= parent_start | (issue_right ? 6'd32 >> parent_depth : 6'd0);
-    op_coef <= operand;
+    op_first <= reverse ? parent_coef[6] : parent_coef[0];
+    op_half_pair <= reverse ? parent_half_last : parent_half_first;
+    op_triple <= operand_triple;
   end
 
   always_ff @(posedge clk) begin
@@ -161,26 +179,25 @@ module ciu_split #(
   end
 
   // sum stage
-  logic signed [25:0] term [7];
-  logic signed [25:0] sum [7];
+  logic signed [25:0] term [5];
+  logic signed [25:0] sum [3:6];
   logic [6:0][19:0] half;
 
-  for (genvar k = 0; k < 7; k++) begin : g_term
-    assign term[k] = 26'(signed'(op_coef[k]));
+  for (genvar j = 0; j < 5; j++) begin : g_term
+    assign term[j] = 26'(signed'(op_triple[j]));
   end
 
-  assign sum[0] = term[0];
-  assign sum[1] = term[0] + term[1];
-  assign sum[2] = term[0] + (term[1] <<< 1) + term[2];
-  assign sum[3] = term[0] + term[1] + (term[1] <<< 1) + term[2] + (term[2] <<< 1) + term[3];
-  assign sum[4] = term[0] + (term[1] <<< 2) + (term[2] <<< 2) + (term[2] <<< 1) + (term[3] <<< 2) + term[4];
-  assign sum[5] = term[0] + (term[1] <<< 2) + term[1] + (term[2] <<< 3) + (term[2] <<< 1) + (term[3] <<< 3)
-                + (term[3] <<< 1) + (term[4] <<< 2) + term[4] + term[5];
-  assign sum[6] = term[0] + (term[1] <<< 2) + (term[1] <<< 1) + (term[2] <<< 4) - term[2] + (term[3] <<< 4)
-                + (term[3] <<< 2) + (term[4] <<< 4) - term[4] + (term[5] <<< 2) + (term[5] <<< 1) + term[6];
+  assign sum[3] = term[0] + term[1];
+  assign sum[4] = term[0] + (term[1] <<< 1) + term[2];
+  assign sum[5] = term[0] + term[1] + (term[1] <<< 1) + term[2] + (term[2] <<< 1) + term[3];
+  assign sum[6] = term[0] + (term[1] <<< 2) + (term[2] <<< 2) + (term[2] <<< 1) + (term[3] <<< 2) + term[4];
 
   // the shifted sums always fit in 20 bits, so the upper bits are dropped
-  for (genvar k = 0; k < 7; k++) begin : g_half
+  assign half[0] = op_first;
+  assign half[1] = op_half_pair;
+  assign half[2] = op_triple[0][21:2];
+
+  for (genvar k = 3; k < 7; k++) begin : g_half
     assign half[k] = sum[k][k+19:k];
   end
 
