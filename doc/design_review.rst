@@ -1,0 +1,183 @@
+Virga-CIU design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each fault below
+was shown with a failing case, and the plan, which is now the specification,
+was changed as the fix says. No requirement was eased. R13 and R14 were found
+on a second reading of the plan and are entered as the specification now
+handles them. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Twenty splits a test could not be reached. A split subdivided an
+       interval with two or more sign changes, a subdivision never adds
+       changes, and at most three intervals of a depth qualify, so a test
+       made at most 1 + 2 + 3 + 3 + 3 + 3 = 15 splits. The 0.40 tests a cycle
+       had no basis.
+     - high
+     - A split now forms and tests one half of an interval, so a subdivision
+       is two splits and a test makes at most 30. Records leave in increasing
+       t without sorting, and the stack holds parents whose right half is
+       pending.
+     - The model's split-count bound over random and six-change polynomials.
+       ``+test=workload`` prints ``splits_per_test`` and checks SPLITS against
+       the model.
+   * - R2
+     - In-order release stopped a context. With one result buffer per context,
+       a context that finished a short test waited for an older long one.
+       Tests alternating 25 and 15 splits gave 0.32 tests a cycle, and an
+       exponential spread with a mean of 20 gave 0.30.
+     - high
+     - A result FIFO for each context and a FIFO of context numbers in receipt
+       order. A context that finishes starts its next test at once.
+     - ``+test=workload`` on a workload with a stated, wide split-count
+       spread, ``tests_per_cycle`` at least 0.36.
+   * - R3
+     - A result queue of fewer than six records never completed a six-root
+       test, since ``root_done`` waited for all of a test's records
+       (coefficients 428516, -522565, 524287, -407484, 260251, -142735, 69641
+       give six roots). With one count register per tile, two finished tests
+       of one tile overwrote each other's count.
+     - high
+     - ``root_done`` pulses once per test in receipt order, each result FIFO
+       holds at least six records, and the top keeps a count FIFO for each
+       tile as deep as the tests that a tile can hold.
+     - ``+test=backpressure``: six-root tests into every tile with
+       ``root_ready`` held low, and tests finishing back to back in one tile
+       while another is drained.
+   * - R4
+     - The alignment lost precision and overflowed. With the origin among the
+       aligned values, a hair 1 unit from an origin near x = 1000 lost its
+       0.01 radius to a 0.004 step. With one guard bit, u = 6.58 wrapped to
+       -1.42 and gave a false root, and a frame entry of 2.5 wrapped to -1.5.
+     - high
+     - P - O is formed in FP32 before alignment, the shared exponent covers
+       the twelve differences and four radii, two guard bits are kept, and a
+       frame entry of magnitude 2 or more or any 20-bit overflow makes the
+       record invalid.
+     - ``+test=directed``: the wrap case, far-from-origin cases, frame entries
+       of 1.99 and 2.0, overflow cases. The model's ratio study for the
+       smallest exact radius to distance ratio.
+   * - R5
+     - The tile outline held neither its flip-flops nor the west block. About
+       6,250 scan flip-flops take 2,280 um^2 of the planned 2,900 um^2, and
+       six 90 um tiles left a 10 um west block for 2,500 flip-flops.
+     - high
+     - Outline sized from the flip-flop count (specification, section Sizes
+       and margins): tile about 110 x 73 um, west block about 30 um, die
+       about 715 x 178 um. Storing records after alignment is the first
+       saving to weigh, and the first synthesis settles the outline.
+     - First tile synthesis, run (to be named) in the run records. The CI
+       floorplan check (1.5:1, 60%, pins on one edge, 4:1 top).
+   * - R6
+     - Clock insertion had no margin. The farthest tile pin is 745 to 795 um
+       from the corner, 290 to 370 ps of trunk, and a gated tile needs 210 to
+       260 ps, which gives 500 to 630 ps against 595 ps. Sign-off's latency
+       figure at the top counts only the top's registers.
+     - medium
+     - Trunk built by script on double-width M6 and M7, one gate level in the
+       tile and its insertion near 200 ps, measured at its first clock tree.
+       The 595 ps and 100 ps limits are checked over every register by the
+       project's flat timing script.
+     - Tile clock tree run (to be named). Flat timing of the top at SS and FF
+       (to be named).
+   * - R7
+     - The builder and a two-entry polynomial queue cost throughput. At two
+       MAC units the builder is busy 81% of cycles, and a one-tile model gave
+       0.346 tests a cycle with 30% of tests without a split and 0.324 with
+       50%.
+     - medium
+     - Four-entry polynomial queue. The workload's split-count distribution
+       is stated with it, and ``MAC_COUNT`` is chosen with the workload run in
+       view.
+     - ``+test=workload`` at the chosen ``MAC_COUNT``.
+   * - R8
+     - Hold at FF between the west block and columns 0 to 2. The clock paths
+       part within 90 um of the entry, about 300 ps unshared at FF. With 5%
+       derates and the corner shift, the beat register's 35 to 40 ps of clock
+       to output fell short of about 60 ps, which needed about 2,500 hold
+       buffers.
+     - medium
+     - The west beat register and the column 0 control registers sit at the
+       spine's west end on column 0's tap, and the skew between a top
+       register and the tile registers it talks to is held under 30 ps.
+     - Top placement and clock tree run (to be named): hold buffer count and
+       FF hold slack.
+   * - R9
+     - Disabling a tile lost a record. The dispatcher sent two beats at t and
+       t + 1 while the tile's enable fell at t + 1, the beats landed on a
+       stopped tile at t + 3 and t + 4, and the order FIFO waited forever. A
+       stopped tile could not answer pulls for its finished tests either.
+     - high
+     - The top lowers a tile's ``enable`` pin only once the tile is drained:
+       every credit back, no beat in flight and no order-FIFO entry naming
+       it.
+     - ``+test=tile_enable``: a tile disabled in each cycle around a dispatch
+       to it, and while it holds finished tests.
+   * - R10
+     - A synchronous reset did not reach a stopped tile. From a random start
+       with tile 3 stopped, ``rst_n`` alone left its pin registers at random.
+       A stuck ``beat_credit`` raised its credits every cycle, and a random
+       beat phase mixed halves of two records.
+     - high
+     - The registers behind ``enable`` and ``rst_n`` run on the free-running
+       clock, every clock gate is open while its domain's reset is asserted,
+       and each beat carries ``beat_index``.
+     - ``+test=reset_compute`` with tiles stopped before the reset. A run from
+       a random start state and the four-state run with no unknown control
+       output after reset (to be named).
+   * - R11
+     - A counter read that met the start of a compute reset stalled the bus.
+       The request rose in the 2 to 3 ``hclk`` cycles before the synchronised
+       reset indication, no acknowledge came, and ``ahb_hreadyout`` stayed
+       low for the whole reset.
+     - medium
+     - A waiting read ends with ERROR when the synchronised indication rises,
+       and no new request is raised until the acknowledge is seen low.
+     - ``+test=reset_compute``: counter reads starting in each ``hclk`` cycle
+       around both edges of ``rst_n``.
+   * - R12
+     - The output carries one record a cycle, so at 0.36 tests a cycle the
+       workload can average at most 2.78 records a test.
+     - low
+     - None in the design, since the limit comes from the port. It is stated
+       with the throughput, and the workload reports its records a test.
+     - ``+test=workload`` prints ``records_per_test``.
+   * - R13
+     - A tile's clock could stop before its last pulled record had left and
+       start too late for its first beat. A tile with one test left is
+       disabled, the last pull is in cycle 0 and ``enable`` falls in cycle 1,
+       so the clock stops within the fixed read latency. On wake, ``enable``
+       and the first beat reach the tile on the same edge and beat 0 is lost.
+     - high
+     - ``enable`` falls only after 16 consecutive drained cycles, which include
+       no pulled record in flight, and the dispatcher sends no beat in the 8
+       cycles after ``enable`` rises (specification, section Tile enable and
+       drain).
+     - ``+test=tile_enable``.
+   * - R14
+     - A compute reset during a counter read could return corrupt data with
+       OKAY. The snapshot register reloaded during the reset because clock
+       gates are forced open, and ``hclk`` took the data before the reset
+       indication arrived.
+     - high
+     - The snapshot register loads only on a new request while the compute
+       domain is out of reset, so it keeps its value through a compute reset
+       (specification, section Registers).
+     - ``+test=reset_compute``: counter reads around each edge of ``rst_n``.
+
+The review also checked the following and found no fault: the record and
+root-record layouts and the beat split, the Bernstein weights and the product
+counts (24 + 30), six stack entries (at most five are used), the pin densities
+on the tile's edge and the top's west edge, about 620 spine signals against
+about 1,090 tracks, the split loop at about 0.75 ns of logic at SS, and a
+static drop near 1% at the top on a rough power estimate.
