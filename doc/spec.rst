@@ -656,7 +656,8 @@ A context's state holds its parent's seven coefficients (140 bits), the tag
 stack pointer (3) and its state (2). The sum stage holds the seven exact sums,
 which are 20 + k bits wide for coefficient k (161 bits). The coefficient sums of
 the builder stay below 2^26 and take 27 bits. The result FIFOs are counted at a
-depth of six, the least that holds a test of six records.
+depth of six, the least that holds a test of six records, and each further
+entry in both adds 128 flip-flops.
 
 Tile outline
 ~~~~~~~~~~~~
