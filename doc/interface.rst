@@ -295,7 +295,7 @@ No port accepts a transfer while the logic behind it is in reset.
   ``ahb_hresetn`` rises is served normally.
 
 A compute reset alone leaves the fabric domain running. ``TILE_ENABLE`` keeps
-its value, and ID, ``TILE_ENABLE`` and ``STATUS`` are read and written
+its value, and the register block serves ID, ``TILE_ENABLE`` and ``STATUS``
 normally. ``STATUS`` bit 16 is 1 for the reset's length, and bits 11:0 read 1
 during it, since every ``enable`` pin is high. After the reset, the pin of a
 tile whose ``TILE_ENABLE`` bit is 0 falls again after 16 drained cycles. Tests
