@@ -1,6 +1,5 @@
 module ciu_root_out #(
   parameter int ORDER_DEPTH = 20,
-  localparam int POINTER_WIDTH = $clog2(ORDER_DEPTH),
   localparam int COUNT_WIDTH = $clog2(ORDER_DEPTH + 1)
 ) (
   input  logic                 clk,
@@ -25,20 +24,12 @@ module ciu_root_out #(
   output logic [2:0]           root_count
 );
 
-  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
-    if (32'(pointer) == ORDER_DEPTH - 1) begin
-      advance = '0;
-    end else begin
-      advance = pointer + POINTER_WIDTH'(1);
-    end
-  endfunction
-
   // context of each test in receipt order; tests wait to be announced, then
   // stay until their last record is pulled
   logic [ORDER_DEPTH-1:0] order;
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] announce_pointer;
-  logic [POINTER_WIDTH-1:0] pull_pointer;
+  logic [ORDER_DEPTH-1:0] write_select;
+  logic [ORDER_DEPTH-1:0] announce_select;
+  logic [ORDER_DEPTH-1:0] pull_select;
   logic [COUNT_WIDTH-1:0] used;
   logic [COUNT_WIDTH-1:0] waiting;
   logic [COUNT_WIDTH-1:0] announced;
@@ -54,14 +45,16 @@ module ciu_root_out #(
 
   assign order_ready = (32'(used) != ORDER_DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (accept_valid) begin
-      order[write_pointer] <= accept_context;
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (accept_valid && write_select[i]) begin
+        order[i] <= accept_context;
+      end
     end
   end
 
   // announcement
-  assign announce_context = order[announce_pointer];
+  assign announce_context = |(order & announce_select);
   assign announce = (waiting != '0) && done_valid[announce_context];
 
   for (genvar c = 0; c < 2; c++) begin : g_pop
@@ -70,30 +63,30 @@ module ciu_root_out #(
   end
 
   // pulls
-  assign pull_context = order[pull_pointer];
+  assign pull_context = |(order & pull_select);
   assign pull_take = pull_q && (announced != '0);
   assign pull_record = read_record[pull_context];
   assign pull_finish = pull_take && pull_record[43];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      announce_pointer <= '0;
-      pull_pointer <= '0;
+      write_select <= ORDER_DEPTH'(1);
+      announce_select <= ORDER_DEPTH'(1);
+      pull_select <= ORDER_DEPTH'(1);
       used <= '0;
       waiting <= '0;
       announced <= '0;
     end else begin
       if (accept_valid) begin
-        write_pointer <= advance(write_pointer);
+        write_select <= {write_select[ORDER_DEPTH-2:0], write_select[ORDER_DEPTH-1]};
       end
 
       if (announce) begin
-        announce_pointer <= advance(announce_pointer);
+        announce_select <= {announce_select[ORDER_DEPTH-2:0], announce_select[ORDER_DEPTH-1]};
       end
 
       if (pull_finish) begin
-        pull_pointer <= advance(pull_pointer);
+        pull_select <= {pull_select[ORDER_DEPTH-2:0], pull_select[ORDER_DEPTH-1]};
       end
 
       if (accept_valid && !pull_finish) begin

@@ -70,11 +70,18 @@ module ciu_split #(
   logic op_clk;
   logic sum_clk;
 
-  // queue head
+  // next test, registered so that the accept decision starts from flip-flops
   logic [6:0] head_signs;
   logic [2:0] head_changes;
-  logic head_trivial;
-  logic [3:0] head_need;
+  logic next_valid;
+  logic next_load;
+  logic next_clk;
+  logic [139:0] next_coef;
+  logic [31:0] next_tag;
+  logic next_invalid;
+  logic [2:0] next_changes;
+  logic next_trivial;
+  logic [1:0][6:0] space;
   logic [1:0] room;
   logic [1:0] can_take;
   logic slot_busy;
@@ -88,22 +95,49 @@ module ciu_split #(
   end
 
   assign head_changes = count_changes(head_signs);
-  assign head_trivial = poly_invalid || head_changes < 3'd2;
-  assign head_need = head_trivial ? 4'd1 : {1'b0, head_changes};
+  assign poly_ready = !next_valid || take;
+  assign next_load = poly_valid && poly_ready;
+
+  ciu_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_coef <= poly_coef;
+    next_tag <= poly_tag;
+    next_invalid <= poly_invalid;
+    next_changes <= head_changes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (poly_ready) begin
+      next_valid <= poly_valid;
+    end
+  end
+
+  assign next_trivial = next_invalid || next_changes < 3'd2;
   assign slot_busy = go[0] || go[1];
 
   // a test needs one result entry for each record it can write, and no half
   // carries more records than its sign changes, so the root's count bounds it
   for (genvar c = 0; c < 2; c++) begin : g_room
-    assign room[c] = 32'(result_free[c]) >= 32'(head_need) + 32'(held_valid[c]);
-    assign can_take[c] = !busy[c] && room[c] && (head_trivial || !slot_busy);
+    for (genvar n = 0; n < 7; n++) begin : g_space
+      assign space[c][n] = 32'(result_free[c]) >= n + 32'(held_valid[c]);
+    end
+
+    assign room[c] = next_trivial ? space[c][1] : space[c][next_changes];
+    assign can_take[c] = !busy[c] && room[c] && (next_trivial || !slot_busy);
   end
 
-  assign take = poly_valid && order_ready && (can_take[0] || can_take[1]);
+  assign take = next_valid && order_ready && (can_take[0] || can_take[1]);
   assign take_context = !can_take[0];
-  assign take_split = take && !head_trivial;
-  assign take_trivial = take && head_trivial;
-  assign poly_ready = take;
+  assign take_split = take && !next_trivial;
+  assign take_trivial = take && next_trivial;
   assign accept_valid = take;
   assign accept_context = take_context;
 
@@ -127,7 +161,7 @@ module ciu_split #(
   assign issue_context = slot_busy ? top_context : take_context;
   assign issue_right = slot_busy && go_right[top_context];
 
-  assign parent_coef = slot_busy ? top_coef[top_context] : poly_coef;
+  assign parent_coef = slot_busy ? top_coef[top_context] : next_coef;
   assign parent_reversed = slot_busy && top_reversed[top_context];
   assign parent_depth = slot_busy ? top_depth[top_context] : 3'd0;
   assign parent_start = slot_busy ? top_start[top_context] : 6'd0;
@@ -254,8 +288,8 @@ module ciu_split #(
                          sum_changes == 3'd1 ? KIND_ROOT : KIND_CLUSTER,
                          sum_depth,
                          sum_start};
-  assign trivial_record = {poly_invalid ? 20'd0 : poly_coef[19:0],
-                           poly_invalid ? KIND_INVALID : (head_changes == 3'd0 ? KIND_NONE : KIND_ROOT),
+  assign trivial_record = {next_invalid ? 20'd0 : next_coef[19:0],
+                           next_invalid ? KIND_INVALID : (next_changes == 3'd0 ? KIND_NONE : KIND_ROOT),
                            3'd0,
                            6'd0};
 
@@ -277,7 +311,7 @@ module ciu_split #(
     // stack: the root is pushed when its test starts, a half when it is split again
     assign stack_push[c] = (take_split && take_context == 1'(c)) || (test_here[c] && split_again);
     assign stack_pop[c] = go[c] && go_right[c];
-    assign stack_push_coef[c] = test_here[c] ? sum_coef : poly_coef;
+    assign stack_push_coef[c] = test_here[c] ? sum_coef : next_coef;
     assign stack_push_reversed[c] = test_here[c] && sum_right;
     assign stack_push_depth[c] = test_here[c] ? sum_depth : 3'd0;
     assign stack_push_start[c] = test_here[c] ? sum_start : 6'd0;
@@ -337,8 +371,8 @@ module ciu_split #(
     );
 
     always_ff @(posedge test_clk) begin
-      tag <= poly_tag;
-      root_coef0 <= poly_coef[19:0];
+      tag <= next_tag;
+      root_coef0 <= next_coef[19:0];
     end
 
     // the newest record is held back until the test shows whether another follows

@@ -20,24 +20,24 @@ module ciu_split_stack (
   localparam int ENTRIES = 6;
   localparam int ENTRY_WIDTH = 150;
 
-  logic [2:0] level;
+  // one-hot fill level, bit n set when n entries are in use
+  logic [ENTRIES:0] level;
   logic [ENTRY_WIDTH-1:0] entry [ENTRIES];
   logic [ENTRY_WIDTH-1:0] push_entry;
   logic [ENTRY_WIDTH-1:0] top_entry;
   logic [ENTRIES-1:0] entry_clk;
 
-  // fill level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      level <= '0;
+      level <= (ENTRIES + 1)'(1);
     end else if (push) begin
-      level <= level + 3'd1;
+      level <= level << 1;
     end else if (pop) begin
-      level <= level - 3'd1;
+      level <= level >> 1;
     end
   end
 
-  assign empty = (level == 3'd0);
+  assign empty = level[0];
 
   // entries
   assign push_entry = {push_coef, push_reversed, push_depth, push_start};
@@ -45,7 +45,7 @@ module ciu_split_stack (
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     ciu_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push && level == 3'(i)) || !rst_n),
+      .enable      ((push && level[i]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -63,9 +63,7 @@ module ciu_split_stack (
   always_comb begin
     top_entry = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (level == 3'(i + 1)) begin
-        top_entry = entry[i];
-      end
+      top_entry = top_entry | (entry[i] & {ENTRY_WIDTH{level[i + 1]}});
     end
   end
 
@@ -74,8 +72,9 @@ module ciu_split_stack (
   assign top_depth = top_entry[8:6];
   assign top_start = top_entry[5:0];
 
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) push |-> level < 3'(ENTRIES));
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) pop |-> level != 3'd0);
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) push |-> !level[ENTRIES]);
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) pop |-> !level[0]);
+  level_check : assert property (@(posedge clk) disable iff (!rst_n) $onehot(level));
   exclusive_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && pop));
 
 endmodule
