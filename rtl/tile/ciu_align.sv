@@ -1,0 +1,324 @@
+module ciu_align (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         rec_valid,
+  output logic         rec_ready,
+  input  logic [831:0] rec_data,
+  output logic         aligned_valid,
+  input  logic         aligned_ready,
+  output logic [239:0] aligned_points,
+  output logic [79:0]  aligned_radii,
+  output logic [119:0] aligned_frame,
+  output logic [31:0]  aligned_tag,
+  output logic         aligned_invalid
+);
+
+  function automatic logic [7:0] larger(logic [7:0] a, logic [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // steps 0 to 5 issue the subtractions, 8 takes the shared exponent, 9 writes the output
+  localparam int ISSUE_STEPS = 6;
+  localparam int OUTPUT_STEP = 9;
+
+  logic [3:0] step;
+  logic       output_step;
+  logic       output_load;
+
+  assign output_step = step == 4'(OUTPUT_STEP);
+  assign output_load = output_step && (!aligned_valid || aligned_ready);
+  assign rec_ready   = output_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (output_load) begin
+      step <= '0;
+    end else if (rec_valid && !output_step) begin
+      step <= step + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned_valid <= 1'b0;
+    end else if (output_load) begin
+      aligned_valid <= 1'b1;
+    end else if (aligned_ready) begin
+      aligned_valid <= 1'b0;
+    end
+  end
+
+  // stage enables of the subtractors
+  logic issue;
+  logic align_stage;
+
+  assign issue       = rec_valid && step < 4'(ISSUE_STEPS);
+  assign align_stage = rec_valid && step >= 4'd1 && step <= 4'(ISSUE_STEPS);
+
+  logic issue_clk;
+  logic align_clk;
+
+  ciu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  ciu_clock_gate u_align_gate (
+    .clk         (clk),
+    .enable      (align_stage || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  // two subtractors: lane 0 takes points 0 and 1, lane 1 points 2 and 3, one axis a step
+  logic [32:0] lane_result [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [31:0] minuend;
+    logic [31:0] subtrahend;
+
+    always_comb begin
+      minuend    = '0;
+      subtrahend = '0;
+      for (int k = 0; k < ISSUE_STEPS; k++) begin
+        if (step == 4'(k)) begin
+          minuend    = rec_data[128 * (2 * lane + k / 3) + 32 * (k % 3) +: 32];
+          subtrahend = rec_data[512 + 32 * (k % 3) +: 32];
+        end
+      end
+    end
+
+    // order by magnitude, flushed operands compare as zero
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [30:0] a_key;
+    logic [30:0] b_key;
+    logic        swap;
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [7:0]  exponent_gap;
+
+    assign a     = minuend;
+    assign b     = {!subtrahend[31], subtrahend[30:0]};
+    assign a_key = (a[30:23] == 8'd0) ? 31'd0 : a[30:0];
+    assign b_key = (b[30:23] == 8'd0) ? 31'd0 : b[30:0];
+    assign swap  = b_key > a_key;
+    assign x     = swap ? b : a;
+    assign y     = swap ? a : b;
+    assign exponent_gap = x[30:23] - y[30:23];
+
+    logic [7:0]  a_exponent;
+    logic [23:0] a_large;
+    logic [23:0] a_small;
+    logic [4:0]  a_shift;
+    logic        a_sign;
+    logic        a_subtract;
+
+    always_ff @(posedge issue_clk) begin
+      a_exponent <= x[30:23];
+      a_large    <= (x[30:23] == 8'd0) ? 24'd0 : {1'b1, x[22:0]};
+      a_small    <= (y[30:23] == 8'd0) ? 24'd0 : {1'b1, y[22:0]};
+      a_shift    <= (exponent_gap > 8'd27) ? 5'd27 : exponent_gap[4:0];
+      a_sign     <= x[31];
+      a_subtract <= x[31] ^ y[31];
+    end
+
+    // align the smaller operand with guard, round and sticky bits, then add
+    logic [53:0] small_wide;
+    logic [26:0] small_aligned;
+    logic [27:0] sum;
+
+    assign small_wide    = {a_small, 3'b000, 27'd0} >> a_shift;
+    assign small_aligned = {small_wide[53:28], small_wide[27] | (|small_wide[26:0])};
+    assign sum = a_subtract ? ({1'b0, a_large, 3'b000} - {1'b0, small_aligned})
+                            : ({1'b0, a_large, 3'b000} + {1'b0, small_aligned});
+
+    logic [27:0] b_sum;
+    logic [7:0]  b_exponent;
+    logic        b_sign;
+
+    always_ff @(posedge align_clk) begin
+      b_sum      <= sum;
+      b_exponent <= a_exponent;
+      b_sign     <= a_sign;
+    end
+
+    // normalise and round to 24 bits
+    logic [4:0]        leading;
+    logic [27:0]       normalised;
+    logic [23:0]       rounded;
+    logic              increment;
+    logic signed [9:0] exponent;
+    logic              zero;
+    logic              overflow;
+
+    always_comb begin
+      leading = 5'd28;
+      for (int bit_index = 0; bit_index < 28; bit_index++) begin
+        if (b_sum[bit_index]) begin
+          leading = 5'(27 - bit_index);
+        end
+      end
+    end
+
+    assign normalised = b_sum << leading;
+    assign increment  = normalised[3] && ((|normalised[2:0]) || normalised[4]);
+    assign rounded    = {1'b0, normalised[26:4]} + {23'd0, increment};
+    assign exponent   = $signed({2'b00, b_exponent}) + 10'sd1 - $signed({5'd0, leading})
+                        + $signed({9'd0, rounded[23]});
+    assign zero       = !normalised[27] || (exponent <= 10'sd0);
+    assign overflow   = !zero && (exponent >= 10'sd255);
+
+    assign lane_result[lane] = zero ? 33'd0 : {overflow, b_sign, exponent[7:0], rounded[22:0]};
+  end
+
+  // differences, a pair a step; bit 32 flags an overflow
+  logic [32:0] difference [12];
+
+  for (genvar k = 0; k < ISSUE_STEPS; k++) begin : g_pair
+    logic        pair_clk;
+    logic [32:0] first;
+    logic [32:0] second;
+
+    ciu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((rec_valid && step == 4'(k + 2)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      first  <= lane_result[0];
+      second <= lane_result[1];
+    end
+
+    assign difference[k]     = first;
+    assign difference[k + 6] = second;
+  end
+
+  // unpacked operands of the alignment: twelve differences, then four radii
+  logic [7:0]  value_exponent [16];
+  logic [22:0] value_fraction [16];
+  logic        value_sign [16];
+
+  always_comb begin
+    for (int n = 0; n < 12; n++) begin
+      value_sign[n]     = difference[n][31];
+      value_exponent[n] = difference[n][30:23];
+      value_fraction[n] = difference[n][22:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      value_sign[12 + i]     = rec_data[128 * i + 127];
+      value_exponent[12 + i] = rec_data[128 * i + 119 +: 8];
+      value_fraction[12 + i] = rec_data[128 * i + 96 +: 23];
+    end
+  end
+
+  // shared exponent
+  logic [7:0] level1 [8];
+  logic [7:0] level2 [4];
+  logic [7:0] level3 [2];
+  logic [7:0] shared_exponent;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      level1[n] = larger(value_exponent[2 * n], value_exponent[2 * n + 1]);
+    end
+    for (int n = 0; n < 4; n++) begin
+      level2[n] = larger(level1[2 * n], level1[2 * n + 1]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      level3[n] = larger(level2[2 * n], level2[2 * n + 1]);
+    end
+  end
+
+  // loaded every cycle; its inputs hold from the exponent step to the output step
+  always_ff @(posedge clk) begin
+    shared_exponent <= larger(level3[0], level3[1]);
+  end
+
+  // alignment to 20 bits, the sign applied after rounding
+  logic [19:0] aligned_value [16];
+
+  for (genvar n = 0; n < 16; n++) begin : g_value
+    logic [7:0]  gap;
+    logic [23:0] significand;
+    logic [43:0] shifted;
+    logic [17:0] quotient;
+    logic        round_up;
+
+    assign gap         = shared_exponent - value_exponent[n];
+    assign significand = (value_exponent[n] == 8'd0) ? 24'd0 : {1'b1, value_fraction[n]};
+    assign shifted     = (gap >= 8'd20) ? 44'd0 : ({significand, 20'd0} >> gap[4:0]);
+    assign quotient    = shifted[43:26];
+    assign round_up    = shifted[25] && ((|shifted[24:0]) || quotient[0]);
+    assign aligned_value[n] = ({2'b00, quotient} ^ {20{value_sign[n]}})
+                              + {19'd0, value_sign[n] ^ round_up};
+  end
+
+  // frame to 18 fraction bits
+  logic [19:0] frame_value [6];
+  logic [5:0]  frame_large;
+
+  for (genvar n = 0; n < 6; n++) begin : g_frame
+    logic [31:0] entry;
+    logic [4:0]  shift;
+    logic        big;
+    logic        tiny;
+    logic [49:0] shifted;
+    logic [23:0] quotient;
+    logic        round_up;
+
+    assign entry    = rec_data[608 + 32 * n +: 32];
+    assign shift    = 5'(8'd132 - entry[30:23]);
+    assign big      = entry[30:23] >= 8'd132;
+    assign tiny     = entry[30:23] < 8'd107;
+    assign shifted  = (big || tiny) ? 50'd0 : ({1'b1, entry[22:0], 26'd0} >> shift);
+    assign quotient = shifted[49:26];
+    assign round_up = shifted[25] && ((|shifted[24:0]) || quotient[0]);
+    assign frame_large[n] = big || (quotient[23:19] != 5'd0) || ((&quotient[18:0]) && round_up);
+    assign frame_value[n] = (quotient[19:0] ^ {20{entry[31]}}) + {19'd0, entry[31] ^ round_up};
+  end
+
+  // screening: an exponent of 255 in any of the 25 floating point fields
+  logic [24:0] field_special;
+
+  for (genvar n = 0; n < 25; n++) begin : g_screen
+    assign field_special[n] = &rec_data[32 * n + 23 +: 8];
+  end
+
+  logic [11:0] difference_overflow;
+
+  for (genvar n = 0; n < 12; n++) begin : g_overflow
+    assign difference_overflow[n] = difference[n][32];
+  end
+
+  // output register
+  logic output_clk;
+
+  ciu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int n = 0; n < 12; n++) begin
+      aligned_points[20 * n +: 20] <= aligned_value[n];
+    end
+    for (int i = 0; i < 4; i++) begin
+      aligned_radii[20 * i +: 20] <= aligned_value[12 + i];
+    end
+    for (int n = 0; n < 6; n++) begin
+      aligned_frame[20 * n +: 20] <= frame_value[n];
+    end
+    aligned_tag     <= rec_data[831:800];
+    aligned_invalid <= (|field_special) || (|difference_overflow) || (|frame_large);
+  end
+
+endmodule
