@@ -197,13 +197,12 @@ def root_record(tag, start, depth, kind, last, coefficient):
             | start << 32 | (tag & 0xFFFFFFFF))
 
 
-def search(b, tag=0):
-    """Interval search of one polynomial.
+def walk(b):
+    """Depth-first, left-first search without the bound checks.
 
-    Returns (records, splits, deepest stack). Records are 64-bit integers in
-    output order with the last bit set on the final one.
+    Returns (found, splits, deepest stack), found holding (start, depth,
+    kind, coefficient) in output order.
     """
-    assert len(b) == 7 and all(COEF_MIN <= value <= COEF_MAX for value in b)
     found = []
     splits = 0
     deepest = 0
@@ -245,7 +244,17 @@ def search(b, tag=0):
                 break
     if not found:
         found.append((0, 0, KIND_NONE, b[0]))
+    return found, splits, deepest
 
+
+def search(b, tag=0):
+    """Interval search of one polynomial.
+
+    Returns (records, splits, deepest stack). Records are 64-bit integers in
+    output order with the last bit set on the final one.
+    """
+    assert len(b) == 7 and all(COEF_MIN <= value <= COEF_MAX for value in b)
+    found, splits, deepest = walk(b)
     assert splits <= MAX_SPLITS and splits % 2 == 0
     assert len(found) <= MAX_RECORDS
     assert deepest <= MAX_STACK

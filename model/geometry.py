@@ -118,12 +118,12 @@ def grazing_curve(rng, zeros, hit_share, depth_low, depth_high, slope_low=1.0, s
     return points, [1.0] * 4
 
 
-def crossing_curve(rng, offset, length, bend, depth):
+def crossing_curve(rng, offset, length, bend, depth, centre_low=0.25, centre_high=0.75):
     """Nearly straight hair crossing the ray at lateral offset, r = 1."""
     angle = rng.uniform(0.0, 2.0 * math.pi)
     along = (math.cos(angle), math.sin(angle))
     normal = (-along[1], along[0])
-    centre = rng.uniform(0.25, 0.75)
+    centre = rng.uniform(centre_low, centre_high)
     tilt = rng.uniform(-0.5, 0.5) * length
     points = []
     for i in range(4):
