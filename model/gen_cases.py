@@ -341,7 +341,7 @@ def directed_tests():
         points, radii = geometry.grazing_curve(rng, 3, 0.0, 4.5, 6.3, 1.5, 3.0)
         record = geometry.record_from_local((0.0, 0.0, 0.0), geometry.random_frame(rng),
                                             points, radii, 0)
-        found, splits, deepest = kinds_of(record)
+        _, splits, _ = kinds_of(record)
         if splits in wanted:
             wanted.discard(splits)
             add("graze3_%d_splits" % splits, record)
@@ -351,7 +351,7 @@ def directed_tests():
 
 def check_directed(tests):
     by_name = {}
-    for index, (record, name) in enumerate(tests):
+    for record, name in tests:
         by_name[name] = model.run_test(record)
     kind = {name: model.unpack_root(result[0][0])["kind"] for name, result in by_name.items()}
     expect_invalid = [name for name in kind if name.startswith(("inf_", "nan_", "neg_inf"))]
