@@ -362,7 +362,7 @@ module ciu_split #(
       end
     end
 
-    // test fields
+    // tag and first coefficient of the test
     ciu_clock_gate u_test_gate (
       .clk         (clk),
       .enable      (take_here[c] || !rst_n),
