@@ -35,6 +35,8 @@ module ciu_dispatch #(
   logic                 second_beat;
   logic                 order_full;
   logic                 start;
+  logic                 returned_q;
+  logic [TILE_BITS-1:0] returned_tile_q;
 
   // round robin from the tile after the last one chosen
   always_comb begin
@@ -54,7 +56,19 @@ module ciu_dispatch #(
     end
   end
 
+  // the order FIFO write of a record falls in its second beat, before the next start can test full
   assign start = record_valid && !second_beat && (eligible != '0) && !order_full;
+
+  // tests returned, registered to keep the return unit's pull decision off the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_q <= 1'b0;
+      returned_tile_q <= '0;
+    end else begin
+      returned_q <= test_returned;
+      returned_tile_q <= returned_tile;
+    end
+  end
 
   // beat 1 follows beat 0 in the next cycle, to the same tile
   always_ff @(posedge clk) begin
@@ -85,7 +99,7 @@ module ciu_dispatch #(
     end
   end
 
-  // tile order for the return unit
+  // tile order for the return unit, written with the second beat from registers
   ciu_flop_fifo #(
     .WIDTH (TILE_BITS),
     .DEPTH (ORDER_DEPTH)
@@ -93,8 +107,8 @@ module ciu_dispatch #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .write      (start),
-    .write_data (choice),
+    .write      (second_beat),
+    .write_data (target_tile),
     .read       (order_read),
     .valid      (order_valid),
     .full       (order_full),
@@ -113,7 +127,7 @@ module ciu_dispatch #(
     logic                         drained;
 
     assign taken = start && choice == TILE_BITS'(t);
-    assign returned = test_returned && returned_tile == TILE_BITS'(t);
+    assign returned = returned_q && returned_tile_q == TILE_BITS'(t);
 
     // a full credit count also means that no beat is on its way to the tile
     assign drained = credit == 2'd2 && outstanding == '0;

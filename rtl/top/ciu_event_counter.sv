@@ -9,11 +9,21 @@ module ciu_event_counter #(
   output logic [WIDTH-1:0]      count
 );
 
-  logic counter_clk;
+  logic [STEP_WIDTH-1:0] step_q;
+  logic                  counter_clk;
+
+  // events are counted one cycle late, so that the carry chain starts at a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q <= '0;
+    end else begin
+      step_q <= step;
+    end
+  end
 
   ciu_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((step != '0) || !rst_n),
+    .enable      ((step_q != '0) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
@@ -22,7 +32,7 @@ module ciu_event_counter #(
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + WIDTH'(step);
+      count <= count + WIDTH'(step_q);
     end
   end
 

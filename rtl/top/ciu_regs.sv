@@ -168,7 +168,7 @@ module ciu_regs #(
   end
 
   // counter value, taken once the acknowledge is seen
-  assign capture = waiting && request && acknowledge_seen && !compute_reset_seen;
+  assign capture = waiting && request && acknowledge_seen;
 
   ciu_clock_gate u_read_data_gate (
     .clk         (hclk),

@@ -1,7 +1,7 @@
 module ciu_return #(
   parameter int TILES = 12,
   parameter int TILE_BITS = $clog2(TILES),
-  parameter int COUNT_DEPTH = 12,
+  parameter int COUNT_DEPTH = 16,
   parameter int OUTPUT_DEPTH = 12
 ) (
   input  logic                  clk,
@@ -42,6 +42,14 @@ module ciu_return #(
   logic                  finishing;
   logic                  take_next;
   logic                  popped;
+  logic                  popped_q;
+  logic                  output_free;
+  logic                  output_load;
+  logic                  bypass;
+  logic                  buffer_valid;
+  logic                  buffer_read;
+  logic [63:0]           buffer_head;
+  logic                  output_clk;
   logic [1:0]            kind;
 
   // record counts of finished tests, one FIFO per tile
@@ -65,7 +73,8 @@ module ciu_return #(
     assign root_pull[t] = pull && current_tile == TILE_BITS'(t);
   end
 
-  // a pull is granted only with an output slot for every record in flight
+  // a pull is granted only with an output slot for every record in flight;
+  // slots are freed one cycle after the record leaves, to keep root_ready off this path
   assign pull = current_valid && reserved != OUTPUT_SLOTS;
   assign finishing = pull && remaining == 3'd1;
   assign take_next = (!current_valid || finishing) && next_valid && count_valid[next_tile];
@@ -97,30 +106,56 @@ module ciu_return #(
         remaining <= remaining - 1'b1;
       end
 
-      reserved <= reserved + RESERVED_WIDTH'(pull) - RESERVED_WIDTH'(popped);
+      reserved <= reserved + RESERVED_WIDTH'(pull) - RESERVED_WIDTH'(popped_q);
     end
   end
 
   assign test_returned = finishing;
   assign returned_tile = current_tile;
 
-  // output FIFO
+  // output register, refilled from the FIFO behind it
+  assign popped = root_valid && root_ready;
+  assign output_free = !root_valid || popped;
+  assign buffer_read = output_free && buffer_valid;
+  assign bypass = output_free && !buffer_valid && return_valid;
+  assign output_load = buffer_read || bypass;
+
   ciu_flop_fifo #(
     .WIDTH (64),
-    .DEPTH (OUTPUT_DEPTH)
+    .DEPTH (OUTPUT_DEPTH - 1)
   ) u_output (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .write      (return_valid),
+    .write      (return_valid && !bypass),
     .write_data (return_data),
-    .read       (popped),
-    .valid      (root_valid),
+    .read       (buffer_read),
+    .valid      (buffer_valid),
     .full       (),
-    .read_data  (root_data)
+    .read_data  (buffer_head)
   );
 
-  assign popped = root_valid && root_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_valid <= 1'b0;
+      popped_q <= 1'b0;
+    end else begin
+      root_valid <= output_load || !output_free;
+      popped_q <= popped;
+    end
+  end
+
+  ciu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    root_data <= buffer_valid ? buffer_head : return_data;
+  end
+
   assign kind = root_data[42:41];
 
   // returned records by kind

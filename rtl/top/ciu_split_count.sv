@@ -16,9 +16,8 @@ module ciu_split_count #(
   logic [HALF_WIDTH-1:0] north_count;
   logic [HALF_WIDTH-1:0] south_sum;
   logic [HALF_WIDTH-1:0] north_sum;
-  logic [SUM_WIDTH-1:0]  total;
 
-  // population count in two halves, then their sum
+  // population count in two halves; the counter adds them in its own input stage
   always_comb begin
     south_count = '0;
     north_count = '0;
@@ -32,11 +31,9 @@ module ciu_split_count #(
     if (!rst_n) begin
       south_sum <= '0;
       north_sum <= '0;
-      total <= '0;
     end else begin
       south_sum <= south_count;
       north_sum <= north_count;
-      total <= SUM_WIDTH'(south_sum) + SUM_WIDTH'(north_sum);
     end
   end
 
@@ -47,7 +44,7 @@ module ciu_split_count #(
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .step    (total),
+    .step    (SUM_WIDTH'(south_sum) + SUM_WIDTH'(north_sum)),
     .count   (splits)
   );
 

@@ -55,7 +55,7 @@ module ciu_top (
   logic [TILES-1:0]      pull;
   logic [TILES-1:0]      west_pull;
   logic [TILES-1:0]      mid_pull;
-  logic                  west_reset_n;
+  logic                  spine_rst_n;
   logic [1:0]            tile_reset_n;
 
   // tile pins
@@ -142,7 +142,7 @@ module ciu_top (
     .WIDTH (417)
   ) u_west_beat (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (spine_rst_n),
     .scan_en (scan_en),
     .load    (beat_send),
     .d       ({beat_index, beat_data}),
@@ -153,7 +153,7 @@ module ciu_top (
     .WIDTH (417)
   ) u_mid_beat (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (spine_rst_n),
     .scan_en (scan_en),
     .load    ((west_valid & EAST) != '0),
     .d       (west_beat),
@@ -164,7 +164,7 @@ module ciu_top (
     .WIDTH (TILES)
   ) u_west_valid (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (spine_rst_n),
     .d     (beat_target),
     .q     (west_valid)
   );
@@ -175,7 +175,7 @@ module ciu_top (
     .RESET_VALUE ('1)
   ) u_west_enable (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (spine_rst_n),
     .d     (enable_pin),
     .q     (west_enable)
   );
@@ -185,7 +185,7 @@ module ciu_top (
     .WIDTH (TILES)
   ) u_west_pull (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (spine_rst_n),
     .d     (pull),
     .q     (west_pull)
   );
@@ -194,27 +194,28 @@ module ciu_top (
     .WIDTH (TILES)
   ) u_mid_pull (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (spine_rst_n),
     .d     (west_pull),
     .q     (mid_pull)
   );
 
-  // tile reset, released through two stages: one at the west end, then one for each half of the spine
+  // the spine and the tiles take the reset through a register at the west end;
+  // the tiles get a second one in each half of the spine, so every tile leaves reset in the same cycle
   ciu_spine_stage #(
     .WIDTH (1)
-  ) u_west_reset (
+  ) u_spine_reset (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (1'b1),
-    .q     (west_reset_n)
+    .q     (spine_rst_n)
   );
 
   ciu_spine_stage #(
     .WIDTH (2)
   ) u_tile_reset (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({2{west_reset_n}}),
+    .rst_n (spine_rst_n),
+    .d     (2'b11),
     .q     (tile_reset_n)
   );
 
@@ -229,7 +230,7 @@ module ciu_top (
         .RESET_VALUE (2'b01)
       ) u_mid_control (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (spine_rst_n),
         .d     ({west_valid[t], west_enable[t]}),
         .q     ({mid_valid, mid_enable})
       );
@@ -504,7 +505,7 @@ module ciu_top (
       .WIDTH (6)
     ) u_column (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (spine_rst_n),
       .d     (tile_status[t]),
       .q     (column_status[t])
     );
@@ -514,7 +515,7 @@ module ciu_top (
         .WIDTH (6)
       ) u_mid (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (spine_rst_n),
         .d     (column_status[t]),
         .q     (mid_status[t])
       );
@@ -526,7 +527,7 @@ module ciu_top (
       .WIDTH (6)
     ) u_west (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (spine_rst_n),
       .d     (mid_status[t]),
       .q     (west_status[t])
     );
@@ -553,7 +554,7 @@ module ciu_top (
       .WIDTH (1)
     ) u_valid (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (spine_rst_n),
       .d     (pair_valid),
       .q     (column_valid[c])
     );
@@ -562,7 +563,7 @@ module ciu_top (
       .WIDTH (64)
     ) u_data (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (spine_rst_n),
       .scan_en (scan_en),
       .load    (pair_valid),
       .d       (pair_data),
@@ -592,7 +593,7 @@ module ciu_top (
     .WIDTH (2)
   ) u_group_valid (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (spine_rst_n),
     .d     ({east_join_valid, west_join_valid}),
     .q     ({east_group_valid, west_group_valid})
   );
@@ -601,7 +602,7 @@ module ciu_top (
     .WIDTH (64)
   ) u_west_group (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (spine_rst_n),
     .scan_en (scan_en),
     .load    (west_join_valid),
     .d       (west_join_data),
@@ -612,7 +613,7 @@ module ciu_top (
     .WIDTH (64)
   ) u_east_group (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (spine_rst_n),
     .scan_en (scan_en),
     .load    (east_join_valid),
     .d       (east_join_data),
@@ -625,7 +626,7 @@ module ciu_top (
     .WIDTH (1)
   ) u_return_valid (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (spine_rst_n),
     .d     (west_group_valid || east_group_valid),
     .q     (return_valid)
   );
@@ -634,7 +635,7 @@ module ciu_top (
     .WIDTH (64)
   ) u_return_data (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (spine_rst_n),
     .scan_en (scan_en),
     .load    (west_group_valid || east_group_valid),
     .d       (final_join_data),
@@ -644,7 +645,7 @@ module ciu_top (
   ciu_return #(
     .TILES        (TILES),
     .TILE_BITS    (TILE_BITS),
-    .COUNT_DEPTH  (12),
+    .COUNT_DEPTH  (16),
     .OUTPUT_DEPTH (12)
   ) u_return (
     .clk           (clk),
