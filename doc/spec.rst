@@ -82,7 +82,7 @@ Input screening
 ~~~~~~~~~~~~~~~
 
 A field whose exponent is 0 is read as zero of its sign (denormals are flushed).
-A record with an exponent of 255 (infinity or NaN) in any of its 26 floating
+A record with an exponent of 255 (infinity or NaN) in any of its 25 floating
 point fields is invalid. The tag is not screened.
 
 Origin subtraction
@@ -228,9 +228,16 @@ Precision
 ~~~~~~~~~
 
 The model is exact by definition. Against a float64 evaluation of f, the
-alignment's resolution is 2^-17 of the largest ``|D|`` or ``|r|``. The smallest radius
-to distance ratio at which the unit's root intervals agree with float64 is
-given with the workload in the verification plan.
+alignment's step is 2^(E-144), between 2^-18 and 2^-17 of the largest ``|D|``
+or ``|r|``. Root intervals agree with a float64 evaluation of f whenever the
+radius is at least 1/64 of the distance ``|P - O|`` of the segment from the
+ray origin. Agreement here means that every float64 sign change of f, sampled
+on a grid of 4,096 steps, falls in a root interval (one change each) or a
+cluster interval, within 2^-10 in t. The traversal unit keeps this ratio by
+moving the origin close to the segment. Below it, roots can land on the wrong
+side of an interval boundary by about 0.001 to 0.003 in t. The figure comes
+from the model's statistics script over 2,000 clean cases for each power of
+two from 2^-3 to 2^-12, all of which agreed down to 2^-6.
 
 Tile
 ----
@@ -268,6 +275,11 @@ three apart.
 Contexts take tests in the order in which the polynomial queue delivers them.
 When both are idle, context 0 takes the next test. A context that finishes
 starts its next test at once, whatever the state of the other context's tests.
+
+Each context writes its records to its own result FIFO, which holds at least
+six records, so that a six-record test always completes. A context starts a
+test only while its FIFO has room for six more records. The FIFO depth (8 in
+the present RTL) is set from the workload run.
 
 Receipt order and pulls
 ~~~~~~~~~~~~~~~~~~~~~~~
