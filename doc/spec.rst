@@ -273,13 +273,22 @@ cycle in which a split issues, and never in two cycles of one context less than
 three apart.
 
 Contexts take tests in the order in which the polynomial queue delivers them.
-When both are idle, context 0 takes the next test. A context that finishes
-starts its next test at once, whatever the state of the other context's tests.
+The split unit moves the queue's oldest polynomial into a register of its own
+as soon as that register is free, and the test waits there for a context. When
+both contexts are idle and have room for the test, context 0 takes it. A
+context that finishes starts its next test at once, whatever the state of the
+other context's tests.
 
 Each context writes its records to its own result FIFO, which holds at least
-six records, so that a six-record test always completes. A context starts a
-test only while its FIFO has room for six more records. The FIFO depth (8 in
-the present RTL) is set from the workload run.
+six records, so that a six-record test always completes. A context holds back
+its newest record until it knows whether another follows. It starts a test
+only while its FIFO, counting the record held back, has room for every record
+that the test can write: one for a test without a split, and otherwise as many
+as the polynomial has sign changes. No test writes more, because the two halves
+of a split never carry more sign changes than their parent. A started test
+therefore never waits for room, and the three-cycle recurrence holds whatever
+the output does. The FIFO depth (8 in the present RTL) is set from the
+workload run.
 
 Receipt order and pulls
 ~~~~~~~~~~~~~~~~~~~~~~~
