@@ -24,8 +24,7 @@ module ciu_root_out #(
   output logic [2:0]           root_count
 );
 
-  // context of each test in receipt order; tests wait to be announced, then
-  // stay until their last record is pulled
+  // context of each test in receipt order, kept until its last record is pulled
   logic [ORDER_DEPTH-1:0] order;
   logic [ORDER_DEPTH-1:0] write_select;
   logic [ORDER_DEPTH-1:0] announce_select;
