@@ -41,5 +41,5 @@ read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
 report_results
-write_netlist $out/synth.v
+write_netlist $out/$top.v
 write_register_record $out/registers.txt

@@ -7,11 +7,11 @@ TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
 
 # $(call synthesize,TOP,BUILD_DIR,SDC,RTL_FILES[,MACRO_LIBS,BLACKBOX])
 define synthesize
-	@mkdir -p $(2)/logs
+	@mkdir -p $(2)
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOX='$(6)' \
-	  gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/logs/synth.log 2>&1 \
-	  || { tail -20 $(2)/logs/synth.log; exit 1; }
-	@grep -A3 'FLOW-040' $(2)/logs/synth.log | head -4
+	  gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[02]' $(2)/synth.log
 endef
 
 # $(call layout,SCRIPT,BUILD_DIR,LOG_NAME)
