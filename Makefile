@@ -1,0 +1,54 @@
+THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+TILE := build/ciu_tile
+TOP := build/ciu_top
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL := $(call design_files,designs/ciu_tile.json)
+TOP_RTL := $(call design_files,designs/ciu_top.json)
+FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
+
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+
+all: tile top
+
+# Stages start again when the content of their inputs changes, not their dates: each stamp holds the sums
+# of its inputs and is rewritten only when they differ.
+# $(call stamp,STAMP,FILES,WORDS)
+define stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# tile
+tile: tile-clock tile-views
+tile-synth: $(TILE)/synth/ciu_tile.v
+tile-floorplan: $(TILE)/1_floorplan.odb
+tile-place: $(TILE)/2_place.odb
+tile-clock: $(TILE)/3_clock.odb
+tile-views: $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_ss.lib $(TILE)/ciu_tile_ff.lib
+
+$(eval $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) constraints/ciu_tile_func.sdc tools/synth.tcl,$(THREADS)))
+$(TILE)/synth/ciu_tile.v: $(TILE)/stamps/synth
+	$(call synthesize,ciu_tile,$(TILE)/synth,constraints/ciu_tile_func.sdc,$(TILE_RTL))
+
+$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/floorplan.tcl,$(THREADS)))
+$(TILE)/1_floorplan.odb: $(TILE)/synth/ciu_tile.v $(TILE)/stamps/floorplan
+	$(call layout,flow/ciu_tile/floorplan.tcl,$(TILE),floorplan)
+
+$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/place.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
+$(TILE)/2_place.odb: $(TILE)/1_floorplan.odb $(TILE)/stamps/place
+	$(call layout,flow/ciu_tile/place.tcl,$(TILE),place)
+
+$(eval $(call stamp,$(TILE)/stamps/clock,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/clock.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
+$(TILE)/3_clock.odb: $(TILE)/2_place.odb $(TILE)/stamps/clock
+	$(call layout,flow/ciu_tile/clock.tcl,$(TILE),clock)
+
+clean-tile:
+	rm -rf $(TILE)
+
+FORCE:

@@ -1,0 +1,107 @@
+# constraints are read with every object query recorded, so that one that matches nothing fails the stage
+set unmatched_queries {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query sdc_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [sdc_QUERY {*}$args]
+    if {[llength $found] == 0} {
+      lappend ::unmatched_queries [concat QUERY $args]
+    }
+    return $found
+  }]
+}
+
+proc check_failed {what} {
+  lappend ::failed_checks $what
+  puts "check failed: $what"
+}
+
+proc check_queries {} {
+  foreach query $::unmatched_queries {
+    check_failed "constraint matches nothing: $query"
+  }
+}
+
+proc check_constraints {stage} {
+  global build_dir
+  set report $build_dir/reports/$stage.check_setup
+  check_setup -verbose > $report
+  set in [open $report]
+  set text [string trim [read $in]]
+  close $in
+  if {$text ne ""} {
+    check_failed "constraints leave gaps ($report):\n$text"
+  }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    check_failed "$open supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      check_failed "supply net $net: $message"
+    }
+  }
+}
+
+# macros lie inside the core, on the placement grid, in an allowed orientation, and apart
+proc check_macros {orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[lindex [$block getRows] 0] getSpacing]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      check_failed "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      check_failed "macro $name leaves the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+      check_failed "macro $name is off the placement grid"
+    }
+    if {[lsearch -exact $orientations [$inst getOrient]] < 0} {
+      check_failed "macro $name has orientation [$inst getOrient]"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        check_failed "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+}
+
+proc check_placed {} {
+  if {[catch {check_placement -verbose} message]} {
+    check_failed "placement: $message"
+  }
+}
+
+proc finish_checks {} {
+  if {[info exists ::failed_checks] && [llength $::failed_checks] > 0} {
+    error "[llength $::failed_checks] stage checks failed"
+  }
+  puts "stage checks passed"
+}

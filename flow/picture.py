@@ -1,0 +1,134 @@
+"""Placement picture of a DEF: cells as boxes coloured by the group whose pattern their name matches."""
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+COLOURS = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6, 0xbfef45, 0xfabed4, 0x469990]
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for name in lef_files:
+        master = None
+        with open(name) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(name):
+    units = 1000
+    die = None
+    cells = []
+    pins = []
+    section = None
+    statement = ""
+    with open(name) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
+                die = [number / units for number in numbers[:4]]
+            elif words[0] in ("COMPONENTS", "PINS") and section is None:
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section:
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    parse_statement(section, statement, units, cells, pins)
+                    statement = ""
+    return die, cells, pins
+
+
+def parse_statement(section, statement, units, cells, pins):
+    placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+    words = statement.split()
+    if section == "COMPONENTS" and placed:
+        cells.append((words[1], words[2], int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4)))
+    elif section == "PINS" and placed:
+        pins.append((int(placed.group(2)) / units, int(placed.group(3)) / units))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--group", nargs="*", default=[], help="NAME=REGEX, in order of precedence")
+    parser.add_argument("--skip", default="^(TAP|FILLER|DECAP)", help="masters left out")
+    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    die, cells, pins = read_def(args.def_file)
+    groups = [(name, re.compile(pattern)) for name, pattern in (item.split("=", 1) for item in args.group)]
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    layers = [layout.layer(index + 1, 0) for index in range(len(groups) + 4)]
+    other, macro, outline, pin = len(groups), len(groups) + 1, len(groups) + 2, len(groups) + 3
+    edge = (die[2] - die[0]) / 1000
+    left, bottom, right, top_edge = die
+    for frame in ((left, bottom, right, bottom + edge), (left, top_edge - edge, right, top_edge),
+                  (left, bottom, left + edge, top_edge), (right - edge, bottom, right, top_edge)):
+        top.shapes(layers[outline]).insert(db.DBox(*frame))
+
+    skip = re.compile(args.skip)
+    for name, master, x, y, orient in cells:
+        if master not in sizes or skip.search(master):
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(x, y, x + width, y + height)
+        plain = name.replace("\\", "")
+        layer = other
+        if width > 20:
+            layer = macro
+        for index, (_, pattern) in enumerate(groups):
+            if pattern.search(plain):
+                layer = index
+                break
+        top.shapes(layers[layer]).insert(box)
+    mark = (die[2] - die[0]) / 400
+    for x, y in pins:
+        top.shapes(layers[pin]).insert(db.DBox(x - mark, y - mark, x + mark, y + mark))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    styles = [COLOURS[i % len(COLOURS)] for i in range(len(groups))] + [0xc8c8c8, 0x404040, 0x000000, 0x000000]
+    hollow = (macro,)
+    for number, colour in enumerate(styles):
+        node = lay.LayerPropertiesNode()
+        node.source = f"{number + 1}/0@1"
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 1 if number in hollow else 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+    view.zoom_fit()
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.out, args.width, max(height, 100))
+    for name, _ in groups:
+        print(f"{name}: {COLOURS[[g[0] for g in groups].index(name) % len(COLOURS)]:06x}")
+
+
+if __name__ == "__main__":
+    main()
