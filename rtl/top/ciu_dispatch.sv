@@ -123,13 +123,16 @@ module ciu_dispatch #(
     logic [3:0]                   wake_count;
     logic                         pin;
     logic                         taken;
+    logic                         sent;
     logic                         returned;
     logic                         drained;
 
     assign taken = start && choice == TILE_BITS'(t);
+    assign sent = second_beat && target_tile == TILE_BITS'(t);
     assign returned = returned_q && returned_tile_q == TILE_BITS'(t);
 
-    // a full credit count also means that no beat is on its way to the tile
+    // a test counts as outstanding from its second beat; until then the missing credit keeps the tile
+    // from draining, and a full credit count also means that no beat is on its way to it
     assign drained = credit == 2'd2 && outstanding == '0;
     assign eligible[t] = tile_enable[t] && pin && wake_count == 4'(WAKE_CYCLES) && credit != 2'd0;
 
@@ -139,7 +142,11 @@ module ciu_dispatch #(
         outstanding <= '0;
       end else begin
         credit <= credit + {1'b0, credit_return[t]} - {1'b0, taken};
-        outstanding <= outstanding + OUTSTANDING_WIDTH'(taken) - OUTSTANDING_WIDTH'(returned);
+        if (sent && !returned) begin
+          outstanding <= outstanding + 1'b1;
+        end else if (returned && !sent) begin
+          outstanding <= outstanding - 1'b1;
+        end
       end
     end
 

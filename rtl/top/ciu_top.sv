@@ -117,7 +117,7 @@ module ciu_top (
   ciu_dispatch #(
     .TILES       (TILES),
     .TILE_BITS   (TILE_BITS),
-    .ORDER_DEPTH (64)
+    .ORDER_DEPTH (128)
   ) u_dispatch (
     .clk           (clk),
     .rst_n         (rst_n),
