@@ -25,7 +25,7 @@ $(1): FORCE
 endef
 
 # tile
-tile: tile-clock tile-views
+tile: tile-clock
 tile-synth: $(TILE)/synth/ciu_tile.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-place: $(TILE)/2_place.odb

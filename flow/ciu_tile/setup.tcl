@@ -16,5 +16,5 @@ set supply_pin_layer M6
 read_libraries {ss ff}
 
 # cells
-# the weakest cells and the scan and gate cells stay out of repair, as in synthesis
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+# the weakest cells and the scan cells stay out of repair; clock gates may be sized
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
