@@ -287,8 +287,11 @@ that the test can write: one for a test without a split, and otherwise as many
 as the polynomial has sign changes. No test writes more, because the two halves
 of a split never carry more sign changes than their parent. A started test
 therefore never waits for room, and the three-cycle recurrence holds whatever
-the output does. The FIFO depth (8 in the present RTL) is set from the
-workload run.
+the output does. Each result FIFO holds 10 records. A one-tile run of the
+workload gave 0.0316 tests a cycle at a depth of 8 and 0.0327 at 10, against
+0.0329 at 12 where the loop itself is the limit, so 10 is used. A tile can
+then hold up to 20 finished tests, and the top's count FIFO for each tile is
+20 deep.
 
 Receipt order and pulls
 ~~~~~~~~~~~~~~~~~~~~~~~
