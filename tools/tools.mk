@@ -14,10 +14,10 @@ define synthesize
 	@grep -E 'FLOW-04[02]' $(2)/synth.log
 endef
 
-# $(call layout,SCRIPT,BUILD_DIR,LOG_NAME)
+# $(call layout,SCRIPT,BUILD_DIR,LOG_NAME[,ENVIRONMENT])
 define layout
 	@mkdir -p $(2)/logs
-	BUILD_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(4) BUILD_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  laypnr -exit -no_init -threads $(THREADS) -log $(2)/logs/$(3).log $(1) > /dev/null 2>&1 \
 	  || { grep -E '^(Error|\[ERROR|check failed)' $(2)/logs/$(3).log | tail -20; exit 1; }
 	@grep -E '^[0-9]_[a-z]+ wns|^stage checks' $(2)/logs/$(3).log || true
