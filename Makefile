@@ -25,12 +25,12 @@ $(1): FORCE
 endef
 
 # tile
-tile: tile-clock
+tile: tile-clock tile-views
 tile-synth: $(TILE)/synth/ciu_tile.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-place: $(TILE)/2_place.odb
 tile-clock: $(TILE)/3_clock.odb
-tile-views: $(TILE)/ciu_tile.lef $(TILE)/ciu_tile_ss.lib $(TILE)/ciu_tile_ff.lib
+tile-views: $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 
 $(eval $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) constraints/ciu_tile_func.sdc tools/synth.tcl,$(THREADS)))
 $(TILE)/synth/ciu_tile.v: $(TILE)/stamps/synth
@@ -47,6 +47,12 @@ $(TILE)/2_place.odb: $(TILE)/1_floorplan.odb $(TILE)/stamps/place
 $(eval $(call stamp,$(TILE)/stamps/clock,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/clock.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
 $(TILE)/3_clock.odb: $(TILE)/2_place.odb $(TILE)/stamps/clock
 	$(call layout,flow/ciu_tile/clock.tcl,$(TILE),clock)
+
+$(eval $(call stamp,$(TILE)/stamps/views,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/views.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
+$(TILE)/views/ciu_tile_%.lib: $(TILE)/3_clock.odb $(TILE)/stamps/views
+	$(call layout,flow/ciu_tile/views.tcl,$(TILE),views_$*,VIEW_CORNER=$(shell echo $* | tr A-Z a-z))
+$(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
+	test -f $@
 
 clean-tile:
 	rm -rf $(TILE)

@@ -13,7 +13,11 @@ set clock_layers M4-M6
 set pin_layer M5
 set supply_pin_layer M6
 
-read_libraries {ss ff}
+# timing views are written one corner a session
+if {![info exists corners]} {
+  set corners {ss ff}
+}
+read_libraries $corners
 
 # cells
 # the weakest cells and the scan cells stay out of repair; clock gates may be sized
