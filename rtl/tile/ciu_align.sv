@@ -18,9 +18,12 @@ module ciu_align (
     return (a > b) ? a : b;
   endfunction
 
-  // steps 0 to 5 issue the subtractions, 8 takes the shared exponent, 9 writes the output
+  // steps 0 to 5 issue the subtractions, 8 takes the shared exponent, 9 the rounding, 10 writes
+  // the output
   localparam int ISSUE_STEPS = 6;
-  localparam int OUTPUT_STEP = 9;
+  localparam int EXPONENT_STEP = 8;
+  localparam int ROUND_STEP = 9;
+  localparam int OUTPUT_STEP = 10;
 
   logic [3:0] step;
   logic       output_step;
@@ -218,7 +221,7 @@ module ciu_align (
     end
   end
 
-  // shared exponent
+  // shared exponent and the right shift of each value, taken in the exponent step
   logic [7:0] level1 [8];
   logic [7:0] level2 [4];
   logic [7:0] level3 [2];
@@ -234,54 +237,102 @@ module ciu_align (
     for (int n = 0; n < 2; n++) begin
       level3[n] = larger(level2[2 * n], level2[2 * n + 1]);
     end
+    shared_exponent = larger(level3[0], level3[1]);
   end
 
-  // loaded every cycle; its inputs hold from the exponent step to the output step
-  always_ff @(posedge clk) begin
-    shared_exponent <= larger(level3[0], level3[1]);
+  // a gap of 20 or more leaves less than a quarter of the last place, so it is kept as 20
+  logic [4:0] gap [16];
+  logic       gap_clk;
+
+  ciu_clock_gate u_gap_gate (
+    .clk         (clk),
+    .enable      (step == 4'(EXPONENT_STEP) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk) begin
+    for (int n = 0; n < 16; n++) begin
+      gap[n] <= (shared_exponent - value_exponent[n] >= 8'd20) ? 5'd20
+                : 5'(shared_exponent - value_exponent[n]);
+    end
+  end
+
+  // rounding of each aligned value: half of the last place and what lies below it
+  logic [23:0] significand [16];
+  logic [15:0] round_up;
+  logic        round_clk;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      significand[n] = (value_exponent[n] == 8'd0) ? 24'd0 : {1'b1, value_fraction[n]};
+    end
+  end
+
+  ciu_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (step == 4'(ROUND_STEP) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    for (int n = 0; n < 16; n++) begin
+      logic [26:0] shifted;
+      shifted = 27'({significand[n], 26'd0} >> (gap[n] + 5'd6));
+      round_up[n] <= (gap[n] != 5'd20) && shifted[25] && ((|shifted[24:0]) || shifted[26]);
+    end
   end
 
   // alignment to 20 bits, the sign applied after rounding
   logic [19:0] aligned_value [16];
 
   for (genvar n = 0; n < 16; n++) begin : g_value
-    logic [7:0]  gap;
-    logic [23:0] significand;
-    logic [43:0] shifted;
     logic [17:0] quotient;
-    logic        round_up;
 
-    assign gap         = shared_exponent - value_exponent[n];
-    assign significand = (value_exponent[n] == 8'd0) ? 24'd0 : {1'b1, value_fraction[n]};
-    assign shifted     = (gap >= 8'd20) ? 44'd0 : ({significand, 20'd0} >> gap[4:0]);
-    assign quotient    = shifted[43:26];
-    assign round_up    = shifted[25] && ((|shifted[24:0]) || quotient[0]);
+    assign quotient = (gap[n] == 5'd20) ? 18'd0 : 18'(significand[n] >> (gap[n] + 5'd6));
     assign aligned_value[n] = ({2'b00, quotient} ^ {20{value_sign[n]}})
-                              + {19'd0, value_sign[n] ^ round_up};
+                              + {19'd0, value_sign[n] ^ round_up[n]};
   end
 
-  // frame to 18 fraction bits
-  logic [19:0] frame_value [6];
+  // frame to 18 fraction bits: shift, rounding and range are taken in the exponent step
+  logic [4:0]  frame_shift [6];
+  logic [5:0]  frame_zero;
+  logic [5:0]  frame_round;
   logic [5:0]  frame_large;
+  logic [19:0] frame_value [6];
+
+  always_ff @(posedge gap_clk) begin
+    for (int n = 0; n < 6; n++) begin
+      logic [7:0]  exponent;
+      logic [22:0] fraction;
+      logic [26:0] shifted;
+      logic        big;
+      logic        tiny;
+      logic        round_bit;
+      exponent  = rec_data[608 + 32 * n + 23 +: 8];
+      fraction  = rec_data[608 + 32 * n +: 23];
+      big       = exponent >= 8'd128;
+      tiny      = exponent < 8'd107;
+      shifted   = 27'({1'b1, fraction, 26'd0} >> 5'(8'd132 - exponent));
+      round_bit = !big && !tiny && shifted[25] && ((|shifted[24:0]) || shifted[26]);
+      frame_shift[n] <= 5'(8'd132 - exponent);
+      frame_zero[n]  <= tiny;
+      frame_round[n] <= round_bit;
+      // 2^19 or more: an exponent of 128 and up, or 2^19 - 1 at exponent 127 that rounds up
+      frame_large[n] <= big || (exponent == 8'd127 && (&fraction[22:5]) && round_bit);
+    end
+  end
 
   for (genvar n = 0; n < 6; n++) begin : g_frame
-    logic [31:0] entry;
-    logic [4:0]  shift;
-    logic        big;
-    logic        tiny;
-    logic [49:0] shifted;
-    logic [23:0] quotient;
-    logic        round_up;
+    logic        sign;
+    logic [22:0] fraction;
+    logic [19:0] quotient;
 
-    assign entry    = rec_data[608 + 32 * n +: 32];
-    assign shift    = 5'(8'd132 - entry[30:23]);
-    assign big      = entry[30:23] >= 8'd132;
-    assign tiny     = entry[30:23] < 8'd107;
-    assign shifted  = (big || tiny) ? 50'd0 : ({1'b1, entry[22:0], 26'd0} >> shift);
-    assign quotient = shifted[49:26];
-    assign round_up = shifted[25] && ((|shifted[24:0]) || quotient[0]);
-    assign frame_large[n] = big || (quotient[23:19] != 5'd0) || ((&quotient[18:0]) && round_up);
-    assign frame_value[n] = (quotient[19:0] ^ {20{entry[31]}}) + {19'd0, entry[31] ^ round_up};
+    assign sign     = rec_data[608 + 32 * n + 31];
+    assign fraction = rec_data[608 + 32 * n +: 23];
+    assign quotient = frame_zero[n] ? 20'd0 : 20'({1'b1, fraction} >> frame_shift[n]);
+    assign frame_value[n] = (quotient ^ {20{sign}}) + {19'd0, sign ^ frame_round[n]};
   end
 
   // screening: an exponent of 255 in any of the 25 floating point fields

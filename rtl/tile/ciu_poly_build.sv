@@ -22,6 +22,7 @@ module ciu_poly_build #(
   // forms the products of the record in the live bank, which was projected in the period before.
   localparam int PERIOD = (54 + MAC_COUNT - 1) / MAC_COUNT;
   localparam int SLOT_WIDTH = $clog2(PERIOD);
+  localparam int SLOTS = 2 ** SLOT_WIDTH;
 
   // targets: 0 to 7 are u0, v0, u1, v1, u2, v2, u3, v3; 8 to 14 are the coefficients c0 to c6
   localparam int TARGETS = 15;
@@ -56,7 +57,7 @@ module ciu_poly_build #(
   localparam int RUNS = 8;
 
   typedef run_t [RUNS-1:0] run_list_t;
-  typedef operation_t [MAC_COUNT-1:0][PERIOD-1:0] schedule_t;
+  typedef operation_t [MAC_COUNT-1:0][SLOTS-1:0] schedule_t;
 
   localparam run_t NO_RUN = '0;
 

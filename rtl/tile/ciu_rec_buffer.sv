@@ -15,6 +15,7 @@ module ciu_rec_buffer (
   logic         beat_valid_q;
   logic         beat_index_q;
   logic [415:0] beat_data_q;
+  logic         pin_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -24,67 +25,93 @@ module ciu_rec_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register takes this tile's beats only, so it keeps the second beat of a record that
+  // waits behind the head: the next beat needs a credit, which comes after that record moved up.
+  ciu_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (beat_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     beat_index_q <= beat_index;
     beat_data_q  <= beat_data;
   end
 
-  // slot state
-  logic [1:0] slot_full;
-  logic       write_slot;
-  logic       read_slot;
+  // Complete records fill the slots from the head, and a record whose second beat is still to
+  // come sits behind them. The head is read directly, so a pop moves the tail record forward.
+  logic [1:0] complete;
+  logic       partial;
   logic       pop;
+  logic       tail_used;
+  logic       write_tail;
+  logic       beat_low;
+  logic       beat_high;
 
-  assign pop = rec_valid && rec_ready;
+  assign rec_valid  = complete != 2'd0;
+  assign pop        = rec_valid && rec_ready;
+  assign tail_used  = complete == 2'd2 || (complete == 2'd1 && partial);
+  assign write_tail = complete == 2'd1 && !pop;
+  assign beat_low   = beat_valid_q && !beat_index_q;
+  assign beat_high  = beat_valid_q && beat_index_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_full   <= 2'b00;
-      write_slot  <= 1'b0;
-      read_slot   <= 1'b0;
+      complete    <= 2'd0;
+      partial     <= 1'b0;
       beat_credit <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (beat_valid_q && beat_index_q && write_slot == s[0]) begin
-          slot_full[s] <= 1'b1;
-        end else if (pop && read_slot == s[0]) begin
-          slot_full[s] <= 1'b0;
-        end
-      end
-      if (beat_valid_q && beat_index_q) begin
-        write_slot <= !write_slot;
-      end
-      if (pop) begin
-        read_slot <= !read_slot;
+      complete <= complete - {1'b0, pop} + {1'b0, beat_high};
+      if (beat_valid_q) begin
+        partial <= !beat_index_q;
       end
       beat_credit <= pop;
     end
   end
 
-  // record slots, one clock gate for each half
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic         half_clk;
-      logic         half_load;
-      logic [415:0] half_data;
+  // head record and the low half of the tail record
+  logic         head_low_clk;
+  logic         head_high_clk;
+  logic         tail_low_clk;
+  logic [415:0] head_low;
+  logic [415:0] head_high;
+  logic [415:0] tail_low;
 
-      assign half_load = beat_valid_q && beat_index_q == h[0] && write_slot == s[0];
+  ciu_clock_gate u_head_low_gate (
+    .clk         (clk),
+    .enable      ((beat_low && !write_tail) || (pop && tail_used) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_low_clk)
+  );
 
-      ciu_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (half_load || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (half_clk)
-      );
+  ciu_clock_gate u_head_high_gate (
+    .clk         (clk),
+    .enable      ((beat_high && !write_tail) || (pop && tail_used) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_high_clk)
+  );
 
-      always_ff @(posedge half_clk) begin
-        half_data <= beat_data_q;
-      end
-    end
+  ciu_clock_gate u_tail_low_gate (
+    .clk         (clk),
+    .enable      ((beat_low && write_tail) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tail_low_clk)
+  );
+
+  // the choice leaves out the pop, since the head takes no beat without one while a record waits
+  always_ff @(posedge head_low_clk) begin
+    head_low <= (beat_low && complete != 2'd2) ? beat_data_q : tail_low;
   end
 
-  assign rec_valid = slot_full[read_slot];
-  assign rec_data  = read_slot ? {g_slot[1].g_half[1].half_data, g_slot[1].g_half[0].half_data}
-                               : {g_slot[0].g_half[1].half_data, g_slot[0].g_half[0].half_data};
+  always_ff @(posedge head_high_clk) begin
+    head_high <= beat_data_q;
+  end
+
+  always_ff @(posedge tail_low_clk) begin
+    tail_low <= beat_data_q;
+  end
+
+  assign rec_data = {head_high, head_low};
 
 endmodule
