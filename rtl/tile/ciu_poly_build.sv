@@ -241,15 +241,16 @@ module ciu_poly_build #(
   logic                  result_ready;
   logic                  pending;
   logic                  start;
-  logic                  poly_load;
+  logic                  result_taken;
 
   assign period_end    = active && slot == SLOT_WIDTH'(PERIOD - 1);
   assign pending       = (active && live_valid) || (|finish) || result_ready;
-  // a period that makes a result starts only if the one before can leave for the output register
+  // The coefficients go to the queue straight from their registers, so a period that sums new
+  // ones starts only while the queue has room for the result that is still on its way.
   assign start         = (!active || period_end) && aligned_valid
-                         && (!projected || !pending || !poly_valid);
+                         && (!projected || !pending || poly_ready);
   assign aligned_ready = start && projected;
-  assign poly_load     = result_ready && (!poly_valid || poly_ready);
+  assign result_taken  = result_ready && poly_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,7 +260,6 @@ module ciu_poly_build #(
       live_valid   <= 1'b0;
       finish       <= '0;
       result_ready <= 1'b0;
-      poly_valid   <= 1'b0;
     end else begin
       if (start) begin
         active <= 1'b1;
@@ -281,14 +281,8 @@ module ciu_poly_build #(
 
       if (finish[3]) begin
         result_ready <= 1'b1;
-      end else if (poly_load) begin
+      end else if (result_taken) begin
         result_ready <= 1'b0;
-      end
-
-      if (poly_load) begin
-        poly_valid <= 1'b1;
-      end else if (poly_ready) begin
-        poly_valid <= 1'b0;
       end
     end
   end
@@ -522,22 +516,14 @@ module ciu_poly_build #(
     end
   end
 
-  // output register
-  logic poly_clk;
+  assign poly_valid   = result_ready;
+  assign poly_tag     = result_tag;
+  assign poly_invalid = result_invalid;
 
-  ciu_clock_gate u_poly_gate (
-    .clk         (clk),
-    .enable      (poly_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (poly_clk)
-  );
-
-  always_ff @(posedge poly_clk) begin
+  always_comb begin
     for (int k = 0; k < 7; k++) begin
-      poly_coef[20 * k +: 20] <= normalised[k];
+      poly_coef[20 * k +: 20] = normalised[k];
     end
-    poly_tag     <= result_tag;
-    poly_invalid <= result_invalid;
   end
 
 endmodule
