@@ -7,7 +7,8 @@ TILE := build/ciu_tile
 TOP := build/ciu_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call design_files,designs/ciu_tile.json)
-TOP_RTL := $(call design_files,designs/ciu_top.json)
+# the top takes the tile as a hardened block, by its views
+TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
@@ -56,5 +57,26 @@ $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
 
 clean-tile:
 	rm -rf $(TILE)
+
+# top
+top: top-place
+top-synth: $(TOP)/synth/ciu_top.v
+top-floorplan: $(TOP)/1_floorplan.odb
+top-place: $(TOP)/2_place.odb
+
+$(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
+$(TOP)/synth/ciu_top.v: $(TOP)/stamps/synth $(TILE)/views/ciu_tile_SS.lib
+	$(call synthesize,ciu_top,$(TOP)/synth,constraints/ciu_top_func.sdc,$(TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
+
+$(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/floorplan.tcl,$(THREADS)))
+$(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/views/ciu_tile.lef
+	$(call layout,flow/ciu_top/floorplan.tcl,$(TOP),floorplan)
+
+$(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/place.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
+	$(call layout,flow/ciu_top/place.tcl,$(TOP),place)
+
+clean-top:
+	rm -rf $(TOP)
 
 FORCE:

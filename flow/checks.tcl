@@ -58,11 +58,12 @@ proc check_supplies {} {
   }
 }
 
-# macros lie inside the core, on the placement grid, in an allowed orientation, and apart
+# macros lie inside the core, on the manufacturing grid and the rows' pitch, in an allowed orientation,
+# and apart
 proc check_macros {orientations} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set site_width [[lindex [$block getRows] 0] getSpacing]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set macros {}
   foreach inst [$block getInsts] {
@@ -77,8 +78,8 @@ proc check_macros {orientations} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       check_failed "macro $name leaves the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
-      check_failed "macro $name is off the placement grid"
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+      check_failed "macro $name is off the grid"
     }
     if {[lsearch -exact $orientations [$inst getOrient]] < 0} {
       check_failed "macro $name has orientation [$inst getOrient]"

@@ -57,7 +57,7 @@ def parse_statement(section, statement, units, cells, pins):
     words = statement.split()
     if section == "COMPONENTS" and placed:
         cells.append((words[1], words[2], int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4)))
-    elif section == "PINS" and placed:
+    elif section == "PINS" and placed and "+ USE POWER" not in statement and "+ USE GROUND" not in statement:
         pins.append((int(placed.group(2)) / units, int(placed.group(3)) / units))
 
 

@@ -122,23 +122,52 @@ proc chain_order {flops band} {
   return $order
 }
 
-# stitches the scan flops by place into chains that end on a lockup latch
-proc stitch_scan_chains {chain_count lockup_master} {
+# the clock port behind a register, through clock gates and buffers
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+# stitches the scan flops of one clock by place into the given chains, each ended by a lockup latch
+proc stitch_scan_chains {chains clock lockup_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port $inst] eq $clock} {
       lappend flops [list $inst {*}[inst_centre $inst]]
     }
   }
   set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set chain_count [llength $chains]
+  for {set part 0} {$part < $chain_count} {incr part} {
+    set chain [lindex $chains $part]
+    set first [expr {$part * $total / $chain_count}]
+    set last [expr {($part + 1) * $total / $chain_count - 1}]
     set order [chain_order [lrange $flops $first $last] [expr {3 * $dbu}]]
+
+    # a synchroniser's first stage never ends a chain
+    if {[string match *stage1* [[lindex $order end] getName]]} {
+      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $order {
@@ -164,7 +193,7 @@ proc stitch_scan_chains {chain_count lockup_master} {
     lassign [inst_centre $tail] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
-    puts "scan: chain $chain holds [llength $order] flops"
+    puts "scan: chain $chain holds [llength $order] flops on $clock"
   }
   global_connect
 }

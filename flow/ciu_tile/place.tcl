@@ -18,7 +18,7 @@ place_bitslice
 global_placement -timing_driven -density 0.70
 
 # scan chains
-stitch_scan_chains 8 DLLx1_ASAP7_75t_L
+stitch_scan_chains {0 1 2 3 4 5 6 7} clk DLLx1_ASAP7_75t_L
 
 # repair and legalization
 estimate_parasitics -placement
