@@ -96,38 +96,36 @@ module ciu_align (
     end
 
     // order by magnitude, flushed operands compare as zero
-    logic [31:0] a;
-    logic [31:0] b;
-    logic [30:0] a_key;
-    logic [30:0] b_key;
+    logic [31:0] addend;
+    logic [30:0] minuend_key;
+    logic [30:0] addend_key;
     logic        swap;
     logic [31:0] x;
     logic [31:0] y;
     logic [7:0]  exponent_gap;
 
-    assign a     = minuend;
-    assign b     = {!subtrahend[31], subtrahend[30:0]};
-    assign a_key = (a[30:23] == 8'd0) ? 31'd0 : a[30:0];
-    assign b_key = (b[30:23] == 8'd0) ? 31'd0 : b[30:0];
-    assign swap  = b_key > a_key;
-    assign x     = swap ? b : a;
-    assign y     = swap ? a : b;
+    assign addend      = {!subtrahend[31], subtrahend[30:0]};
+    assign minuend_key = (minuend[30:23] == 8'd0) ? 31'd0 : minuend[30:0];
+    assign addend_key  = (addend[30:23] == 8'd0) ? 31'd0 : addend[30:0];
+    assign swap        = addend_key > minuend_key;
+    assign x           = swap ? addend : minuend;
+    assign y           = swap ? minuend : addend;
     assign exponent_gap = x[30:23] - y[30:23];
 
-    logic [7:0]  a_exponent;
-    logic [23:0] a_large;
-    logic [23:0] a_small;
-    logic [4:0]  a_shift;
-    logic        a_sign;
-    logic        a_subtract;
+    logic [7:0]  ordered_exponent;
+    logic [23:0] ordered_large;
+    logic [23:0] ordered_small;
+    logic [4:0]  ordered_shift;
+    logic        ordered_sign;
+    logic        ordered_subtract;
 
     always_ff @(posedge issue_clk) begin
-      a_exponent <= x[30:23];
-      a_large    <= (x[30:23] == 8'd0) ? 24'd0 : {1'b1, x[22:0]};
-      a_small    <= (y[30:23] == 8'd0) ? 24'd0 : {1'b1, y[22:0]};
-      a_shift    <= (exponent_gap > 8'd27) ? 5'd27 : exponent_gap[4:0];
-      a_sign     <= x[31];
-      a_subtract <= x[31] ^ y[31];
+      ordered_exponent <= x[30:23];
+      ordered_large    <= (x[30:23] == 8'd0) ? 24'd0 : {1'b1, x[22:0]};
+      ordered_small    <= (y[30:23] == 8'd0) ? 24'd0 : {1'b1, y[22:0]};
+      ordered_shift    <= (exponent_gap > 8'd27) ? 5'd27 : exponent_gap[4:0];
+      ordered_sign     <= x[31];
+      ordered_subtract <= x[31] ^ y[31];
     end
 
     // align the smaller operand with guard, round and sticky bits, then add
@@ -135,19 +133,19 @@ module ciu_align (
     logic [26:0] small_aligned;
     logic [27:0] sum;
 
-    assign small_wide    = {a_small, 3'b000, 27'd0} >> a_shift;
+    assign small_wide    = {ordered_small, 3'b000, 27'd0} >> ordered_shift;
     assign small_aligned = {small_wide[53:28], small_wide[27] | (|small_wide[26:0])};
-    assign sum = a_subtract ? ({1'b0, a_large, 3'b000} - {1'b0, small_aligned})
-                            : ({1'b0, a_large, 3'b000} + {1'b0, small_aligned});
+    assign sum = ordered_subtract ? ({1'b0, ordered_large, 3'b000} - {1'b0, small_aligned})
+                                  : ({1'b0, ordered_large, 3'b000} + {1'b0, small_aligned});
 
-    logic [27:0] b_sum;
-    logic [7:0]  b_exponent;
-    logic        b_sign;
+    logic [27:0] summed;
+    logic [7:0]  summed_exponent;
+    logic        summed_sign;
 
     always_ff @(posedge align_clk) begin
-      b_sum      <= sum;
-      b_exponent <= a_exponent;
-      b_sign     <= a_sign;
+      summed          <= sum;
+      summed_exponent <= ordered_exponent;
+      summed_sign     <= ordered_sign;
     end
 
     // normalise and round to 24 bits
@@ -162,21 +160,21 @@ module ciu_align (
     always_comb begin
       leading = 5'd28;
       for (int bit_index = 0; bit_index < 28; bit_index++) begin
-        if (b_sum[bit_index]) begin
+        if (summed[bit_index]) begin
           leading = 5'(27 - bit_index);
         end
       end
     end
 
-    assign normalised = b_sum << leading;
+    assign normalised = summed << leading;
     assign increment  = normalised[3] && ((|normalised[2:0]) || normalised[4]);
     assign rounded    = {1'b0, normalised[26:4]} + {23'd0, increment};
-    assign exponent   = $signed({2'b00, b_exponent}) + 10'sd1 - $signed({5'd0, leading})
+    assign exponent   = $signed({2'b00, summed_exponent}) + 10'sd1 - $signed({5'd0, leading})
                         + $signed({9'd0, rounded[23]});
     assign zero       = !normalised[27] || (exponent <= 10'sd0);
     assign overflow   = !zero && (exponent >= 10'sd255);
 
-    assign lane_result[lane] = zero ? 33'd0 : {overflow, b_sign, exponent[7:0], rounded[22:0]};
+    assign lane_result[lane] = zero ? 33'd0 : {overflow, summed_sign, exponent[7:0], rounded[22:0]};
   end
 
   // differences, a pair a step; bit 32 flags an overflow

@@ -287,7 +287,7 @@ module ciu_poly_build #(
     end
   end
 
-  // proj and coefficient operations issue only for a record that is present
+  // projections and sums issue only for a record that is present
   logic projection_enable;
 
   assign projection_enable = (slot == '0) ? aligned_valid : projected;
