@@ -19,6 +19,29 @@ define layout
 	@mkdir -p $(2)/logs
 	$(4) BUILD_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  laypnr -exit -no_init -threads $(THREADS) -log $(2)/logs/$(3).log $(1) > /dev/null 2>&1 \
-	  || { grep -E '^(Error|\[ERROR|check failed)' $(2)/logs/$(3).log | tail -20; exit 1; }
-	@grep -E '^[0-9]_[a-z]+ wns|^stage checks' $(2)/logs/$(3).log || true
+	  || { grep -E '^(Error|\[ERROR)|check failed' $(2)/logs/$(3).log | tail -20; exit 1; }
+	@grep -E '^[0-9]_[a-z]+ wns|checks passed|^(scan|utilization|floorplan|bitslice):' $(2)/logs/$(3).log || true
+endef
+
+# $(call equivalence,TOP,NETLIST,WORK_DIR,RTL_FILES,HINTS,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one folder below.
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+comma := ,
+define equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 || { tail $(3)/ref.log; exit 1; }
+	python3 tools/drop_outputs.py $(2) $(3)/in/net.v $(8)
+	cp -r $(5) $(3)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  sed -e 's/@CLOCKS@/$(6)/' -e 's/@CONSTANTS@/$(7)/' tools/equivalence.yaml; } > $(3)/job.yaml
+	cd $$(readlink -f $(3)) && eqcheck --config job.yaml > run.log 2>&1 \
+	  || { grep -E 'Verdict|why' run.log report.json | head -5; exit 1; }
+	@grep -h 'Verdict' $(3)/run.log
 endef
