@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+.PHONY: ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -55,11 +55,28 @@ $(TILE)/views/ciu_tile_%.lib: $(TILE)/3_clock.odb $(TILE)/stamps/views
 $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
 	test -f $@
 
+# continuous integration: the tile through placement with its stage checks, the placed netlist proved
+# against the RTL, and the floorplan held to its targets
+ci: tile-place tile-equivalence check-floorplan
+
+# the bit-slice registers at their scripted sites, after any stage
+BITSLICE_STAGE ?= 3_clock
+tile-check-bitslice: $(TILE)/$(BITSLICE_STAGE).odb
+	$(call layout,scripts/check_bitslice.tcl,$(TILE),check_bitslice,STAGE=$(BITSLICE_STAGE))
+
+check-floorplan: $(TILE)/2_place.odb
+	$(call layout,scripts/check_floorplan.tcl,$(TILE),check_floorplan,BLOCK=ciu_tile STAGE=2_place)
+
+tile-equivalence: $(TILE)/equivalence/passed
+$(TILE)/equivalence/passed: $(TILE)/2_place.odb
+	$(call equivalence,ciu_tile,$(TILE)/2_place.v,$(TILE)/equivalence,$(TILE_RTL),$(TILE)/synth/stages,clk,scan_en: 0,scan_out)
+	touch $@
+
 clean-tile:
 	rm -rf $(TILE)
 
 # top
-top: top-place
+top: top-place top-check-floorplan
 top-synth: $(TOP)/synth/ciu_top.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-place: $(TOP)/2_place.odb
@@ -75,6 +92,9 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/v
 $(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/place.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
 	$(call layout,flow/ciu_top/place.tcl,$(TOP),place)
+
+top-check-floorplan: $(TOP)/2_place.odb
+	$(call layout,scripts/check_floorplan.tcl,$(TOP),check_floorplan,BLOCK=ciu_top STAGE=2_place)
 
 clean-top:
 	rm -rf $(TOP)

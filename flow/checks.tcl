@@ -1,10 +1,19 @@
-# constraints are read with every object query recorded, so that one that matches nothing fails the stage
+# constraints are read with every object query recorded, so that a pattern that matches nothing fails
+# the stage, also inside a list where others match
 set unmatched_queries {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query sdc_$query
   proc $query {args} [string map [list QUERY $query] {
     set found [sdc_QUERY {*}$args]
-    if {[llength $found] == 0} {
+    set options [lrange $args 0 end-1]
+    set patterns [lindex $args end]
+    if {[lsearch $options -of_objects] < 0 && ![string match -* $patterns]} {
+      foreach pattern $patterns {
+        if {[llength [sdc_QUERY -quiet {*}$options $pattern]] == 0} {
+          lappend ::unmatched_queries "QUERY $pattern"
+        }
+      }
+    } elseif {[llength $found] == 0} {
       lappend ::unmatched_queries [concat QUERY $args]
     }
     return $found

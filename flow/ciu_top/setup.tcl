@@ -15,9 +15,10 @@ if {![info exists corners]} {
   set corners {ss ff}
 }
 read_libraries $corners
-read_lef $build_dir/../ciu_tile/views/ciu_tile.lef
+set tile_views build/ciu_tile/views
+read_lef $tile_views/ciu_tile.lef
 foreach corner $corners {
-  read_liberty -corner $corner $build_dir/../ciu_tile/views/ciu_tile_[string toupper $corner].lib
+  read_liberty -corner $corner $tile_views/ciu_tile_[string toupper $corner].lib
 }
 
 # cells
