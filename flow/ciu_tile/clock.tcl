@@ -33,8 +33,9 @@ check_constraints 3_clock
 check_placed
 check_supplies
 check_bitslice
-report_clock_latency -clock clk > $build_dir/reports/3_clock.latency
-report_clock_skew -clock clk >> $build_dir/reports/3_clock.latency
+report_clock_latency -clock clk -corner ss > $build_dir/reports/3_clock.latency
+report_clock_skew -clock clk -corner ss >> $build_dir/reports/3_clock.latency
+report_clock_latency -clock clk -corner ff >> $build_dir/reports/3_clock.latency
 report_stage 3_clock
 finish_checks
 
