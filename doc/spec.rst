@@ -163,8 +163,8 @@ k    20 times coefficient k, for one of u, v, r
 6    20 s33
 ===  ========================================
 
-The full coefficient is ``c_k = U_k + V_k - R_k``, summed exactly. Its magnitude
-stays below 2^26.
+The full coefficient is ``c_k = U_k + V_k - R_k``, summed exactly. For every
+record that passes the projection check, its magnitude stays below 2^26.
 
 Normalisation
 ~~~~~~~~~~~~~

@@ -1,5 +1,7 @@
 module ciu_align (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         run,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         rec_valid,
@@ -64,15 +66,15 @@ module ciu_align (
   logic align_clk;
 
   ciu_clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (issue || !rst_n),
+    .clk         (free_clk),
+    .enable      (issue && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
 
   ciu_clock_gate u_align_gate (
-    .clk         (clk),
-    .enable      (align_stage || !rst_n),
+    .clk         (free_clk),
+    .enable      (align_stage && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (align_clk)
   );
@@ -186,8 +188,8 @@ module ciu_align (
     logic [32:0] second;
 
     ciu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((rec_valid && step == 4'(k + 2)) || !rst_n),
+      .clk         (free_clk),
+      .enable      ((rec_valid && step == 4'(k + 2)) && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
@@ -243,8 +245,8 @@ module ciu_align (
   logic       gap_clk;
 
   ciu_clock_gate u_gap_gate (
-    .clk         (clk),
-    .enable      (step == 4'(EXPONENT_STEP) || !rst_n),
+    .clk         (free_clk),
+    .enable      ((step == 4'(EXPONENT_STEP)) && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gap_clk)
   );
@@ -268,8 +270,8 @@ module ciu_align (
   end
 
   ciu_clock_gate u_round_gate (
-    .clk         (clk),
-    .enable      (step == 4'(ROUND_STEP) || !rst_n),
+    .clk         (free_clk),
+    .enable      ((step == 4'(ROUND_STEP)) && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (round_clk)
   );
@@ -350,8 +352,8 @@ module ciu_align (
   logic output_clk;
 
   ciu_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load || !rst_n),
+    .clk         (free_clk),
+    .enable      (output_load && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -2,6 +2,8 @@ module ciu_mac #(
   parameter int TAG_WIDTH = 6
 ) (
   input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 run,
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 issue_valid,
@@ -67,8 +69,8 @@ module ciu_mac #(
     end
 
     ciu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_enable || !rst_n),
+      .clk         (free_clk),
+      .enable      (stage_enable && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[s])
     );

@@ -2,6 +2,8 @@ module ciu_poly_build #(
   parameter int MAC_COUNT = 3
 ) (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         run,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         aligned_valid,
@@ -305,8 +307,8 @@ module ciu_poly_build #(
   assign live_load = start && projected;
 
   ciu_clock_gate u_live_gate (
-    .clk         (clk),
-    .enable      (live_load || !rst_n),
+    .clk         (free_clk),
+    .enable      (live_load && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (live_clk)
   );
@@ -377,6 +379,8 @@ module ciu_poly_build #(
       .TAG_WIDTH (6)
     ) u_mac (
       .clk          (clk),
+      .free_clk     (free_clk),
+      .run          (run),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .issue_valid  (issue),
@@ -423,8 +427,8 @@ module ciu_poly_build #(
     logic [19:0] value;
 
     ciu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (target_write[t] || !rst_n),
+      .clk         (free_clk),
+      .enable      (target_write[t] && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
     );
@@ -455,8 +459,8 @@ module ciu_poly_build #(
     logic [26:0] value;
 
     ciu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (target_write[FIRST_COEFFICIENT + k] || !rst_n),
+      .clk         (free_clk),
+      .enable      (target_write[FIRST_COEFFICIENT + k] && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (coefficient_clk)
     );
@@ -480,8 +484,8 @@ module ciu_poly_build #(
   logic        result_clk;
 
   ciu_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      ((period_end && live_valid) || !rst_n),
+    .clk         (free_clk),
+    .enable      ((period_end && live_valid) && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

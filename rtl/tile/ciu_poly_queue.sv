@@ -1,5 +1,7 @@
 module ciu_poly_queue (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         run,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
@@ -63,8 +65,8 @@ module ciu_poly_queue (
     logic [172:0] data;
 
     ciu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((ring_write && write_index == 2'(e)) || !rst_n),
+      .clk         (free_clk),
+      .enable      ((ring_write && write_index == 2'(e)) && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -90,8 +92,8 @@ module ciu_poly_queue (
   logic head_clk;
 
   ciu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load || !rst_n),
+    .clk         (free_clk),
+    .enable      (head_load && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

@@ -1,5 +1,7 @@
 module ciu_rec_buffer (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         run,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         beat_valid,
@@ -28,8 +30,8 @@ module ciu_rec_buffer (
   // The data register takes this tile's beats only, so it keeps the second beat of a record that
   // waits behind the head: the next beat needs a credit, which comes after that record moved up.
   ciu_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (beat_valid || !rst_n),
+    .clk         (free_clk),
+    .enable      (beat_valid && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
@@ -79,22 +81,22 @@ module ciu_rec_buffer (
   logic [415:0] tail_low;
 
   ciu_clock_gate u_head_low_gate (
-    .clk         (clk),
-    .enable      ((beat_low && !write_tail) || (pop && tail_used) || !rst_n),
+    .clk         (free_clk),
+    .enable      (((beat_low && !write_tail) || (pop && tail_used)) && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_low_clk)
   );
 
   ciu_clock_gate u_head_high_gate (
-    .clk         (clk),
-    .enable      ((beat_high && !write_tail) || (pop && tail_used) || !rst_n),
+    .clk         (free_clk),
+    .enable      (((beat_high && !write_tail) || (pop && tail_used)) && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_high_clk)
   );
 
   ciu_clock_gate u_tail_low_gate (
-    .clk         (clk),
-    .enable      ((beat_low && write_tail) || !rst_n),
+    .clk         (free_clk),
+    .enable      ((beat_low && write_tail) && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tail_low_clk)
   );

@@ -4,6 +4,8 @@ module ciu_result #(
   localparam int POINTER_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                       clk,
+  input  logic                       free_clk,
+  input  logic                       run,
   input  logic                       rst_n,
   input  logic                       scan_en,
 
@@ -46,8 +48,8 @@ module ciu_result #(
     // record entries
     for (genvar i = 0; i < DEPTH; i++) begin : g_record
       ciu_clock_gate u_gate (
-        .clk         (clk),
-        .enable      ((write_valid[c] && 32'(write_pointer) == i) || !rst_n),
+        .clk         (free_clk),
+        .enable      ((write_valid[c] && 32'(write_pointer) == i) && run || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (record_clk[i])
       );

@@ -3,6 +3,8 @@ module ciu_root_out #(
   localparam int COUNT_WIDTH = $clog2(ORDER_DEPTH + 1)
 ) (
   input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 run,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -127,8 +129,8 @@ module ciu_root_out #(
   end
 
   ciu_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (pull_take || !rst_n),
+    .clk         (free_clk),
+    .enable      (pull_take && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -3,6 +3,8 @@ module ciu_split #(
   localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1)
 ) (
   input  logic                       clk,
+  input  logic                       free_clk,
+  input  logic                       run,
   input  logic                       rst_n,
   input  logic                       scan_en,
 
@@ -99,8 +101,8 @@ module ciu_split #(
   assign next_load = poly_valid && poly_ready;
 
   ciu_clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (next_load || !rst_n),
+    .clk         (free_clk),
+    .enable      (next_load && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -186,8 +188,8 @@ module ciu_split #(
   logic [4:0][21:0] op_triple;
 
   ciu_clock_gate u_op_gate (
-    .clk         (clk),
-    .enable      (issue || !rst_n),
+    .clk         (free_clk),
+    .enable      (issue && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (op_clk)
   );
@@ -236,8 +238,8 @@ module ciu_split #(
   end
 
   ciu_clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (op_valid || !rst_n),
+    .clk         (free_clk),
+    .enable      (op_valid && run || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -318,6 +320,8 @@ module ciu_split #(
 
     ciu_split_stack u_stack (
       .clk           (clk),
+      .free_clk      (free_clk),
+      .run           (run),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .push          (stack_push[c]),
@@ -364,8 +368,8 @@ module ciu_split #(
 
     // tag and first coefficient of the test
     ciu_clock_gate u_test_gate (
-      .clk         (clk),
-      .enable      (take_here[c] || !rst_n),
+      .clk         (free_clk),
+      .enable      (take_here[c] && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (test_clk)
     );
@@ -389,8 +393,8 @@ module ciu_split #(
     end
 
     ciu_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (held_load || !rst_n),
+      .clk         (free_clk),
+      .enable      (held_load && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (held_clk)
     );

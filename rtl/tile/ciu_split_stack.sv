@@ -1,5 +1,7 @@
 module ciu_split_stack (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         run,
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -44,8 +46,8 @@ module ciu_split_stack (
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     ciu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((push && level[i]) || !rst_n),
+      .clk         (free_clk),
+      .enable      ((push && level[i]) && run || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );

@@ -67,6 +67,8 @@ module ciu_tile #(
 
   ciu_rec_buffer u_rec_buffer (
     .clk         (run_clk),
+    .free_clk    (clk),
+    .run         (enable_q),
     .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .beat_valid  (beat_valid),
@@ -80,6 +82,8 @@ module ciu_tile #(
 
   ciu_align u_align (
     .clk             (run_clk),
+    .free_clk        (clk),
+    .run             (enable_q),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .rec_valid       (rec_valid),
@@ -98,6 +102,8 @@ module ciu_tile #(
     .MAC_COUNT (MAC_COUNT)
   ) u_poly_build (
     .clk             (run_clk),
+    .free_clk        (clk),
+    .run             (enable_q),
     .rst_n           (reset_n_q),
     .scan_en         (scan_en),
     .aligned_valid   (aligned_valid),
@@ -116,6 +122,8 @@ module ciu_tile #(
 
   ciu_poly_queue u_poly_queue (
     .clk         (run_clk),
+    .free_clk    (clk),
+    .run         (enable_q),
     .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .in_valid    (built_valid),
@@ -147,6 +155,8 @@ module ciu_tile #(
     .RESULT_DEPTH (RESULT_DEPTH)
   ) u_split (
     .clk            (run_clk),
+    .free_clk       (clk),
+    .run            (enable_q),
     .rst_n          (reset_n_q),
     .scan_en        (scan_en),
     .poly_valid     (poly_valid),
@@ -167,6 +177,8 @@ module ciu_tile #(
     .DEPTH (RESULT_DEPTH)
   ) u_result (
     .clk          (run_clk),
+    .free_clk     (clk),
+    .run          (enable_q),
     .rst_n        (reset_n_q),
     .scan_en      (scan_en),
     .write_valid  (write_valid),
@@ -183,6 +195,8 @@ module ciu_tile #(
     .ORDER_DEPTH (ORDER_DEPTH)
   ) u_root_out (
     .clk            (run_clk),
+    .free_clk       (clk),
+    .run            (enable_q),
     .rst_n          (reset_n_q),
     .scan_en        (scan_en),
     .accept_valid   (accept_valid),
