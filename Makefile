@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+.PHONY: pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -54,6 +54,18 @@ $(TILE)/views/ciu_tile_%.lib: $(TILE)/3_clock.odb $(TILE)/stamps/views
 	$(call layout,flow/ciu_tile/views.tcl,$(TILE),views_$*,VIEW_CORNER=$(shell echo $* | tr A-Z a-z))
 $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
 	test -f $@
+
+# placement pictures for the run records
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+pictures: runs/ciu_tile_place.png runs/ciu_top_place.png
+runs/ciu_tile_place.png: $(TILE)/2_place.odb flow/picture.py
+	python3 flow/picture.py --def $(TILE)/2_place.def --lef $(CELL_LEFS) --out $@ \
+	  --group split='^u_split\.' results='^u_(result|root_out)\.' record='^u_rec_buffer\.' \
+	    alignment='^u_align\.' builder='^u_poly_build\.' queue='^u_poly_queue\.'
+runs/ciu_top_place.png: $(TOP)/2_place.odb flow/picture.py
+	python3 flow/picture.py --def $(TOP)/2_place.def --lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --out $@ \
+	  --group record='^u_rec_in\.' dispatch='^u_dispatch\.' return='^u_return\.' registers='^u_regs\.' \
+	    beat='^(u_west_beat|u_mid_beat|g_column)'
 
 # continuous integration: the tile through placement with its stage checks, the placed netlist proved
 # against the RTL, and the floorplan held to its targets

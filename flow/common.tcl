@@ -39,7 +39,7 @@ proc cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE" || [$master getType] eq "BLOCK"} {
+    if {[$master getType] eq "CORE"} {
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
   }

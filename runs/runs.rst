@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each run that reached a stage. Times are at SS (0.63 V, 100 C) with 5% derates and the
+setup uncertainty, on estimated wires (no routing yet). Hold is the worst hold slack at SS and FF
+together; before the clock tree it is ideal and not yet repaired. Overflow is that of global
+placement. Area is the standard-cell area without taps (at the top, the top's own cells). The records
+beside this table describe the runs that decided something.
+
+=======================================  ======  ========  ========  ========  ========  ====  =======  ==============
+Run                                      Stage   WNS (ps)  TNS (ps)  Hold      Overflow  DRC   Area     Record
+=======================================  ======  ========  ========  ========  ========  ====  =======  ==============
+tile, 9,067 flops, clock gates fixed     place   +72.9     0         -9.9      n/r       n/a   5,779    tile_placement
+tile, 9,067 flops, clock gates fixed     clock   +41.1     0         +2.6      n/r       n/a   6,098    tile_placement
+tile, 9,067 flops, clock gates sized     place   +59.1     0         -9.9      n/r       n/a   5,760    tile_placement
+tile, 9,067 flops, clock gates sized     clock   +41.2     0         +2.1      n/r       n/a   6,063    tile_placement
+tile, 8,833 flops                        place   +34.7     0         -9.9      0.099     n/a   5,599    tile_placement
+tile, 8,833 flops                        clock   +29.4     0         +4.1      0.099     n/a   5,927    tile_placement
+top, scan_en budget 560 ps               place   -332.8    -3,600    -9.3      0.099     n/a   3,917    top_placement
+top, scan_en budget 0                    place   +118.2    0         -9.4      n/r       n/a   3,963    top_placement
+top, west block regions                  place   +100.7    0         -9.4      n/r       n/a   4,145    top_placement
+top, west block regions, new tile views  place   +103.4    0         -9.4      0.097     n/a   4,161    top_placement
+=======================================  ======  ========  ========  ========  ========  ====  =======  ==============
+
+n/r: not recorded in that run. DRC waits for routing.
+
+Records
+-------
+
+``tile_placement.rst``
+   The tile from synthesis to its trial clock tree: outline, placed timing, worst paths and insertion
+   delay.
+
+``top_placement.rst``
+   The top from synthesis to global placement of its own cells: the scan enable budget and the west
+   block regions.
+
+``checks.rst``
+   The project's checks, each seen to fail on a bad input.
+
+Pictures
+--------
+
+``ciu_tile_place.png`` and ``ciu_top_place.png`` are written by ``make pictures`` from the placed DEF
+files. In the tile, red is the split unit, green the result FIFOs and root output, blue the record
+buffer, orange the alignment, purple the polynomial builder and cyan the polynomial queue. In the top,
+red is the record input, green the dispatcher, blue the return unit, orange the register block and
+purple the spine's beat registers; the twelve tiles are hatched.
