@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+.PHONY: tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -70,6 +70,12 @@ runs/ciu_top_place.png: $(TOP)/2_place.odb flow/picture.py
 # continuous integration: the tile through placement with its stage checks, the placed netlist proved
 # against the RTL, and the floorplan held to its targets
 ci: tile-place tile-equivalence check-floorplan
+
+# sign-off's early run: constraints, exceptions and taps on the placed layout of each level
+tile-early: $(TILE)/2_place.odb
+	signoff run signoff/ciu_tile.toml --early $(TILE)/2_place.def
+top-early: $(TOP)/2_place.odb
+	signoff run signoff/ciu_top.toml --early $(TOP)/2_place.def
 
 # the bit-slice registers at their scripted sites, after any stage
 BITSLICE_STAGE ?= 3_clock
