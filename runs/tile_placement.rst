@@ -54,12 +54,15 @@ Tree                                   Latest      Setup WNS     Area
 =====================================  ==========  ============  ==========
 9,067 flops, clock gates at ICGx1      289 ps      +41.1 ps      6,098 um2
 9,067 flops, clock gates sized         255 ps      +41.2 ps      6,063 um2
-8,833 flops, clock gates sized         201 ps      +29.4 ps      5,927 um2
+8,833 flops, one gate level            201 ps      +29.4 ps      5,927 um2
 =====================================  ==========  ============  ==========
 
-The latest path runs from ``clk`` through the root buffer, the tile's root gate (``u_root_gate``),
-four buffer levels, the unit's own gate and a leaf buffer. The RTL gates each register group behind
-the root gate, so every tile register sits behind two gate levels, where the plan counts one. On one placement
+In the earlier RTL every register group's gate sat behind the tile's root gate, two gate levels where
+the plan counts one, and the latest path ran through the root buffer, the root gate, four buffer
+levels, the unit's gate and a leaf buffer. The current RTL feeds every group's gate from the
+free-running clock and folds the registered enable into its enable, so the latest path now runs through
+the root buffer, two buffer levels, the unit's gate (``u_result.g_context[1].g_record[9].u_gate``) and
+a leaf buffer. The mean late insertion over all 8,833 registers is 195.9 ps. On one placement
 of the 9,067-flop tile the tool's default tree reached 222 ps, and limits on skew (40 ps), on the
 sinks' slew (40 ps) and on the cluster size (16 and 30 sinks) gave 229 ps to 240 ps, so the flow keeps
 the default.
