@@ -1,0 +1,76 @@
+{
+  "top": "ciu_tile",
+  "files": [
+    "rtl/common/ciu_clock_gate.sv",
+    "rtl/common/ciu_sync.sv",
+    "rtl/tile/ciu_mac.sv",
+    "rtl/tile/ciu_rec_buffer.sv",
+    "rtl/tile/ciu_align.sv",
+    "rtl/tile/ciu_poly_build.sv",
+    "rtl/tile/ciu_poly_queue.sv",
+    "rtl/tile/ciu_split_stack.sv",
+    "rtl/tile/ciu_split.sv",
+    "rtl/tile/ciu_result.sv",
+    "rtl/tile/ciu_root_out.sv",
+    "rtl/tile/ciu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ciu_tb",
+    "files": [
+      "rtl/top/ciu_dispatch.sv",
+      "rtl/top/ciu_event_counter.sv",
+      "rtl/top/ciu_flop_fifo.sv",
+      "rtl/top/ciu_rec_in.sv",
+      "rtl/top/ciu_regs.sv",
+      "rtl/top/ciu_return.sv",
+      "rtl/top/ciu_spine_data_stage.sv",
+      "rtl/top/ciu_spine_stage.sv",
+      "rtl/top/ciu_split_count.sv",
+      "rtl/top/ciu_top.sv",
+      "tb/ciu_ahb_master.sv",
+      "tb/ciu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random",
+      "+test=workload"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ciu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ciu_tile/setup.tcl",
+    "sdc": [
+      "constraints/ciu_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

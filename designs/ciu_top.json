@@ -1,0 +1,89 @@
+{
+  "top": "ciu_top",
+  "files": [
+    "rtl/common/ciu_clock_gate.sv",
+    "rtl/common/ciu_sync.sv",
+    "rtl/tile/ciu_mac.sv",
+    "rtl/tile/ciu_rec_buffer.sv",
+    "rtl/tile/ciu_align.sv",
+    "rtl/tile/ciu_poly_build.sv",
+    "rtl/tile/ciu_poly_queue.sv",
+    "rtl/tile/ciu_split_stack.sv",
+    "rtl/tile/ciu_split.sv",
+    "rtl/tile/ciu_result.sv",
+    "rtl/tile/ciu_root_out.sv",
+    "rtl/tile/ciu_tile.sv",
+    "rtl/top/ciu_dispatch.sv",
+    "rtl/top/ciu_event_counter.sv",
+    "rtl/top/ciu_flop_fifo.sv",
+    "rtl/top/ciu_rec_in.sv",
+    "rtl/top/ciu_regs.sv",
+    "rtl/top/ciu_return.sv",
+    "rtl/top/ciu_spine_data_stage.sv",
+    "rtl/top/ciu_spine_stage.sv",
+    "rtl/top/ciu_split_count.sv",
+    "rtl/top/ciu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ciu_tb",
+    "files": [
+      "tb/ciu_ahb_master.sv",
+      "tb/ciu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ciu_model.py",
+  "macros": [
+    "ciu_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ciu_top/setup.tcl",
+    "sdc": [
+      "constraints/ciu_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,32 @@
+include = "signoff/ciu_tile.limits.toml"
+design = "designs/ciu_tile.json"
+
+[files]
+synth = "build/ciu_tile/synth/ciu_tile.v"
+def = "build/ciu_tile/final/ciu_tile.def"
+gds = "build/ciu_tile/final/ciu_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ciu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ciu_tile_shift.sdc"]
+
+# port budgets of the tile, 700 ps each way, which leaves the top 700 ps for the spine's wires
+[[timing.port]]
+name = ["beat_*", "enable", "rst_n", "root_pull", "scan_en", "scan_in*"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["beat_credit", "root_done", "root_count*", "root_valid", "root_data*", "split_event"]
+output_ns = [0.0, 0.7]
+load_ff = 3
+
+# the chains end on lockup latches that open at the falling edge
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.3]
+load_ff = 3
