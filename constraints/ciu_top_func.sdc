@@ -58,12 +58,12 @@ set_input_delay {*}$compute -min 0 $scan_enable
 set_input_delay {*}$compute -max 560 $scan_inputs
 set_input_delay {*}$compute -min 0 $scan_inputs
 # the chains end on lockup latches that open at the falling edge, and only the tester reads scan_out,
-# so the scan outputs keep the whole period
-set_output_delay {*}$compute -max 0 $scan_outputs
+# so the scan outputs keep all but 100 ps of the period
+set_output_delay {*}$compute -max 100 $scan_outputs
 set_output_delay {*}$compute -min 0 $scan_outputs
 set_input_delay {*}$fabric -max 1100 $fabric_scan_input
 set_input_delay {*}$fabric -min 0 $fabric_scan_input
-set_output_delay {*}$fabric -max 0 $fabric_scan_output
+set_output_delay {*}$fabric -max 100 $fabric_scan_output
 set_output_delay {*}$fabric -min 0 $fabric_scan_output
 
 # mode

@@ -25,6 +25,11 @@ name = ["beat_credit", "root_done", "root_count*", "root_valid", "root_data*", "
 output_ns = [0.0, 0.7]
 load_ff = 3
 
+# the clock port's driver, as the SDC gives every input one
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
 # the chains end on lockup latches that open at the falling edge
 [[timing.port]]
 name = ["scan_out*"]

@@ -29,5 +29,27 @@ load_ff = 3
 # the compute reset comes with the traversal-unit interface
 [[timing.port]]
 name = ["rst_n"]
-modes = ["func"]
 input_ns = [0.0, 0.56]
+
+# the shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = ["rec_*", "root_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.0]
+
+# scan inputs come with the traversal-unit interface; the chains end on lockup latches that open at the
+# falling edge and only the tester reads them, so the scan outputs keep all but 100 ps of the period
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.1]
