@@ -45,3 +45,7 @@ define equivalence
 	  || { grep -E 'Verdict|why' run.log report.json | head -5; exit 1; }
 	@grep -h 'Verdict' $(3)/run.log
 endef
+
+# the four tools of the flow are on the path
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
