@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -66,6 +66,16 @@ runs/ciu_top_place.png: $(TOP)/2_place.odb flow/picture.py
 	python3 flow/picture.py --def $(TOP)/2_place.def --lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --out $@ \
 	  --group record='^u_rec_in\.' dispatch='^u_dispatch\.' return='^u_return\.' registers='^u_regs\.' \
 	    beat='^(u_west_beat|u_mid_beat|g_column)'
+
+# the landing checks that CI runs, one line each and a closing count
+test:
+	python3 scripts/run_tests.py
+
+# the committed cases are what the generator writes
+check-cases:
+	rm -rf build/model/cases
+	python3 model/gen_cases.py --out build/model/cases
+	diff -r build/model/cases tests/cases
 
 # continuous integration: the tile through placement with its stage checks, the placed netlist proved
 # against the RTL, and the floorplan held to its targets
