@@ -1002,6 +1002,35 @@ module ciu_tb;
       drain(4000);
       wait_status(12'h108, 40);
     end
+    $display("tile_enable: dispatch sweep done at cycle %0d", cycle);
+
+    // the last pull of a disabled tile in each cycle around its enable falling: tile 4's records fill the
+    // output first, so tile 5's last pull follows the rise of root_ready by a fixed time
+    set_tiles(12'h030);
+    wait_status(12'h030, 40);
+    for (int offset = -8; offset <= 16; offset++) begin
+      ready_low = 1'b1;
+      send_random(0, tests, 12);
+      cycles(350);
+      if (offset == -8) begin
+        set_tiles(12'h010);
+        cycles(100);
+        report_held(12'h020);
+      end
+      fork
+        set_tiles(12'h010);
+        begin
+          cycles(offset + 8);
+          ready_low = 1'b0;
+        end
+      join
+      drain(3000);
+      wait_status(12'h010, 40);
+      set_tiles(12'h030);
+      send_random(0, tests, 2);
+      drain(3000);
+    end
+    $display("tile_enable: last-pull sweep done at cycle %0d", cycle);
 
     // a tile disabled while it holds finished tests
     set_tiles(12'h020);
@@ -1192,7 +1221,11 @@ module ciu_tb;
     wait_status(ALL_TILES, 40);
   endtask
 
-  // one counter read posted at a given time around a compute reset edge
+  int read_okay;
+  int read_error;
+
+  // one counter read posted at a given time around a compute reset edge; an OKAY read returns a count that
+  // the compute domain held out of reset while the read was open
   task automatic read_near_compute_reset(input logic [11:0] offset, input real edge_ns, input real fall_ns,
                                          input real rise_ns, input int offset_hclk);
     real post_ns;
@@ -1202,6 +1235,7 @@ module ciu_tb;
     int resp;
     int waits;
     logic [31:0] data;
+    bit valid;
     post_ns = edge_ns + real'(offset_hclk) * 2.0 * hclk_half;
     if (post_ns > $realtime) begin
       #(post_ns - $realtime);
@@ -1211,22 +1245,25 @@ module ciu_tb;
     lower = counter_value(offset, 1'b0);
     ahb.read(offset, resp, data, waits);
     upper = counter_value(offset, 1'b1);
-    if (epoch != reset_epoch) begin
-      lower = 0;
-      if (before_reset_count(offset) > upper) begin
-        upper = before_reset_count(offset);
-      end
+    if (epoch == reset_epoch) begin
+      valid = int'(data) >= lower && int'(data) <= upper;
+    end else begin
+      valid = (int'(data) >= lower && int'(data) <= before_reset_count(offset))
+              || (post_ns > rise_ns && int'(data) <= upper);
     end
     if (resp == OKAY) begin
+      read_okay = read_okay + 1;
       if (post_ns > fall_ns + 8.0 * 2.0 * hclk_half && post_ns < rise_ns) begin
         fail($sformatf("%s read %0d hclk cycles after rst_n fell ended OKAY", counter_name(offset),
                        int'((post_ns - fall_ns) / (2.0 * hclk_half))));
       end
-      if (int'(data) < lower || int'(data) > upper) begin
-        fail($sformatf("%s read near a compute reset gave %0d, expected %0d to %0d", counter_name(offset), data,
-                       lower, upper));
+      if (!valid) begin
+        fail($sformatf("%s read %0d hclk cycles from the fall of rst_n gave %0d: %0d to %0d before the reset, %0d after",
+                       counter_name(offset), int'((post_ns - fall_ns) / (2.0 * hclk_half)), data, lower,
+                       before_reset_count(offset), upper));
       end
     end else if (resp == ERROR) begin
+      read_error = read_error + 1;
       if ($realtime < fall_ns || post_ns > rise_ns + 16.0 * 2.0 * hclk_half) begin
         fail($sformatf("%s read %0d hclk cycles from rst_n edges ended with ERROR", counter_name(offset),
                        int'((post_ns - fall_ns) / (2.0 * hclk_half))));
@@ -1238,6 +1275,8 @@ module ciu_tb;
 
   // counter reads that start in each hclk cycle around both edges of rst_n
   task automatic sweep_reads_around_compute_reset(input int length, input int tests);
+    read_okay = 0;
+    read_error = 0;
     for (int rising = 0; rising < 2; rising++) begin
       for (int offset_hclk = -6; offset_hclk <= 8; offset_hclk++) begin
         real fall_ns;
@@ -1251,13 +1290,14 @@ module ciu_tb;
             cycles(20);
             compute_reset(length);
           end
-          read_near_compute_reset(TESTS_OFFSET + 12'(4 * $urandom_range(0, 5)), rising != 0 ? rise_ns : fall_ns, fall_ns,
-                                  rise_ns, offset_hclk);
+          read_near_compute_reset(rising != 0 ? TESTS_OFFSET + 12'(4 * $urandom_range(0, 5)) : TESTS_OFFSET,
+                                  rising != 0 ? rise_ns : fall_ns, fall_ns, rise_ns, offset_hclk);
         join
         wait (rst_n === 1'b1);
         drain(3000);
       end
     end
+    $display("counter reads around a %0d-cycle compute reset: %0d OKAY, %0d ERROR", length, read_okay, read_error);
   endtask
 
   // a compute reset at a random point of traffic, with both ports used in the first cycle after it
@@ -1564,6 +1604,7 @@ module ciu_tb;
     end
     $display("run %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period, 2.0 * hclk_half);
     run_test(test_name);
+    $display("run %s ended at cycle %0d", test_name, cycle);
     errors = errors + ahb.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
