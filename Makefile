@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -26,31 +26,59 @@ $(1): FORCE
 endef
 
 # tile
-tile: tile-clock tile-views
+tile: tile-final tile-views
 tile-synth: $(TILE)/synth/ciu_tile.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-place: $(TILE)/2_place.odb
 tile-clock: $(TILE)/3_clock.odb
+tile-groute: $(TILE)/4_groute.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/final/ciu_tile.gds tile-timing
+tile-timing: $(TILE)/reports/6_final_func.summary $(TILE)/reports/6_final_shift.summary
 tile-views: $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 
-$(eval $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) constraints/ciu_tile_func.sdc tools/synth.tcl,$(THREADS)))
+$(eval $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) constraints/ciu_tile_func.sdc tools/synth.tcl,))
 $(TILE)/synth/ciu_tile.v: $(TILE)/stamps/synth
 	$(call synthesize,ciu_tile,$(TILE)/synth,constraints/ciu_tile_func.sdc,$(TILE_RTL))
 
-$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/floorplan.tcl,$(THREADS)))
+$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/floorplan.tcl,))
 $(TILE)/1_floorplan.odb: $(TILE)/synth/ciu_tile.v $(TILE)/stamps/floorplan
 	$(call layout,flow/ciu_tile/floorplan.tcl,$(TILE),floorplan)
 
-$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/place.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/place.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/2_place.odb: $(TILE)/1_floorplan.odb $(TILE)/stamps/place
 	$(call layout,flow/ciu_tile/place.tcl,$(TILE),place)
 
-$(eval $(call stamp,$(TILE)/stamps/clock,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/clock.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TILE)/stamps/clock,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/clock.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/3_clock.odb: $(TILE)/2_place.odb $(TILE)/stamps/clock
 	$(call layout,flow/ciu_tile/clock.tcl,$(TILE),clock)
 
-$(eval $(call stamp,$(TILE)/stamps/views,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/views.tcl constraints/ciu_tile_func.sdc,$(THREADS)))
-$(TILE)/views/ciu_tile_%.lib: $(TILE)/3_clock.odb $(TILE)/stamps/views
+$(eval $(call stamp,$(TILE)/stamps/groute,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/groute.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(TILE)/4_groute.odb: $(TILE)/3_clock.odb $(TILE)/stamps/groute
+	$(call layout,flow/ciu_tile/groute.tcl,$(TILE),groute)
+
+$(eval $(call stamp,$(TILE)/stamps/route,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/route.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(TILE)/5_route.odb: $(TILE)/4_groute.odb $(TILE)/stamps/route
+	$(call layout,flow/ciu_tile/route.tcl,$(TILE),route)
+
+# final views from the routed database: DEF, ODB, netlist, parasitics and GDS
+TILE_ROUTED := 5_route
+$(eval $(call stamp,$(TILE)/stamps/final,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/final.tcl flow/bitslice.tcl,$(TILE_ROUTED)))
+$(TILE)/final/ciu_tile.odb: $(TILE)/$(TILE_ROUTED).odb $(TILE)/stamps/final
+	$(call layout,flow/ciu_tile/final.tcl,$(TILE),final,ROUTED=$(TILE_ROUTED))
+
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TILE)/final/ciu_tile.gds: $(TILE)/final/ciu_tile.odb flow/stream_gds.py
+	python3 flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TILE)/final/ciu_tile.def --top ciu_tile \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) --out $@ > $(TILE)/logs/gds.log 2>&1 \
+	  || { tail $(TILE)/logs/gds.log; exit 1; }
+
+# timing of the final views in each mode, at SS, TT and FF
+$(TILE)/reports/6_final_%.summary: $(TILE)/final/ciu_tile.odb flow/ciu_tile/timing.tcl constraints/ciu_tile_%.sdc
+	$(call layout,flow/ciu_tile/timing.tcl,$(TILE),timing_$*,MODE=$* STAGE=6_final)
+
+$(eval $(call stamp,$(TILE)/stamps/views,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/views.tcl constraints/ciu_tile_func.sdc,))
+$(TILE)/views/ciu_tile_%.lib: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/views
 	$(call layout,flow/ciu_tile/views.tcl,$(TILE),views_$*,VIEW_CORNER=$(shell echo $* | tr A-Z a-z))
 $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
 	test -f $@
@@ -88,7 +116,7 @@ top-early: $(TOP)/2_place.odb
 	signoff run signoff/ciu_top.toml --early $(TOP)/2_place.def
 
 # the bit-slice registers at their scripted sites, after any stage
-BITSLICE_STAGE ?= 3_clock
+BITSLICE_STAGE ?= final/ciu_tile
 tile-check-bitslice: $(TILE)/$(BITSLICE_STAGE).odb
 	$(call layout,scripts/check_bitslice.tcl,$(TILE),check_bitslice,STAGE=$(BITSLICE_STAGE))
 

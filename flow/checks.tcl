@@ -115,3 +115,39 @@ proc finish_checks {} {
   }
   puts "stage checks passed"
 }
+
+# the router's own report holds no violation, every signal net with two pins or more has wire, and no
+# antenna rule is broken
+proc check_routed {stage} {
+  global build_dir
+  set report $build_dir/reports/$stage.drc
+  if {![file exists $report]} {
+    check_failed "no router report $report"
+  } else {
+    set in [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    if {$markers > 0} {
+      check_failed "$markers routing violations ($report)"
+    }
+  }
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr open
+      if {$open <= 10} {
+        puts "unrouted net [$net getName]"
+      }
+    }
+  }
+  if {$open > 0} {
+    check_failed "$open nets without wire"
+  }
+  set antennas [check_antennas -report_file $build_dir/reports/$stage.antenna]
+  if {$antennas > 0} {
+    check_failed "$antennas antenna violations"
+  }
+}

@@ -3,7 +3,7 @@ set corners [list $corner]
 source flow/common.tcl
 source flow/ciu_tile/setup.tcl
 
-read_db $build_dir/3_clock.odb
+read_db $build_dir/final/$block.odb
 
 # the view carries no port drivers, since the top's own cells drive the tile's pins, and keeps the scan arcs
 set ::timing_view 1
@@ -11,8 +11,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_parasitics
-estimate_parasitics -placement
+read_spef $build_dir/final/$block.spef
 
 file mkdir $build_dir/views
 set name ${block}_[string toupper $corner]
