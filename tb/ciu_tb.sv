@@ -362,7 +362,10 @@ module ciu_tb;
   int      first_accept_cycle;
   int      last_return_cycle;
   int      completion_cycle[$];
+  real         completion_ns[$];
   bit          watch_ports;
+  int          compute_resets;
+  int          first_cycle_offers;
   int      stalled_cycles;
   int      output_cycles;
 
@@ -420,6 +423,7 @@ module ciu_tb;
       splits_returned = splits_returned + test_splits[test];
       total_returned = total_returned + 1;
       completion_cycle.push_back(cycle);
+      completion_ns.push_back($realtime);
       last_return_cycle = cycle;
     end
   endfunction
@@ -445,6 +449,8 @@ module ciu_tb;
     root_waiting_data = '0;
     root_position = 0;
     watch_ports = 1'b0;
+    compute_resets = 0;
+    first_cycle_offers = 0;
     stalled_cycles = 0;
     output_cycles = 0;
     total_returned = 0;
@@ -476,6 +482,10 @@ module ciu_tb;
       end else begin
         if (reset_sampled && (rec_ready !== 1'b0 || root_valid !== 1'b0)) begin
           fail($sformatf("rec_ready %b root_valid %b in the cycle after compute reset", rec_ready, root_valid));
+        end
+        if (reset_sampled) begin
+          compute_resets = compute_resets + 1;
+          first_cycle_offers = first_cycle_offers + int'(rec_valid);
         end
         reset_sampled = 1'b0;
         if (root_waiting && (root_valid !== 1'b1 || root_data !== root_waiting_data)) begin
@@ -883,6 +893,8 @@ module ciu_tb;
     $display("FIGURE splits_per_test %0.3f", real'(splits_read) / real'(tests_read));
     $display("FIGURE records_per_test %0.3f", real'(records_read) / real'(tests_read));
     $display("FIGURE cycles %0d", last_return_cycle - first_accept_cycle + 1);
+    $display("FIGURE workload_start_ns %0.1f", completion_ns[low - 1]);
+    $display("FIGURE workload_end_ns %0.1f", completion_ns[high - 1]);
     if (steady < 0.36) begin
       fail($sformatf("workload: %0.4f tests a cycle, the specification's floor is 0.36", steady));
     end
@@ -1308,6 +1320,7 @@ module ciu_tb;
     send_random(0, tests, 40);
     cycles($urandom_range(10, 200));
     compute_reset(length);
+    send_random(0, tests, 10);
     wait (rst_n === 1'b0);
     wait (rst_n === 1'b1);
     ahb.read(TESTS_OFFSET, resp, data, waits);
@@ -1517,6 +1530,7 @@ module ciu_tb;
         compute_reset(COMPUTE_RESET_MIN);
         ahb.reset(FABRIC_RESET_MIN);
       join
+      send_random(0, tests, 10);
       wait (ahb_hresetn === 1'b0);
       expect_register(TILE_ENABLE_OFFSET, 32'h0000_0FFF);
       wait (rst_n === 1'b1);
@@ -1604,7 +1618,8 @@ module ciu_tb;
     end
     $display("run %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period, 2.0 * hclk_half);
     run_test(test_name);
-    $display("run %s ended at cycle %0d", test_name, cycle);
+    $display("run %s ended at cycle %0d; a record was offered in the first cycle after %0d of %0d compute resets",
+             test_name, cycle, first_cycle_offers, compute_resets);
     errors = errors + ahb.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
