@@ -1,0 +1,215 @@
+# Times the top with its tiles flat at one corner, and measures the compute clock at every register.
+# Run from the project root with CORNER, TOP_NETLIST, TILE_NETLIST, TOP_SPEF, TILE_SPEF, SDC, PARASITICS,
+# REPORT, PLATFORM_DIR and THREADS in the environment.
+set corner $::env(CORNER)
+set report $::env(REPORT)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+set misses {}
+proc miss {message} {
+  lappend ::misses $message
+  puts "flat: $::corner FAILS: $message"
+}
+proc ps {value} {
+  return [format %.1f [expr {$value * 1e12}]]
+}
+
+# design
+set tag [dict get {ss SS ff FF tt TT} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
+  }
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design ciu_top
+
+# cells without a timing model are only allowed for taps and fill
+set empty {}
+foreach cell [get_cells -hierarchical *] {
+  set name [get_property $cell ref_name]
+  if {![info exists known($name)]} {
+    set known($name) [expr {[llength [get_lib_cells -quiet */$name]] > 0 || $name eq "ciu_tile"}]
+  }
+  if {!$known($name) && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    lappend empty "[get_full_name $cell] ($name)"
+  }
+}
+if {[llength $empty] > 0} {
+  miss "[llength $empty] cells have no timing model, first [lindex $empty 0]"
+}
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ciu_tile" *] {get_full_name $cell}]]
+if {[llength $tiles] != 12} {
+  miss "the top holds [llength $tiles] tiles, not 12"
+}
+
+# parasitics
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path $tile $::env(TILE_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $report.annotation
+set in [open $report.annotation]
+set unannotated {}
+foreach line [split [read $in] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  # a net that reaches nothing, and a tie cell's constant, need no parasitics
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  } elseif {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_fanout -from $net -pin_levels 1]] > 0} {
+    lappend unannotated $name
+  }
+}
+close $in
+if {[llength $unannotated] > 0} {
+  miss "[llength $unannotated] nets have no parasitics, first [lindex $unannotated 0]"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# slack
+set out [open $report w]
+puts $out "flat timing of ciu_top with [llength $tiles] tiles at $corner, parasitics $::env(PARASITICS)"
+puts $out "top netlist $::env(TOP_NETLIST), spef $::env(TOP_SPEF)"
+puts $out "tile netlist $::env(TILE_NETLIST), spef $::env(TILE_SPEF)"
+close $out
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+
+# worst slack inside the tiles and among the top's own endpoints
+# pin properties are in the library's unit, ps
+foreach side {tile top} {
+  set worst($side,max) 1e9
+  set worst($side,min) 1e9
+}
+foreach pin [all_registers -data_pins] {
+  set side [expr {[string match u_tile*/* [get_full_name $pin]] ? "tile" : "top"}]
+  foreach delay {max min} {
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack < $worst($side,$delay)} {
+      set worst($side,$delay) $slack
+    }
+  }
+}
+puts "flat: $corner parasitics $::env(PARASITICS)"
+puts "flat: $corner setup wns [ps $setup] tns [ps $setup_tns] ps (tiles [format %.1f $worst(tile,max)], top [format %.1f $worst(top,max)])"
+puts "flat: $corner hold wns [ps $hold] tns [ps $hold_tns] ps (tiles [format %.1f $worst(tile,min)], top [format %.1f $worst(top,min)])"
+if {$setup < 0} {
+  miss "setup slack [ps $setup] ps"
+}
+if {$hold < 0} {
+  miss "hold slack [ps $hold] ps"
+}
+
+# compute clock
+# insertion and skew are the tree's own at this corner, so the derates come off first
+unset_timing_derate
+set insertion_limit 595.0
+set skew_limit 100.0
+set interface_limit 30.0
+foreach pin [all_registers -clock_pins -clock clk] {
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  set instance [file dirname $name]
+  set latency($instance) $arrival
+  set group [expr {[regexp {^(u_tile\d+)/} $name -> tile] ? $tile : "top"}]
+  lappend arrivals($group) $arrival
+  lappend arrivals(all) $arrival
+}
+if {![info exists arrivals(all)]} {
+  miss "no register on clk"
+  set arrivals(all) 0
+}
+set out [open $report a]
+puts $out "\ncompute clock arrival at register clock pins, without derates (ps)"
+puts $out [format "%-8s %8s %8s %8s %8s" group registers earliest latest skew]
+foreach group [concat top $tiles] {
+  if {![info exists arrivals($group)]} {
+    miss "no register on clk in $group"
+    continue
+  }
+  set sorted [lsort -real $arrivals($group)]
+  puts $out [format "%-8s %8d %8.1f %8.1f %8.1f" $group [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+set sorted [lsort -real $arrivals(all)]
+set earliest [lindex $sorted 0]
+set latest [lindex $sorted end]
+set skew [expr {$latest - $earliest}]
+puts [format "flat: %s clk insertion %.1f ps (limit %.0f), skew %.1f ps over %d registers (limit %.0f)" \
+  $corner $latest $insertion_limit $skew [llength $sorted] $skew_limit]
+if {$latest > $insertion_limit} {
+  miss [format "insertion delay %.1f ps" $latest]
+}
+if {$skew > $skew_limit} {
+  miss [format "skew %.1f ps" $skew]
+}
+
+# skew between the top's registers and the tile registers that they talk to, port by port
+puts $out "\nskew between the top's registers and the tile registers on each tile port (ps)"
+set worst_interface 0
+set worst_port ""
+foreach tile $tiles {
+  set tile_worst 0
+  set tile_port ""
+  foreach pin [get_pins $tile/*] {
+    set port [get_property $pin lib_pin_name]
+    if {[regexp {^(clk|scan_)} $port]} {
+      continue
+    }
+    set top_side {}
+    set tile_side {}
+    foreach end [concat [get_fanin -to $pin -startpoints_only] [get_fanout -from $pin -endpoints_only]] {
+      set instance [file dirname [get_full_name $end]]
+      if {![info exists latency($instance)]} {
+        continue
+      }
+      if {[string match $tile/* $instance]} {
+        lappend tile_side $latency($instance)
+      } elseif {![string match u_tile* $instance]} {
+        lappend top_side $latency($instance)
+      }
+    }
+    if {[llength $top_side] == 0 || [llength $tile_side] == 0} {
+      continue
+    }
+    set top_side [lsort -real $top_side]
+    set tile_side [lsort -real $tile_side]
+    set spread [expr {max([lindex $top_side end] - [lindex $tile_side 0], [lindex $tile_side end] - [lindex $top_side 0])}]
+    if {$spread > $tile_worst} {
+      set tile_worst $spread
+      set tile_port [get_full_name $pin]
+    }
+  }
+  puts $out [format "%-8s %8.1f at %s" $tile $tile_worst $tile_port]
+  if {$tile_worst > $worst_interface} {
+    set worst_interface $tile_worst
+    set worst_port $tile_port
+  }
+}
+close $out
+puts [format "flat: %s top-to-tile skew %.1f ps at %s (limit %.0f)" $corner $worst_interface $worst_port $interface_limit]
+if {$worst_interface > $interface_limit} {
+  miss [format "top-to-tile skew %.1f ps at %s" $worst_interface $worst_port]
+}
+
+if {[llength $misses] > 0} {
+  puts "flat: $corner FAIL, [llength $misses] misses, report $report"
+  exit 1
+}
+puts "flat: $corner pass, report $report"
