@@ -156,3 +156,78 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# own checks
+# Flat timing across both levels, the SLVT share, scan shift through every chain and the four-state reset
+# test, which sign-off does not make. They read the final views of both levels. CHECK_VIEWS=placed takes
+# the stages TILE_STAGE and TOP_STAGE instead, with parasitics estimated from placement.
+include tools/checks.mk
+
+.PHONY: own-checks check-flat-timing check-vt check-scan check-xprop
+
+CHECKS := build/own_checks
+CHECK_VIEWS ?= final
+TILE_STAGE ?= 3_clock
+TOP_STAGE ?= 2_place
+ifeq ($(CHECK_VIEWS),final)
+TILE_DB := $(TILE)/final/ciu_tile.odb
+TOP_DB := $(TOP)/final/ciu_top.odb
+TILE_NETLIST := $(TILE)/final/ciu_tile.v
+TOP_NETLIST := $(TOP)/final/ciu_top.v
+TILE_SPEF := $(TILE)/final/ciu_tile.spef
+TOP_SPEF := $(TOP)/final/ciu_top.spef
+PARASITICS := extracted
+else
+TILE_DB := $(TILE)/$(TILE_STAGE).odb
+TOP_DB := $(TOP)/$(TOP_STAGE).odb
+TILE_NETLIST := $(TILE)/$(TILE_STAGE).v
+TOP_NETLIST := $(TOP)/$(TOP_STAGE).v
+TILE_SPEF := $(CHECKS)/estimate/ciu_tile_$(TILE_STAGE).spef
+TOP_SPEF := $(CHECKS)/estimate/ciu_top_$(TOP_STAGE).spef
+PARASITICS := estimated from placement of $(TILE_STAGE) and $(TOP_STAGE)
+endif
+TILE_SYNTH := $(TILE)/synth/ciu_tile.v
+TOP_SYNTH := $(TOP)/synth/ciu_top.v
+TILE_ORDER := u_tile0,u_tile1,u_tile2,u_tile3,u_tile4,u_tile5,u_tile11,u_tile10,u_tile9,u_tile8,u_tile7,u_tile6
+
+# every check runs, and the target fails if one does
+own-checks:
+	@status=0; for check in check-vt check-scan check-xprop check-flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+check-vt: $(TILE_SYNTH) $(TOP_SYNTH) $(TILE_DB) $(TOP_DB)
+	python3 scripts/check_vt.py --limit 25 --macro ciu_tile ciu_tile=$(TILE_SYNTH) ciu_tile=$(TILE_NETLIST) \
+	  ciu_top=$(TOP_SYNTH) ciu_top=$(TOP_NETLIST)
+
+# the kit models its RVT cells only, so the LVT and SLVT cells take the same models under their names
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	for vt in L R SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v \
+	    $(PLATFORM_DIR)/verilog/stdcell/empty.v; \
+	done > $@
+
+check-scan: $(CELL_MODELS) $(TILE_DB) $(TOP_DB)
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py --top ciu_tile --platform $(PLATFORM_DIR) --plusargs $(CHECKS)/scan/ciu_tile.args \
+	  $(TILE_NETLIST)
+	@$(call run_simulation,scan_tile_tb,$(CELL_MODELS) $(TILE_NETLIST) tests/scan/scan_shift_check.sv tests/scan/scan_tile_tb.sv,$(CHECKS)/scan/ciu_tile.log,$(CHECKS)/scan/ciu_tile.args,scan shift: all [0-9]+ chains pass)
+	python3 scripts/scan_chains.py --top ciu_top --platform $(PLATFORM_DIR) --order $(TILE_ORDER) \
+	  --plusargs $(CHECKS)/scan/ciu_top.args $(TOP_NETLIST) $(TILE_NETLIST)
+	@$(call run_simulation,scan_top_tb,$(CELL_MODELS) $(TILE_NETLIST) $(TOP_NETLIST) tests/scan/scan_shift_check.sv tests/scan/scan_top_tb.sv,$(CHECKS)/scan/ciu_top.log,$(CHECKS)/scan/ciu_top.args,scan shift: all [0-9]+ chains pass)
+
+# the synthesized netlists of both levels, the tile's inside the top
+check-xprop: $(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH)
+	@$(call run_simulation,xprop_tb,$(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH) tests/xprop/xprop_tb.sv,$(CHECKS)/xprop/xprop.log,,reset: pass)
+
+# one session a corner
+check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF)
+	@status=0; for corner in ss ff; do \
+	  $(call run_timing,scripts/flat_timing.tcl,$(CHECKS)/flat/$$corner.log,CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) SDC=constraints/ciu_top_func.sdc PARASITICS='$(PARASITICS)' REPORT=$(CHECKS)/flat/$$corner.rpt) || status=1; \
+	done; exit $$status
+
+$(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb scripts/estimated_spef.tcl
+	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_tile_$*.log,BLOCK=ciu_tile DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
+$(CHECKS)/estimate/ciu_top_%.spef: $(TOP)/%.odb scripts/estimated_spef.tcl
+	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_top_$*.log,BLOCK=ciu_top DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
