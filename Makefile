@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing top top-synth top-floorplan top-place ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing top top-synth top-floorplan top-place top-clock ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -136,6 +136,7 @@ top: top-place top-check-floorplan
 top-synth: $(TOP)/synth/ciu_top.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-place: $(TOP)/2_place.odb
+top-clock: $(TOP)/3_clock.odb
 
 $(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
 $(TOP)/synth/ciu_top.v: $(TOP)/stamps/synth $(TILE)/views/ciu_tile_SS.lib
@@ -149,6 +150,10 @@ $(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/
 $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
 	$(call layout,flow/ciu_top/place.tcl,$(TOP),place)
 
+$(eval $(call stamp,$(TOP)/stamps/clock,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/clock.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(TOP)/3_clock.odb: $(TOP)/2_place.odb $(TOP)/stamps/clock
+	$(call layout,flow/ciu_top/clock.tcl,$(TOP),clock)
+
 top-check-floorplan: $(TOP)/2_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP),check_floorplan,BLOCK=ciu_top STAGE=2_place)
 
@@ -159,33 +164,27 @@ FORCE:
 
 # own checks
 # Flat timing across both levels, the SLVT share, scan shift through every chain and the four-state reset
-# test, which sign-off does not make. They read the final views of both levels. CHECK_VIEWS=placed takes
-# the stages TILE_STAGE and TOP_STAGE instead, with parasitics estimated from placement.
+# test, which sign-off does not make. They read the final views of both levels. TILE_STAGE and TOP_STAGE
+# name an earlier stage instead (3_clock, say), whose parasitics are then estimated from its placement.
 include tools/checks.mk
 
 .PHONY: own-checks check-flat-timing check-vt check-scan check-xprop
 
 CHECKS := build/own_checks
-CHECK_VIEWS ?= final
-TILE_STAGE ?= 3_clock
-TOP_STAGE ?= 2_place
-ifeq ($(CHECK_VIEWS),final)
-TILE_DB := $(TILE)/final/ciu_tile.odb
-TOP_DB := $(TOP)/final/ciu_top.odb
-TILE_NETLIST := $(TILE)/final/ciu_tile.v
-TOP_NETLIST := $(TOP)/final/ciu_top.v
-TILE_SPEF := $(TILE)/final/ciu_tile.spef
-TOP_SPEF := $(TOP)/final/ciu_top.spef
-PARASITICS := extracted
-else
-TILE_DB := $(TILE)/$(TILE_STAGE).odb
-TOP_DB := $(TOP)/$(TOP_STAGE).odb
-TILE_NETLIST := $(TILE)/$(TILE_STAGE).v
-TOP_NETLIST := $(TOP)/$(TOP_STAGE).v
-TILE_SPEF := $(CHECKS)/estimate/ciu_tile_$(TILE_STAGE).spef
-TOP_SPEF := $(CHECKS)/estimate/ciu_top_$(TOP_STAGE).spef
-PARASITICS := estimated from placement of $(TILE_STAGE) and $(TOP_STAGE)
-endif
+TILE_STAGE ?= final
+TOP_STAGE ?= final
+# $(call stage_files,BUILD_DIR,STAGE)
+stage_files = $(if $(filter final,$(2)),$(1)/final/$(notdir $(1)),$(1)/$(2))
+# $(call stage_spef,BUILD_DIR,STAGE)
+stage_spef = $(if $(filter final,$(2)),$(1)/final/$(notdir $(1)).spef,$(CHECKS)/estimate/$(notdir $(1))_$(2).spef)
+stage_parasitics = $(if $(filter final,$(1)),extracted,estimated from placement of $(1))
+TILE_DB := $(call stage_files,$(TILE),$(TILE_STAGE)).odb
+TOP_DB := $(call stage_files,$(TOP),$(TOP_STAGE)).odb
+TILE_NETLIST := $(call stage_files,$(TILE),$(TILE_STAGE)).v
+TOP_NETLIST := $(call stage_files,$(TOP),$(TOP_STAGE)).v
+TILE_SPEF := $(call stage_spef,$(TILE),$(TILE_STAGE))
+TOP_SPEF := $(call stage_spef,$(TOP),$(TOP_STAGE))
+PARASITICS := tile $(call stage_parasitics,$(TILE_STAGE)) and top $(call stage_parasitics,$(TOP_STAGE))
 TILE_SYNTH := $(TILE)/synth/ciu_tile.v
 TOP_SYNTH := $(TOP)/synth/ciu_top.v
 TILE_ORDER := u_tile0,u_tile1,u_tile2,u_tile3,u_tile4,u_tile5,u_tile11,u_tile10,u_tile9,u_tile8,u_tile7,u_tile6

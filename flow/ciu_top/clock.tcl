@@ -1,0 +1,397 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/ciu_top/setup.tcl
+
+read_db $build_dir/2_place.odb
+read_sdc $sdc
+# scan_en stays free here, so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block_db [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc box_centre {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# a free site for a clock buffer near a point: the nearest row, then the nearest run of sites clear
+# of taps and other fixed cells
+proc free_site {master x y} {
+  global block_db dbu
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set fixed {}
+  foreach inst [$block_db getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  set target_x [expr {round($x * $dbu - $width / 2)}]
+  set target_y [expr {round($y * $dbu - $height / 2)}]
+  set best ""
+  foreach row [$block_db getRows] {
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set column [expr {max(0, min(([$box xMax] - $width - [$box xMin]) / $step, round(double($target_x - [$box xMin]) / $step)))}]
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 14 -14 20 -20} {
+      set site_x [expr {[$box xMin] + ($column + $shift) * $step}]
+      if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach other $fixed {
+        if {$site_x < [$other xMax] && [$other xMin] < $site_x + $width && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMin] + $height} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set cost [expr {abs($site_x - $target_x) + abs([$box yMin] - $target_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $site_x [$box yMin] [$row getOrient]]
+        }
+        break
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# places a clock buffer at a free site near a point, fixed, driving a new net of its own name
+proc clock_buffer {name master_name x y} {
+  global block_db db
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block_db $master $name]
+  lassign [free_site $master $x $y] site_x site_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus FIRM
+  [$inst findITerm Y] connect [odb::dbNet_create $block_db $name]
+  [$inst findITerm VDD] connect [$block_db findNet VDD]
+  [$inst findITerm VSS] connect [$block_db findNet VSS]
+  return $inst
+}
+
+proc drive {driver load} {
+  [$load findITerm A] connect [[$driver findITerm Y] getNet]
+}
+
+proc output_net_of {inst} {
+  return [[$inst findITerm Y] getNet]
+}
+
+# tiles and their columns
+set tiles {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] eq "ciu_tile"} {
+    lappend tiles [list [regsub {^u_tile} [$inst getName] ""] $inst]
+  }
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+set columns [expr {[llength $tiles] / 2}]
+
+# each column's tap sits in the spine between the clk pins of its two tiles
+set taps {}
+for {set column 0} {$column < $columns} {incr column} {
+  lassign [box_centre [[[lindex $tiles $column] findITerm clk] getBBox]] south_x south_y
+  lassign [box_centre [[[lindex $tiles [expr {$column + $columns}]] findITerm clk] getBBox]] north_x north_y
+  lappend taps [list $south_x [expr {($south_y + $north_y) / 2}]]
+}
+set spine_y [lindex $taps 0 1]
+set middle_x [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2}]
+set tile_pitch [expr {[lindex $taps 1 0] - [lindex $taps 0 0]}]
+set tile_west [um [[[lindex $tiles 0] getBBox] xMin]]
+puts [format "clock: taps at y %.2f, %s, array midpoint x %.2f" $spine_y [join [lmap tap $taps {format %.2f [lindex $tap 0]}] " "] $middle_x]
+
+# sinks of the compute clock, before the tree
+set clock_net [[$block_db findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+# trunk
+# north through the west block from the corner entry, then east along the spine's centre line to the
+# midpoint of the tile array, with repeaters no more than trunk_step apart
+# the trunk takes SLVT buffers, a few dozen cells, to keep the wire's share of insertion low; the entry
+# buffer is smaller so that the port's driver sees a light load
+set entry_master BUFx6f_ASAP7_75t_SL
+set trunk_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
+set trunk_step 140.0
+lassign [box_centre [[lindex [[$block_db findBTerm clk] getBPins] 0] getBBox]] entry_x entry_y
+set trunk_x [expr {$tile_west / 2}]
+set entry [clock_buffer clock_entry $entry_master [expr {$entry_x + 3.0}] [expr {$entry_y + 0.5}]]
+[$entry findITerm A] connect $clock_net
+set trunk_nets [list [output_net_of $entry]]
+set previous [clock_buffer clock_trunk_0 $trunk_master $trunk_x $spine_y]
+drive $entry $previous
+set stops [expr {int(ceil(($middle_x - $trunk_x) / $trunk_step))}]
+for {set stop 1} {$stop <= $stops} {incr stop} {
+  set x [expr {$trunk_x + ($middle_x - $trunk_x) * $stop / $stops}]
+  set buffer [clock_buffer clock_trunk_$stop $trunk_master $x $spine_y]
+  drive $previous $buffer
+  lappend trunk_nets [output_net_of $previous]
+  set previous $buffer
+}
+set middle $previous
+
+# H-tree
+# the midpoint feeds the centres of the west and east halves through a repeater each, and each centre
+# feeds the taps of its three columns
+set half_columns [expr {$columns / 2}]
+set tap_buffers {}
+foreach half {west east} first [list 0 $half_columns] {
+  set centre_column [expr {$first + $half_columns / 2}]
+  set centre_x [lindex $taps $centre_column 0]
+  set repeater [clock_buffer clock_htree_${half}_repeater $trunk_master [expr {($middle_x + $centre_x) / 2}] $spine_y]
+  drive $middle $repeater
+  set branch [clock_buffer clock_htree_$half $trunk_master $centre_x $spine_y]
+  drive $repeater $branch
+  lappend trunk_nets [output_net_of $repeater] [output_net_of $branch]
+  for {set column $first} {$column < $first + $half_columns} {incr column} {
+    lassign [lindex $taps $column] x y
+    set tap [clock_buffer clock_tap_$column $tap_master $x $y]
+    drive $branch $tap
+    lappend tap_buffers $tap
+  }
+}
+lappend trunk_nets [output_net_of $middle]
+
+# tap loads
+# each tap drives the clk pins of its two tiles straight; beside it, a root buffer on the same branch
+# takes the top's registers of its column, and the west block's registers get a root of their own on
+# the west half's branch, so that they share the trunk with the spine
+set root_master BUFx12f_ASAP7_75t_L
+set register_roots {}
+set root_columns {}
+for {set column 0} {$column < $columns} {incr column} {
+  lappend root_columns $column
+  set tap [lindex $tap_buffers $column]
+  foreach tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {
+    [$tile findITerm clk] connect [output_net_of $tap]
+  }
+  lassign [lindex $taps $column] x y
+  set root [clock_buffer clock_registers_$column $root_master $x [expr {$y + 1.0}]]
+  [$root findITerm A] connect [[$tap findITerm A] getNet]
+  lappend register_roots $root
+}
+set west_root [clock_buffer clock_registers_west $root_master [expr {$tile_west - 3.0}] $spine_y]
+[$west_root findITerm A] connect [[[lindex $tap_buffers 0] findITerm A] getNet]
+
+set channel [expr {$tile_pitch - [um [[[lindex $tiles 0] getBBox] dx]]}]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "ciu_tile"} {
+    continue
+  }
+  lassign [box_centre [$inst getBBox]] x y
+  if {$x < $tile_west} {
+    set root $west_root
+  } else {
+    set column [expr {int(floor(($x - $tile_west + $channel / 2) / $tile_pitch))}]
+    set root [lindex $register_roots [expr {max(0, min($columns - 1, $column))}]]
+  }
+  $iterm connect [output_net_of $root]
+}
+
+# a column without registers of the top's keeps no root
+foreach root [concat $register_roots $west_root] {
+  if {[llength [[output_net_of $root] getITerms]] == 1} {
+    set net [output_net_of $root]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $net
+  }
+}
+
+# trunk wires
+# the trunk and the H-tree run on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+detailed_placement
+
+# register trees
+# the tree builder works below the register roots only; the nets behind clock gates get their trees
+# first, so that the trees above them see the time behind each gate and balance it
+proc gated_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend nets $gated {*}[gated_nets $gated]
+    }
+  }
+  return $nets
+}
+set fabric_net [[$block_db findBTerm hclk] getNet]
+set root_nets [list $fabric_net]
+foreach name [concat [lmap column $root_columns {format clock_registers_%d $column}] clock_registers_west] {
+  if {[$block_db findInst $name] ne "NULL"} {
+    lappend root_nets [output_net_of [$block_db findInst $name]]
+  }
+}
+set gate_nets {}
+foreach net $root_nets {
+  lappend gate_nets {*}[gated_nets $net]
+}
+puts "clock: trees on [llength $root_nets] root nets and [llength $gate_nets] gated nets"
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [lmap net $gate_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells
+clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance
+# the top's registers of each column are delayed to the tile registers' arrival, which is the tiles'
+# clk pin plus the insertion that the tile's slow view states; delay buffers go in front of each root
+# until the mean arrival of its registers reaches that
+proc tile_insertion {pin} {
+  set cell [get_property [get_cells [get_property $pin instance]] liberty_cell]
+  set lib_file [get_property [get_property $cell library] filename]
+  set in [open $lib_file]
+  set text [read $in]
+  close $in
+  regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $text -> template values
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+  regexp $pattern $text -> index
+  set slews [split $index ,]
+  set values [split $values ,]
+  set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  set s0 [lindex $slews [expr {$i - 1}]]
+  set s1 [lindex $slews $i]
+  set v0 [lindex $values [expr {$i - 1}]]
+  set v1 [lindex $values $i]
+  return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+proc tree_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend registers {*}[tree_registers [$output getNet]]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      lappend registers [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+set delay_master BUFx4_ASAP7_75t_L
+set late_derate 1.05
+set balanced {}
+foreach name [concat [lmap column $root_columns {format clock_registers_%d $column}] clock_registers_west] column [concat $root_columns 0] {
+  set root [$block_db findInst $name]
+  if {$root eq "NULL"} {
+    continue
+  }
+  set pins [lmap tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {get_pins [$tile getName]/clk}]
+  set target [expr {[mean_arrival $pins] + $late_derate * [tile_insertion [lindex $pins 0]]}]
+  set registers [tree_registers [output_net_of $root]]
+  set added 0
+  while {$added < 30} {
+    set short [expr {$target - [mean_arrival $registers]}]
+    if {$short < 10.0} {
+      break
+    }
+    set input_net [[$root findITerm A] getNet]
+    lassign [box_centre [$root getBBox]] x y
+    for {set count [expr {max(1, int($short / 25.0))}]} {$count > 0} {incr count -1} {
+      set buffer [clock_buffer [$root getName]_delay_$added $delay_master $x [expr {$y + 0.27 * ($added % 4 + 1)}]]
+      [$root findITerm A] disconnect
+      [$buffer findITerm A] connect $input_net
+      [$root findITerm A] connect [output_net_of $buffer]
+      set input_net [output_net_of $buffer]
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  lappend balanced [format "%s %d delay buffers, registers at %.1f ps, target %.1f ps" [$root getName] $added [mean_arrival $registers] $target]
+  puts "clock: [lindex $balanced end]"
+}
+detailed_placement
+
+# the trunk, the taps and the delay buffers stay as built
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+foreach inst [$block_db getInsts] {
+  if {[regexp {^clock_(entry|trunk|htree|tap|registers)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock figures
+# arrivals carry the derates: late at SS, early at FF
+proc report_clock_arrivals {stage} {
+  global build_dir tiles tap_buffers
+  set out [open $build_dir/reports/$stage.arrivals w]
+  foreach tile $tiles {
+    set pin [get_pins [$tile getName]/clk]
+    set line [format "clock: %s clk at %.1f ps (SS) %.1f ps (FF)" [$tile getName] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+report_clock_arrivals 3_clock_tree
+report_clock_latency -clock clk -corner ss > $build_dir/reports/3_clock_tree.latency
+report_clock_latency -clock clk -corner ff >> $build_dir/reports/3_clock_tree.latency
+report_stage 3_clock_tree
+
+# repair
+repair_timing -hold
+repair_timing -setup
+detailed_placement
+
+# checks
+global_connect
+estimate_parasitics -placement
+check_constraints 3_clock
+check_placed
+check_supplies
+report_clock_arrivals 3_clock
+report_clock_latency -clock clk -corner ss > $build_dir/reports/3_clock.latency
+report_clock_skew -clock clk -corner ss >> $build_dir/reports/3_clock.latency
+report_clock_latency -clock clk -corner ff >> $build_dir/reports/3_clock.latency
+report_clock_skew -clock clk -corner ff >> $build_dir/reports/3_clock.latency
+report_stage 3_clock
+finish_checks
+
+save_stage 3_clock
+
