@@ -122,39 +122,43 @@ unset_timing_derate
 set insertion_limit 595.0
 set skew_limit 100.0
 set interface_limit 30.0
+# skew takes the early arrival of the earliest register against the late arrival of the latest, since
+# early and late arrivals differ by their slews even without derates
 foreach pin [all_registers -clock_pins -clock clk] {
   set name [get_full_name $pin]
-  set arrival [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
   set instance [file dirname $name]
-  set latency($instance) $arrival
+  set arrival($instance) [list $early $late]
   set group [expr {[regexp {^(u_tile\d+)/} $name -> tile] ? $tile : "top"}]
-  lappend arrivals($group) $arrival
-  lappend arrivals(all) $arrival
+  foreach key [list $group all] {
+    lappend earlies($key) $early
+    lappend lates($key) $late
+  }
 }
-if {![info exists arrivals(all)]} {
+if {![info exists earlies(all)]} {
   miss "no register on clk"
-  set arrivals(all) 0
+  set earlies(all) 0
+  set lates(all) 0
 }
 set out [open $report a]
 puts $out "\ncompute clock arrival at register clock pins, without derates (ps)"
-puts $out [format "%-8s %8s %8s %8s %8s" group registers earliest latest skew]
-foreach group [concat top $tiles] {
-  if {![info exists arrivals($group)]} {
+puts $out [format "%-8s %9s %9s %9s %9s" group registers earliest latest skew]
+foreach group [concat top $tiles all] {
+  if {![info exists earlies($group)]} {
     miss "no register on clk in $group"
     continue
   }
-  set sorted [lsort -real $arrivals($group)]
-  puts $out [format "%-8s %8d %8.1f %8.1f %8.1f" $group [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
-    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  set earliest($group) [tcl::mathfunc::min {*}$earlies($group)]
+  set latest($group) [tcl::mathfunc::max {*}$lates($group)]
+  puts $out [format "%-8s %9d %9.1f %9.1f %9.1f" $group [llength $earlies($group)] $earliest($group) \
+    $latest($group) [expr {$latest($group) - $earliest($group)}]]
 }
-set sorted [lsort -real $arrivals(all)]
-set earliest [lindex $sorted 0]
-set latest [lindex $sorted end]
-set skew [expr {$latest - $earliest}]
+set skew [expr {$latest(all) - $earliest(all)}]
 puts [format "flat: %s clk insertion %.1f ps (limit %.0f), skew %.1f ps over %d registers (limit %.0f)" \
-  $corner $latest $insertion_limit $skew [llength $sorted] $skew_limit]
-if {$latest > $insertion_limit} {
-  miss [format "insertion delay %.1f ps" $latest]
+  $corner $latest(all) $insertion_limit $skew [llength $earlies(all)] $skew_limit]
+if {$latest(all) > $insertion_limit} {
+  miss [format "insertion delay %.1f ps" $latest(all)]
 }
 if {$skew > $skew_limit} {
   miss [format "skew %.1f ps" $skew]
@@ -176,21 +180,23 @@ foreach tile $tiles {
     set tile_side {}
     foreach end [concat [get_fanin -to $pin -startpoints_only] [get_fanout -from $pin -endpoints_only]] {
       set instance [file dirname [get_full_name $end]]
-      if {![info exists latency($instance)]} {
+      if {![info exists arrival($instance)]} {
         continue
       }
       if {[string match $tile/* $instance]} {
-        lappend tile_side $latency($instance)
+        lappend tile_side $arrival($instance)
       } elseif {![string match u_tile* $instance]} {
-        lappend top_side $latency($instance)
+        lappend top_side $arrival($instance)
       }
     }
     if {[llength $top_side] == 0 || [llength $tile_side] == 0} {
       continue
     }
-    set top_side [lsort -real $top_side]
-    set tile_side [lsort -real $tile_side]
-    set spread [expr {max([lindex $top_side end] - [lindex $tile_side 0], [lindex $tile_side end] - [lindex $top_side 0])}]
+    set top_early [tcl::mathfunc::min {*}[lmap item $top_side {lindex $item 0}]]
+    set top_late [tcl::mathfunc::max {*}[lmap item $top_side {lindex $item 1}]]
+    set tile_early [tcl::mathfunc::min {*}[lmap item $tile_side {lindex $item 0}]]
+    set tile_late [tcl::mathfunc::max {*}[lmap item $tile_side {lindex $item 1}]]
+    set spread [expr {max($top_late - $tile_early, $tile_late - $top_early)}]
     if {$spread > $tile_worst} {
       set tile_worst $spread
       set tile_port [get_full_name $pin]
