@@ -6,6 +6,18 @@ synth = "build/ciu_tile/synth/ciu_tile.v"
 def = "build/ciu_tile/final/ciu_tile.def"
 gds = "build/ciu_tile/final/ciu_tile.gds"
 
+# scan is swapped in and stitched by the layout flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the eight chains by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends on a lockup latch that opens at the falling edge, so that the next tile's chain takes its bit with half a period of hold"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ciu_tile_func.sdc"]

@@ -20,10 +20,32 @@ global_placement -timing_driven -density 0.70
 # scan chains
 stitch_scan_chains {0 1 2 3 4 5 6 7} clk DLLx1_ASAP7_75t_L
 
+# port buffers
+# a port that meets a gate, a latch or a flop directly gets a buffer of its own, kept out of repair once
+# it is legally placed
+set port_buffers {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$name eq "clk" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    lappend port_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net]
+  }
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
+set_dont_touch $port_buffers
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
