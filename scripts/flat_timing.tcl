@@ -91,7 +91,25 @@ set hold [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
 
-# worst slack inside the tiles and among the top's own endpoints
+# worst path of a kind: its slack in ps, startpoint and endpoint
+proc worst_path {delay args} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args] {
+    set slack [get_property $end slack]
+    if {[llength $worst] == 0 || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+proc path_text {path} {
+  if {[llength $path] == 0} {
+    return "none"
+  }
+  return [format "%.1f ps from %s to %s" {*}$path]
+}
+
+# worst slack inside the tiles and at the top's own registers
 # pin properties are in the library's unit, ps
 foreach side {tile top} {
   set worst($side,max) 1e9
@@ -109,11 +127,24 @@ foreach pin [all_registers -data_pins] {
 puts "flat: $corner parasitics $::env(PARASITICS)"
 puts "flat: $corner setup wns [ps $setup] tns [ps $setup_tns] ps (tiles [format %.1f $worst(tile,max)], top [format %.1f $worst(top,max)])"
 puts "flat: $corner hold wns [ps $hold] tns [ps $hold_tns] ps (tiles [format %.1f $worst(tile,min)], top [format %.1f $worst(top,min)])"
-if {$setup < 0} {
-  miss "setup slack [ps $setup] ps"
-}
-if {$hold < 0} {
-  miss "hold slack [ps $hold] ps"
+
+# register to register paths, clock gate enables included, are judged here; the top's port budgets count
+# from the mean arrival of its registers, which a flat design takes over the tiles' registers too, so
+# sign-off judges them at the top
+set registers [all_registers -clock_pins]
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set captures [concat [all_registers -data_pins] [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]]
+foreach delay {max min} {
+  set name [dict get {max setup min hold} $delay]
+  set path [worst_path $delay -from $registers -to $captures]
+  puts "flat: $corner $name between registers [path_text $path]"
+  if {[llength $path] == 0} {
+    miss "no $name path between registers"
+  } elseif {[lindex $path 0] < 0} {
+    miss [format "%s slack %.1f ps between registers" $name [lindex $path 0]]
+  }
+  puts "flat: $corner $name from inputs [path_text [worst_path $delay -from [all_inputs]]], not judged here"
+  puts "flat: $corner $name to outputs [path_text [worst_path $delay -to [all_outputs]]], not judged here"
 }
 
 # compute clock
