@@ -226,7 +226,7 @@ check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF)
 	  $(call run_timing,scripts/flat_timing.tcl,$(CHECKS)/flat/$$corner.log,CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) SDC=constraints/ciu_top_func.sdc PARASITICS='$(PARASITICS)' REPORT=$(CHECKS)/flat/$$corner.rpt) || status=1; \
 	done; exit $$status
 
-$(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb scripts/estimated_spef.tcl
+$(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb $(TILE)/%.v scripts/estimated_spef.tcl
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_tile_$*.log,BLOCK=ciu_tile DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
-$(CHECKS)/estimate/ciu_top_%.spef: $(TOP)/%.odb scripts/estimated_spef.tcl
+$(CHECKS)/estimate/ciu_top_%.spef: $(TOP)/%.odb $(TOP)/%.v scripts/estimated_spef.tcl
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_top_$*.log,BLOCK=ciu_top DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
