@@ -287,11 +287,23 @@ that the test can write: one for a test without a split, and otherwise as many
 as the polynomial has sign changes. No test writes more, because the two halves
 of a split never carry more sign changes than their parent. A started test
 therefore never waits for room, and the three-cycle recurrence holds whatever
-the output does. Each result FIFO holds 10 records. A one-tile run of the
-workload gave 0.0316 tests a cycle at a depth of 8 and 0.0327 at 10, against
-0.0329 at 12 where the loop itself is the limit, so 10 is used. A tile can
-then hold up to 20 finished tests, and the top's count FIFO for each tile is
-20 deep.
+the output does. Each result FIFO holds 16 records. Records leave the top in
+receipt order over all twelve tiles, so a tile whose oldest test is still
+being searched holds back the finished tests of the others, and their result
+FIFOs fill. The bench's workload run gave these rates for the whole block:
+
+=============  ======================
+FIFO depth     tests a cycle
+=============  ======================
+10             0.335
+12             0.365
+14             0.369
+16             0.375
+=============  ======================
+
+16 is used, for 4% of margin over the specification's 0.36. A tile can then
+hold up to 32 finished tests, and the top's count FIFO for each tile is 32
+deep.
 
 Receipt order and pulls
 ~~~~~~~~~~~~~~~~~~~~~~~

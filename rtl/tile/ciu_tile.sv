@@ -19,7 +19,7 @@ module ciu_tile #(
   output logic [7:0]   scan_out
 );
 
-  localparam int RESULT_DEPTH = 10;
+  localparam int RESULT_DEPTH = 16;
   localparam int ORDER_DEPTH = 2 * RESULT_DEPTH + 4;
   localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1);
 

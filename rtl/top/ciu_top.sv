@@ -645,7 +645,7 @@ module ciu_top (
   ciu_return #(
     .TILES        (TILES),
     .TILE_BITS    (TILE_BITS),
-    .COUNT_DEPTH  (20),
+    .COUNT_DEPTH  (32),
     .OUTPUT_DEPTH (12)
   ) u_return (
     .clk           (clk),
