@@ -259,8 +259,12 @@ result FIFO         ``ciu_result``         records of finished tests, one per co
 root output         ``ciu_root_out``       receipt order, ``root_done`` and pulls
 ==================  =====================  ===============================================
 
-``MAC_COUNT`` is 2 to 4 (default 3). The builder finishes one polynomial every
-ceil(54 / ``MAC_COUNT``) cycles once its pipeline is full.
+``MAC_COUNT`` is 2 to 4, and the tile uses 2. The builder finishes one
+polynomial every ceil(54 / ``MAC_COUNT``) cycles once its pipeline is full,
+27 cycles at 2. The split loop, not the builder, limits a tile on the
+workload: with 16-record result FIFOs the workload run gave 0.376 tests a
+cycle at 2 units and 0.375 at 3, while synthesis gave 30,043 cells at 2 units
+and 31,763 at 3. Two units come nearest the planned 29,000 cells.
 
 Split loop
 ~~~~~~~~~~

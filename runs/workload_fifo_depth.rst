@@ -36,3 +36,20 @@ tile, about 770 flip-flops.
 
 Not checked here: the figure with a changed ``MAC_COUNT``, and the cell count
 after the change, which the next synthesis gives.
+
+Number of MAC units
+-------------------
+
+With 16-record FIFOs, the same run and a synthesis of the tile at the slow
+corner (the project's synthesis script, three threads) were repeated for two
+and three MAC units:
+
+===========  ==============  =======  =========
+MAC units    tests a cycle   cells    registers
+===========  ==============  =======  =========
+2            0.3762          30,043   9,520
+3            0.3754          31,763   9,692
+===========  ==============  =======  =========
+
+The loop, not the builder, limits a tile on this workload, so two units lose
+nothing and come nearest the planned 29,000 cells. The tile uses two.

@@ -1,5 +1,5 @@
 module ciu_tile #(
-  parameter int MAC_COUNT = 3
+  parameter int MAC_COUNT = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
