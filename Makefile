@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing top top-synth top-floorplan top-place top-clock ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco top top-synth top-floorplan top-place top-clock ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -61,8 +61,17 @@ $(eval $(call stamp,$(TILE)/stamps/route,$(FLOW_LIB) flow/ciu_tile/setup.tcl flo
 $(TILE)/5_route.odb: $(TILE)/4_groute.odb $(TILE)/stamps/route
 	$(call layout,flow/ciu_tile/route.tcl,$(TILE),route)
 
+# ECO on the routed database with sign-off's parasitics, run where the routed tile misses a limit
+# (TILE_ECO=1), from the sign-off run in TILE_SIGNOFF
+TILE_ECO ?= 0
+TILE_SIGNOFF ?= build/signoff/ciu_tile
+tile-eco: $(TILE)/5_eco.odb
+$(eval $(call stamp,$(TILE)/stamps/eco,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/eco.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,$(TILE_SIGNOFF)))
+$(TILE)/5_eco.odb: $(TILE)/5_route.odb $(TILE)/stamps/eco
+	$(call layout,flow/ciu_tile/eco.tcl,$(TILE),eco,SIGNOFF_DIR=$(TILE_SIGNOFF))
+
 # final views from the routed database: DEF, ODB, netlist, parasitics and GDS
-TILE_ROUTED := 5_route
+TILE_ROUTED := $(if $(filter 1,$(TILE_ECO)),5_eco,5_route)
 $(eval $(call stamp,$(TILE)/stamps/final,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/final.tcl flow/bitslice.tcl,$(TILE_ROUTED)))
 $(TILE)/final/ciu_tile.odb: $(TILE)/$(TILE_ROUTED).odb $(TILE)/stamps/final
 	$(call layout,flow/ciu_tile/final.tcl,$(TILE),final,ROUTED=$(TILE_ROUTED))

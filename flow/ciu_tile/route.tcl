@@ -13,14 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # decap and filler cells
 # decaps carry M1 shapes, so they go in before detailed routing, which then routes around them
-# each threshold flavour has its own, so that a gap takes the implant of its neighbours
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach size {10 6 4 2 1} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-  }
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
 filler_placement $fill_cells
 global_connect
 

@@ -13,6 +13,16 @@ set clock_layers M4-M6
 set pin_layer M5
 set supply_pin_layer M6
 
+# fill
+# each threshold flavour has its own decaps and fillers, so that a gap takes the implant of its neighbours
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # timing views are written one corner a session
 if {![info exists corners]} {
   set corners {ss ff}
