@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco top top-synth top-floorplan top-place top-clock ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -91,6 +91,11 @@ $(TILE)/views/ciu_tile_%.lib: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/views
 	$(call layout,flow/ciu_tile/views.tcl,$(TILE),views_$*,VIEW_CORNER=$(shell echo $* | tr A-Z a-z))
 $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
 	test -f $@
+
+# routed picture for the run records: M3 red, M4 green, M5 blue, M6 orange
+tile-picture: runs/ciu_tile_route.png
+runs/ciu_tile_route.png: $(TILE)/final/ciu_tile.gds flow/layout_picture.py
+	python3 flow/layout_picture.py --gds $< --width 1200 --out $@
 
 # placement pictures for the run records
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
