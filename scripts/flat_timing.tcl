@@ -165,6 +165,14 @@ foreach pin [all_registers -clock_pins -clock clk] {
   foreach key [list $group all] {
     lappend earlies($key) $early
     lappend lates($key) $late
+    if {![info exists first_name($key)] || $early < $first_arrival($key)} {
+      set first_arrival($key) $early
+      set first_name($key) $name
+    }
+    if {![info exists last_name($key)] || $late > $last_arrival($key)} {
+      set last_arrival($key) $late
+      set last_name($key) $name
+    }
   }
 }
 if {![info exists earlies(all)]} {
@@ -185,9 +193,15 @@ foreach group [concat top $tiles all] {
   puts $out [format "%-8s %9d %9.1f %9.1f %9.1f" $group [llength $earlies($group)] $earliest($group) \
     $latest($group) [expr {$latest($group) - $earliest($group)}]]
 }
+foreach group [concat top $tiles] {
+  if {[info exists first_name($group)]} {
+    puts $out "$group earliest at $first_name($group), latest at $last_name($group)"
+  }
+}
 set skew [expr {$latest(all) - $earliest(all)}]
 puts [format "flat: %s clk insertion %.1f ps (limit %.0f), skew %.1f ps over %d registers (limit %.0f)" \
   $corner $latest(all) $insertion_limit $skew [llength $earlies(all)] $skew_limit]
+puts "flat: $corner clk earliest at $first_name(all), latest at $last_name(all)"
 if {$latest(all) > $insertion_limit} {
   miss [format "insertion delay %.1f ps" $latest(all)]
 }
