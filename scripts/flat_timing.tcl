@@ -131,12 +131,19 @@ puts "flat: $corner hold wns [ps $hold] tns [ps $hold_tns] ps (tiles [format %.1
 # register to register paths, clock gate enables included, are judged here; the top's port budgets count
 # from the mean arrival of its registers, which a flat design takes over the tiles' registers too, so
 # sign-off judges them at the top
+# A scan input is used only in shift mode, at the 10 ns period, so its setup is not judged at the
+# functional one; its hold is, since hold does not depend on the period.
 set registers [all_registers -clock_pins]
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-set captures [concat [all_registers -data_pins] [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]]
+set data_pins [all_registers -data_pins]
+set functional [concat [get_pins -quiet -filter "lib_pin_name != SI" $data_pins] \
+  [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]]
+set scan_inputs [get_pins -quiet -filter "lib_pin_name == SI" $data_pins]
+set captures(max) $functional
+set captures(min) [concat $functional $scan_inputs]
 foreach delay {max min} {
   set name [dict get {max setup min hold} $delay]
-  set path [worst_path $delay -from $registers -to $captures]
+  set path [worst_path $delay -from $registers -to $captures($delay)]
   puts "flat: $corner $name between registers [path_text $path]"
   if {[llength $path] == 0} {
     miss "no $name path between registers"
@@ -146,6 +153,7 @@ foreach delay {max min} {
   puts "flat: $corner $name from inputs [path_text [worst_path $delay -from [all_inputs]]], not judged here"
   puts "flat: $corner $name to outputs [path_text [worst_path $delay -to [all_outputs]]], not judged here"
 }
+puts "flat: $corner setup to scan inputs [path_text [worst_path max -from $registers -to $scan_inputs]], not judged here"
 
 # compute clock
 # insertion and skew are the tree's own at this corner, so the derates come off first
