@@ -1,0 +1,187 @@
+Own checks
+==========
+
+Four checks cover the targets that sign-off does not measure. ``make own-checks`` runs all of them and
+fails if one fails. Each reads the final views of both levels by default. ``TILE_STAGE`` and
+``TOP_STAGE`` name an earlier stage of a level instead (``3_clock``, say), and flat timing then uses
+parasitics estimated from that stage's placement and says so in every line it prints.
+
+==================  ========================  ==========================================  =======================================================
+Check               Target                    Files                                       Fails on
+==================  ========================  ==========================================  =======================================================
+flat timing         ``check-flat-timing``     ``scripts/flat_timing.tcl``,                negative setup or hold slack between registers at SS or
+                                              ``scripts/estimated_spef.tcl``              FF, insertion over 595 ps, skew over 100 ps, skew over
+                                                                                          30 ps between the top's registers and the tile registers
+                                                                                          on a tile port, a cell without a timing model, a net
+                                                                                          without parasitics
+SLVT share          ``check-vt``              ``scripts/check_vt.py``                     more than 25% SLVT cells at a level, in the synthesized
+                                                                                          or the final netlist, or a cell of no known flavour
+scan shift          ``check-scan``            ``scripts/scan_chains.py``,                 a chain that cannot be traced from ``scan_in[k]`` to
+                                              ``tests/scan/``                             ``scan_out[k]``, mixes clocks, passes the tiles out of
+                                                                                          order or leaves a scan flop out, and any shifted bit
+                                                                                          that arrives wrong or unknown
+four-state reset    ``check-xprop``           ``tests/xprop/xprop_tb.sv``                 any control output unknown in a cycle after reset, an
+                                                                                          access that never completes, a test not returned
+==================  ========================  ==========================================  =======================================================
+
+Every check also fails on a missing or unreadable input, a crash of its tool and a run over 30 minutes,
+and the simulations pass only on their own pass line.
+
+Flat timing reads both netlists, links the top with its twelve tiles, reads the top's parasitics and the
+tile's once for each instance, and times the functional constraints of the top in one session for each
+corner. It judges paths that start and end at registers, clock gate enables included. Paths from and to
+the top's ports are only reported, because their budgets count from the mean clock arrival of the
+registers, which the flat design takes over the tiles' registers too. Sign-off judges them at the top. Setup into
+scan inputs is reported only, since they shift at the 10 ns period, while their hold is judged. Insertion
+and skew are read at the clock pin of every register and lockup latch on ``clk``, with the derates taken
+off, so that they describe the tree: the latest late arrival against the earliest early one. For each
+functional tile port, the top's registers in its fan-in or fan-out are compared with the tile's registers
+on the other side.
+
+The scan check traces every chain through buffers, inverters, lockup latches and the tile boundary, and
+hands each chain's flop count and polarity to the testbench. With ``scan_en`` high and every functional
+input unknown, the testbench drives a random bit into each chain in every cycle and compares each chain's
+output with the bit that entered it its length in cycles before, over at least 128 bits. Cells are the
+kit's Verilog models, LVT and SLVT under the RVT models' behaviour, without timing.
+
+The reset test runs the synthesized netlists of both levels, the tile's inside the top, from an unknown
+state. ``rst_n`` is low for 16 ``clk`` cycles and ``ahb_hresetn`` for 4 ``hclk`` cycles, both from the
+start, and every data input is unknown whenever no transfer carries it. After 32 idle cycles it reads
+``ID`` and ``STATUS``, writes ``TILE_ENABLE``, sends the first four directed test records, reads the
+``TESTS`` and ``RECORDS`` counters, and idles again. ``rec_ready``, ``root_valid``, ``ahb_hreadyout``,
+``ahb_hresp`` and every tile's ``beat_credit``, ``root_done``, ``root_count``, ``root_valid`` and
+``split_event`` are checked in every cycle after their domain's reset ends.
+
+Results
+-------
+
+The tile's final views were routed and extracted, and the top was at its clock-tree stage, so the top's
+parasitics are estimated from placement. Both levels were copied to ``build/own_checks/snapshot``
+first, because their flows were running at the same time, and each check was called on them:
+
+::
+
+    make check-vt check-scan check-xprop check-flat-timing TILE=build/own_checks/snapshot/ciu_tile \
+      TOP=build/own_checks/snapshot/ciu_top TOP_STAGE=3_clock
+
+=========================================  ===========================================  ========
+Check                                      Figure                                       Result
+=========================================  ===========================================  ========
+SLVT, tile synthesized / final             5.8% / 4.6% of 30,043 / 39,491 cells         pass
+SLVT, top synthesized / ``3_clock``        0.2% / 8.2% of 16,254 / 36,082 cells         pass
+scan shift, tile final                     8 chains of 1,190 flops                      pass
+scan shift, top ``3_clock`` with tiles     chains 0-7 of 14,280 flops through 12        pass
+                                           tiles, 8-10 of 2,183 on ``clk``, 11 of 83
+                                           on ``hclk``, 120,872 flops in all
+four-state reset                           203 ``clk`` and 105 ``hclk`` cycles          pass
+                                           checked, none unknown, 4 of 4 tests
+                                           returned
+flat timing                                see below                                    fail
+=========================================  ===========================================  ========
+
+======  ==========  ==========  ==========  ==========  ===================  =======================
+Corner  Setup (ps)  Hold (ps)   Insertion   Skew        Top-to-tile skew     Result
+======  ==========  ==========  ==========  ==========  ===================  =======================
+SS      +41.8       +0.5        699.1 ps    228.5 ps    64.2 ps              fail (insertion, skew)
+FF      +395.6      -11.5       507.3 ps    194.6 ps    82.2 ps              fail (hold, skew)
+======  ==========  ==========  ==========  ==========  ===================  =======================
+
+Setup and hold are the worst slacks between registers. The tiles' own registers span 470.6 to 534.4 ps
+at SS, 50 ps inside each tile, and meet both limits. The top's own registers span 486.2 to 699.1 ps, and
+its latest, in the dispatcher's order FIFO behind a clock gate, sets the insertion and the skew. The
+worst port for top-to-tile skew is beat bit 225 of ``u_tile7``, whose pin register and the beat register
+that drives it see the clock 64 ps apart. The FF hold miss runs inside the top, from the west stage of
+tile 8's status lines into the return unit's count FIFO.
+
+::
+
+    flat: ss clk insertion 699.1 ps (limit 595), skew 228.5 ps over 120888 registers (limit 100)
+    flat: ss clk earliest at u_tile7/u_align.aligned_frame[12]$_DFF_P_/CLK, latest at u_dispatch.u_order.g_entry[19].word[0]$_DFF_P_/CLK
+    flat: ss top-to-tile skew 64.2 ps at u_tile7/beat_data[225] (limit 30)
+    flat: ff hold between registers -11.5 ps from g_status[8].u_west.q[1]$_SDFF_PP0_/QN to u_return.g_count[8].u_counts.g_entry[30].word[0]$_DFF_P_/D
+
+The figures reported but not judged were a setup slack of -43.5 ps at SS from the lockup latch of chain 10
+to ``scan_out[10]``, hold slacks of -25.6 ps at SS from ``root_ready`` and -48.5 ps at FF from
+``rec_data`` into the top's input registers, and a setup slack of -3.1 ps at SS from the lockup latch
+of ``u_tile3`` into the first scan flop of ``u_tile4``.
+
+The top's clock tree was being reworked during these runs, and the figures moved with it. On the placed
+top, whose clock net had no tree, the check failed by far, as it should:
+
+===========================================  ============  ==========  ==================
+Run                                          Insertion SS  Skew SS     Top-to-tile skew
+===========================================  ============  ==========  ==================
+tile ``3_clock``, top ``2_place``, no tree   11,996 ps     9,566 ps    4,761 ps
+tile final, top ``3_clock``, three MACs      559.3 ps      90.7 ps     63.7 ps
+tile final, top ``3_clock``, two MACs        699.1 ps      228.5 ps    64.2 ps
+===========================================  ============  ==========  ==================
+
+Checks seen failing
+-------------------
+
+Each check was run on a bad input in a scratch folder under ``build/own_checks`` and failed.
+
+The SLVT check was given a copy of the tile's netlist with every RVT cell renamed to SLVT, a copy cut
+off after 3 MB, and a file that does not exist:
+
+::
+
+    vt: ciu_tile build/own_checks/bad_vt_tile.v: 33975 cells, LVT 34.8%, RVT 0.0%, SLVT 65.2% (limit 25%), 1400 taps and fill not counted: FAIL
+    vt: cannot read build/own_checks/truncated_tile.v: build/own_checks/truncated_tile.v:136590: expected ), found ''
+    vt: cannot read build/own_checks/missing.v: [Errno 2] No such file or directory: 'build/own_checks/missing.v'
+
+The scan trace was given a tile netlist in which the scan input of ``u_split.any_record[0]`` was tied
+low, and the shift testbench one in which that flop's scan enable was tied low instead, which the trace
+cannot see. A third run gave the testbench a length one short for chain 0 and the wrong polarity for
+chain 3:
+
+::
+
+    scan: chain 7 FAILS: the chain leads from ciu_tile/_01284_ to 0 scan elements []
+    scan: 8 chains hold 7728 of 8833 scan flops
+
+    scan shift: chain 7, 1105 flops, 128 bits compared, 0 wrong, 128 unknown
+    scan shift: 1 of 8 chains FAIL
+
+    scan shift: chain 0, 1103 flops, 130 bits compared, 62 wrong, 1 unknown
+    scan shift: chain 3, 1104 flops, 129 bits compared, 129 wrong, 0 unknown
+
+The reset test was given a tile netlist whose reset register takes an unknown value in place of
+``rst_n``, so that no tile leaves its unknown state:
+
+::
+
+    reset: 21250 unknown compute output: rec_ready 0 root_valid 0 beat_credit xxxxxxxxxxxx root_done xxxxxxxxxxxx ...
+    reset: a test record is never taken
+    reset: 3517 compute and 1762 fabric cycles checked after reset, 3517 with an unknown control output
+    reset: 0 of 4 tests returned, 0 records
+    reset: FAIL
+
+Flat timing failed on the placed top above, and stopped on a tile parasitics file that does not exist
+and on one cut off after 5 MB. It also failed on parasitics estimated from an older clock-tree database
+of the top than its netlist:
+
+::
+
+    flat: ss FAILS: 911 nets have no parasitics, first clkbuf_1_0__f_clock_registers_0/Y
+
+Its first version took the late arrival of every register for both ends of the skew, and read 11 ps of
+spread inside a tile whose own report gives 25 ps without derates. It now takes the early arrival for
+the earliest register, and matches that report on the tile (166.1 to 191.5 ps at SS). Its first
+parasitics file also left out the scan enable tree, which the estimate skips while ``scan_en`` is held
+by case analysis, and the clock nets, which it skips while clocks are ideal. Both are now estimated, and
+a net is allowed to lack parasitics only when it reaches no pin or is driven by a tie cell.
+
+Not checked
+-----------
+
+- The top's final views did not exist yet, so flat timing has not run on extracted parasitics at the top,
+  and the scan check not on the top's routed netlist. The top's clock stage in the snapshot was built
+  against the views of an earlier run of the tile than the final tile timed with it.
+- Flat timing covers the functional mode only. The shift mode is timed by sign-off at each level.
+- Insertion and skew are read on the rising edge and without derates. With the 5% derates, the tile's
+  own skew grows from 25 to 43 ps.
+- The scan test checks shifting only, not capture, and only with both clocks in phase at 100 MHz.
+- The cell models carry no timing, so the simulations show neither hold races on the chains nor glitches.
+- The reset test applies both resets together, once. A reset of one domain alone, in mid-traffic, is
+  left to the top-level testbench.
