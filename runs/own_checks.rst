@@ -57,12 +57,16 @@ Results
 
 The tile's final views were routed and extracted, and the top was at its clock-tree stage, so the top's
 parasitics are estimated from placement. Both levels were copied to ``build/own_checks/snapshot``
-first, because their flows were running at the same time, and each check was called on them:
+first, because their flows were running at the same time, and each check was called on them with the
+copied files held as they were (``-o``, which make does not hand on to the runs that ``own-checks``
+starts):
 
 ::
 
-    make check-vt check-scan check-xprop check-flat-timing TILE=build/own_checks/snapshot/ciu_tile \
-      TOP=build/own_checks/snapshot/ciu_top TOP_STAGE=3_clock
+    S=build/own_checks/snapshot
+    make -o $S/ciu_tile/final/ciu_tile.odb -o $S/ciu_top/3_clock.odb -o $S/ciu_tile/synth/ciu_tile.v \
+      -o $S/ciu_top/synth/ciu_top.v TILE=$S/ciu_tile TOP=$S/ciu_top TOP_STAGE=3_clock \
+      check-vt check-scan check-xprop check-flat-timing
 
 =========================================  ===========================================  ========
 Check                                      Figure                                       Result
