@@ -13,6 +13,18 @@ set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set db [ord::get_db]
 
+# placement regions
+# the regions have placed the west block; the tree builder's legalizer moves cells tens of microns out
+# of them, so they end here
+foreach group [$block_db getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+}
+foreach region [$block_db getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -148,9 +160,11 @@ set middle $previous
 
 # H-tree
 # the midpoint feeds the centres of the west and east halves through a repeater each, and each centre
-# feeds the taps of its three columns
+# feeds the taps of its three columns; a buffer beside the west centre feeds the west block, so that
+# its long wire stays off the taps' branch
 set half_columns [expr {$columns / 2}]
 set tap_buffers {}
+set branches {}
 foreach half {west east} first [list 0 $half_columns] {
   set centre_column [expr {$first + $half_columns / 2}]
   set centre_x [lindex $taps $centre_column 0]
@@ -164,31 +178,80 @@ foreach half {west east} first [list 0 $half_columns] {
     set tap [clock_buffer clock_tap_$column $tap_master $x $y]
     drive $branch $tap
     lappend tap_buffers $tap
+    lappend branches $branch
+  }
+  if {$half eq "west"} {
+    set west_feed [clock_buffer clock_htree_west_block $trunk_master $centre_x [expr {$spine_y - 1.0}]]
+    drive $repeater $west_feed
+    lappend trunk_nets [output_net_of $west_feed]
   }
 }
 lappend trunk_nets [output_net_of $middle]
 
-# tap loads
-# each tap drives the clk pins of its two tiles straight; beside it, a root buffer on the same branch
-# takes the top's registers of its column, and the west block's registers get a root of their own on
-# the west half's branch, so that they share the trunk with the spine
-set root_master BUFx12f_ASAP7_75t_L
-set register_roots {}
-set root_columns {}
+# taps
+# each tap drives the clk pins of its two tiles straight
 for {set column 0} {$column < $columns} {incr column} {
-  lappend root_columns $column
   set tap [lindex $tap_buffers $column]
   foreach tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {
     [$tile findITerm clk] connect [output_net_of $tap]
   }
-  lassign [lindex $taps $column] x y
-  set root [clock_buffer clock_registers_$column $root_master $x [expr {$y + 1.0}]]
-  [$root findITerm A] connect [[$tap findITerm A] getNet]
-  lappend register_roots $root
 }
-set west_root [clock_buffer clock_registers_west $root_master [expr {$tile_west - 3.0}] $spine_y]
-[$west_root findITerm A] connect [[[lindex $tap_buffers 0] findITerm A] getNet]
 
+# clock gates
+# each gate moves to the middle of its registers, so that the tree behind it starts where they are
+proc gated_registers {gate} {
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
+}
+set moved 0
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers $gate]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    lassign [box_centre [$register getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $registers]
+  $gate setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+  incr moved
+}
+puts "clock: $moved clock gates moved to their registers"
+
+# register roots
+# beside each tap, on the same branch, one root takes the top's registers of its column and another
+# its clock gates; the west block has the same pair on its own feed. The trees behind gates are deeper,
+# so each kind is delayed to the tiles on its own
+set root_master BUFx12f_ASAP7_75t_L
+set roots [dict create]
+proc register_root {column kind} {
+  global roots root_master taps tile_west spine_y west_feed branches
+  set key "$column $kind"
+  if {![dict exists $roots $key]} {
+    if {$column eq "west"} {
+      set offset [expr {$kind eq "registers" ? 0.0 : 2.0}]
+      set root [clock_buffer clock_${kind}_west $root_master [expr {$tile_west - 4.0}] [expr {$spine_y + $offset}]]
+      drive $west_feed $root
+    } else {
+      lassign [lindex $taps $column] x y
+      set offset [expr {$kind eq "registers" ? 1.0 : -1.0}]
+      set root [clock_buffer clock_${kind}_$column $root_master $x [expr {$y + $offset}]]
+      drive [lindex $branches $column] $root
+    }
+    dict set roots $key $root
+  }
+  return [dict get $roots $key]
+}
 set channel [expr {$tile_pitch - [um [[[lindex $tiles 0] getBBox] dx]]}]
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -196,22 +259,13 @@ foreach iterm $sinks {
     continue
   }
   lassign [box_centre [$inst getBBox]] x y
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
   if {$x < $tile_west} {
-    set root $west_root
+    set column west
   } else {
-    set column [expr {int(floor(($x - $tile_west + $channel / 2) / $tile_pitch))}]
-    set root [lindex $register_roots [expr {max(0, min($columns - 1, $column))}]]
+    set column [expr {max(0, min($columns - 1, int(floor(($x - $tile_west + $channel / 2) / $tile_pitch))))}]
   }
-  $iterm connect [output_net_of $root]
-}
-
-# a column without registers of the top's keeps no root
-foreach root [concat $register_roots $west_root] {
-  if {[llength [[output_net_of $root] getITerms]] == 1} {
-    set net [output_net_of $root]
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $net
-  }
+  $iterm connect [output_net_of [register_root $column $kind]]
 }
 
 # trunk wires
@@ -222,44 +276,9 @@ foreach net $trunk_nets {
   set_net_routing -layers M6-M7 [get_nets [$net getName]]
 }
 detailed_placement
-
-# register trees
-# the tree builder works below the register roots only; the nets behind clock gates get their trees
-# first, so that the trees above them see the time behind each gate and balance it
-proc gated_nets {net} {
-  set nets {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      lappend nets $gated {*}[gated_nets $gated]
-    }
-  }
-  return $nets
-}
-set fabric_net [[$block_db findBTerm hclk] getNet]
-set root_nets [list $fabric_net]
-foreach name [concat [lmap column $root_columns {format clock_registers_%d $column}] clock_registers_west] {
-  if {[$block_db findInst $name] ne "NULL"} {
-    lappend root_nets [output_net_of [$block_db findInst $name]]
-  }
-}
-set gate_nets {}
-foreach net $root_nets {
-  lappend gate_nets {*}[gated_nets $net]
-}
-puts "clock: trees on [llength $root_nets] root nets and [llength $gate_nets] gated nets"
-set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [lmap net $gate_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells
-clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells
-detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# balance
-# the top's registers of each column are delayed to the tile registers' arrival, which is the tiles'
-# clk pin plus the insertion that the tile's slow view states; delay buffers go in front of each root
-# until the mean arrival of its registers reaches that
 proc tile_insertion {pin} {
   set cell [get_property [get_cells [get_property $pin instance]] liberty_cell]
   set lib_file [get_property [get_property $cell library] filename]
@@ -304,13 +323,79 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
+# tap balance
+# the centre taps sit at their branch and the outer ones at the end of a long wire, so each tap takes
+# the buffer that brings its tiles' clk pins closest to the latest tap
+proc tap_arrival {column} {
+  global tiles columns
+  return [mean_arrival [lmap tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {get_pins [$tile getName]/clk}]]
+}
+set tap_choices {}
+foreach size {4f 6f 8 10 12f} {
+  foreach vt {SL L R} {
+    lappend tap_choices BUFx${size}_ASAP7_75t_$vt
+  }
+}
+set tree_lines {}
+set latest 0.0
+for {set column 0} {$column < $columns} {incr column} {
+  set latest [expr {max($latest, [tap_arrival $column])}]
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set tap [get_cells [[lindex $tap_buffers $column] getName]]
+  set best [list [expr {abs($latest - [tap_arrival $column])}] [get_name [get_property $tap liberty_cell]]]
+  foreach choice $tap_choices {
+    replace_cell $tap $choice
+    set miss [expr {abs($latest - [tap_arrival $column])}]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $choice]
+    }
+  }
+  replace_cell $tap [lindex $best 1]
+  lappend tree_lines [format "tap %d: %s, tiles at %.1f ps" $column [lindex $best 1] [tap_arrival $column]]
+  puts "clock: [lindex $tree_lines end]"
+}
+
+# register trees
+# the tree builder works below the register roots only; the nets behind clock gates get their trees
+# first, so that the trees above them see the time behind each gate and balance it
+proc gated_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend nets $gated {*}[gated_nets $gated]
+    }
+  }
+  return $nets
+}
+set root_nets [list [[$block_db findBTerm hclk] getNet]]
+dict for {key root} $roots {
+  lappend root_nets [output_net_of $root]
+}
+set gate_nets {}
+foreach net $root_nets {
+  lappend gate_nets {*}[gated_nets $net]
+}
+puts "clock: trees on [llength $root_nets] root nets and [llength $gate_nets] gated nets"
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [lmap net $gate_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells
+clock_tree_synthesis -clk_nets [lmap net $root_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# root delays
+# the top's registers of each column are delayed to the tile registers' arrival, which is the tiles'
+# clk pin plus the insertion that the tile's slow view states, late derate included; delay buffers go
+# in front of each root until the mean arrival of its registers reaches that
 set delay_master BUFx4_ASAP7_75t_L
 set late_derate 1.05
-set balanced {}
-foreach name [concat [lmap column $root_columns {format clock_registers_%d $column}] clock_registers_west] column [concat $root_columns 0] {
-  set root [$block_db findInst $name]
-  if {$root eq "NULL"} {
-    continue
+dict for {key root} $roots {
+  lassign $key column kind
+  if {$column eq "west"} {
+    set column 0
   }
   set pins [lmap tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {get_pins [$tile getName]/clk}]
   set target [expr {[mean_arrival $pins] + $late_derate * [tile_insertion [lindex $pins 0]]}]
@@ -333,17 +418,21 @@ foreach name [concat [lmap column $root_columns {format clock_registers_%d $colu
     }
     estimate_parasitics -placement
   }
-  lappend balanced [format "%s %d delay buffers, registers at %.1f ps, target %.1f ps" [$root getName] $added [mean_arrival $registers] $target]
-  puts "clock: [lindex $balanced end]"
+  lappend tree_lines [format "%s: %d registers, %d delay buffers, mean arrival %.1f ps, target %.1f ps" \
+    [$root getName] [llength $registers] $added [mean_arrival $registers] $target]
+  puts "clock: [lindex $tree_lines end]"
 }
 detailed_placement
+set out [open $build_dir/reports/3_clock.tree w]
+puts $out [join $tree_lines \n]
+close $out
 
-# the trunk, the taps and the delay buffers stay as built
+# the trunk, the taps, the roots and their delay buffers stay as built
 foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 foreach inst [$block_db getInsts] {
-  if {[regexp {^clock_(entry|trunk|htree|tap|registers)} [$inst getName]]} {
+  if {[regexp {^clock_(entry|trunk|htree|tap|registers|gates)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
@@ -375,7 +464,7 @@ report_clock_latency -clock clk -corner ff >> $build_dir/reports/3_clock_tree.la
 report_stage 3_clock_tree
 
 # repair
-repair_timing -hold
+repair_hold
 repair_timing -setup
 detailed_placement
 

@@ -75,6 +75,11 @@ proc west_region {name x1 y1 x2 y2 patterns} {
 west_region registers $margin $margin [expr {$margin + $west_block}] [expr {$margin + $register_height}] {u_regs.*}
 west_region west_block $margin [expr {$margin + $register_height}] [expr {$margin + $west_block}] [expr {$die_height - $margin}] \
   {u_rec_in.* u_dispatch.* u_return.*}
+# the west beat register spreads along the spine's west end, clear of the entrance that the beat bus and
+# the return lines pass, so that its 417 inputs and seven loads a bit do not meet in one corner
+set beat_west [expr {$margin + $west_block + 6.0}]
+set beat_east [expr {$margin + $west_block + $tile_width / 2}]
+west_region beat $beat_west [expr {$margin + $tile_height + 0.5}] $beat_east [expr {$margin + $tile_height + $spine - 0.5}] {u_west_beat.*}
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

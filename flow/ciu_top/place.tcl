@@ -10,6 +10,81 @@ unset_case_analysis [get_ports scan_en]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# logic of the west block
+# synthesis names only the registers by module, so the regions hold registers alone; a gate whose
+# inputs all come from one region's cells, or whose outputs all go to them, joins that region, so that
+# the record input's beat multiplexer and the return unit's logic stay beside their registers
+set block_db [ord::get_db_block]
+set member [dict create]
+foreach group [$block_db getGroups] {
+  foreach inst [$group getInsts] {
+    dict set member [$inst getName] $group
+  }
+}
+set drivers [dict create]
+foreach net [$block_db getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [$net getName] [[$iterm getInst] getName]
+    }
+  }
+}
+proc region_of {name} {
+  if {[dict exists $::member $name]} {
+    return [dict get $::member $name]
+  }
+  return -
+}
+set candidates {}
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && ![$master isSequential] && ![$inst isFixed] && ![dict exists $member [$inst getName]]} {
+    lappend candidates $inst
+  }
+}
+set joined -1
+while {$joined != 0} {
+  set joined 0
+  set remaining {}
+  foreach inst $candidates {
+    set sources {}
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [dict exists $drivers [$net getName]]} {
+        lappend sources [region_of [dict get $drivers [$net getName]]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend sinks [region_of [[$load getInst] getName]]
+          }
+        }
+      }
+    }
+    set group ""
+    foreach side [list $sources $sinks] {
+      set groups [lsort -unique $side]
+      if {$group eq "" && [llength $groups] == 1 && $groups ne "-"} {
+        set group $groups
+      }
+    }
+    if {$group eq ""} {
+      lappend remaining $inst
+    } else {
+      $group addInst $inst
+      dict set member [$inst getName] $group
+      incr joined
+    }
+  }
+  set candidates $remaining
+}
+foreach group [$block_db getGroups] {
+  puts "region [$group getName] holds [llength [$group getInsts]] cells"
+}
+
 # global placement of the top's own cells
 global_placement -timing_driven -density 0.60
 

@@ -2,7 +2,7 @@ set block ciu_top
 set sdc constraints/ciu_top_func.sdc
 
 # floorplan
-set west_block 30.0
+set west_block 40.0
 set spine 32.0
 set channel 4.0
 set margin 1.08
@@ -23,3 +23,21 @@ foreach corner $corners {
 
 # cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
+
+# hold repair alone may take the hold buffers: the traversal unit's inputs need about 100 ps of hold
+# delay at SS, which takes a quarter as many of them as of the smallest plain buffer
+set hold_cells {HB*_ASAP7_75t_*}
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
+# the clock trunk keeps to M6 and M7, which the database does not hold
+proc keep_trunk_layers {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(entry|trunk|htree)} [$net getName]]} {
+      set_net_routing -layers M6-M7 [get_nets [$net getName]]
+    }
+  }
+}
