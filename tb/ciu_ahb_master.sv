@@ -70,7 +70,7 @@ module ciu_ahb_master (
     reset_left = 3;
     junk_in_reset = 1'b0;
     other_ready_pct = 50;
-    wait_limit = 40;
+    wait_limit = 17;
     errors = 0;
     cycle = 0;
     next_request = 0;

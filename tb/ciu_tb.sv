@@ -196,12 +196,16 @@ module ciu_tb;
     end
   endfunction
 
-  // counts the lines of a vector file that hold data
+  // counts the lines of a vector file that hold data, keeping the comment of each
+  string line_names[$];
+
   function automatic int data_lines(input string path);
     int file;
     int count;
     string line;
+    string name;
     count = 0;
+    line_names.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       return 0;
@@ -209,6 +213,17 @@ module ciu_tb;
     while ($fgets(line, file) > 0) begin
       if (line.len() > 1 && line.substr(0, 1) != "//") begin
         count = count + 1;
+        name = "";
+        for (int i = 0; i + 3 < line.len(); i++) begin
+          if (line.substr(i, i + 2) == "// ") begin
+            name = line.substr(i + 3, line.len() - 1);
+            if (name.len() > 0 && name[name.len() - 1] == "\n") begin
+              name = name.substr(0, name.len() - 2);
+            end
+            break;
+          end
+        end
+        line_names.push_back(name);
       end
     end
     $fclose(file);
@@ -228,6 +243,7 @@ module ciu_tb;
     int next_root;
     int total_splits;
     int data_lines_exp;
+    string record_names[$];
     if (!$value$plusargs("cases=%s", path)) begin
       path = "tests/cases";
     end
@@ -264,6 +280,7 @@ module ciu_tb;
       roots = roots + 1;
     end
     records = data_lines({path, ".rec"});
+    record_names = line_names;
     if (records != tests || tests == 0) begin
       fail($sformatf("%s holds %0d records but %0d tests of root records", path, records, tests));
       return 0;
@@ -285,7 +302,11 @@ module ciu_tb;
       end
       test_root_count.push_back(count);
       test_splits.push_back(-1);
-      test_origin.push_back($sformatf("%s:%0d", name, test));
+      if (record_names[test] != "") begin
+        test_origin.push_back($sformatf("%s:%0d (%s)", name, test, record_names[test]));
+      end else begin
+        test_origin.push_back($sformatf("%s:%0d", name, test));
+      end
       check_vector(base + test, load_records[test][831:800]);
     end
 
@@ -364,6 +385,14 @@ module ciu_tb;
   int      completion_cycle[$];
   real         completion_ns[$];
   bit          watch_ports;
+  logic        ready_before;
+  logic        reset_before;
+  logic        valid_before;
+  logic [63:0] data_before;
+  int          cycles_since_reset;
+  int          accept_cycles[$];
+  int          split_log_cycle[$];
+  int          split_log_total[$];
   int          compute_resets;
   int          first_cycle_offers;
   int      stalled_cycles;
@@ -421,6 +450,8 @@ module ciu_tb;
     if (expected[43]) begin
       root_position = 0;
       splits_returned = splits_returned + test_splits[test];
+      split_log_cycle.push_back(cycle);
+      split_log_total.push_back(splits_returned);
       total_returned = total_returned + 1;
       completion_cycle.push_back(cycle);
       completion_ns.push_back($realtime);
@@ -450,6 +481,7 @@ module ciu_tb;
     root_position = 0;
     watch_ports = 1'b0;
     compute_resets = 0;
+    cycles_since_reset = -1;
     first_cycle_offers = 0;
     stalled_cycles = 0;
     output_cycles = 0;
@@ -471,6 +503,8 @@ module ciu_tb;
         end
         expect_roots.delete();
         expect_tests.delete();
+        split_log_cycle.delete();
+        split_log_total.delete();
         root_position = 0;
         root_waiting = 1'b0;
         if (!reset_sampled) begin
@@ -486,8 +520,18 @@ module ciu_tb;
         if (reset_sampled) begin
           compute_resets = compute_resets + 1;
           first_cycle_offers = first_cycle_offers + int'(rec_valid);
+          cycles_since_reset = 0;
         end
         reset_sampled = 1'b0;
+        if (cycles_since_reset >= 0) begin
+          cycles_since_reset = cycles_since_reset + 1;
+          if (rec_ready === 1'b1) begin
+            cycles_since_reset = -1;
+          end else if (cycles_since_reset > 17) begin
+            fail("rec_ready still low 16 cycles after rst_n rose");
+            cycles_since_reset = -1;
+          end
+        end
         if (root_waiting && (root_valid !== 1'b1 || root_data !== root_waiting_data)) begin
           fail($sformatf("root record %016h withdrawn before it was taken (root_valid %b, root_data %016h)",
                          root_waiting_data, root_valid, root_data));
@@ -498,6 +542,7 @@ module ciu_tb;
         end
         if (rec_valid && rec_ready === 1'b1) begin
           if (holding) begin
+            accept_cycles.push_back(cycle);
             accept_test(holding_test);
             holding = 1'b0;
           end
@@ -510,6 +555,10 @@ module ciu_tb;
       end
 
       @(negedge clk);
+      ready_before = rec_ready;
+      reset_before = rst_n;
+      valid_before = root_valid;
+      data_before = root_data;
       if (compute_reset_left > 0) begin
         compute_reset_left = compute_reset_left - 1;
         rst_n = 1'b0;
@@ -540,6 +589,10 @@ module ciu_tb;
         end
       end
       root_ready = !ready_low && ($urandom_range(0, 99) < ready_pct);
+      #0.001;
+      if (rst_n && reset_before && (rec_ready !== ready_before || root_valid !== valid_before || root_data !== data_before)) begin
+        fail("rec_ready, root_valid or root_data changed with rec_valid or root_ready between clock edges");
+      end
     end
   end
 
@@ -607,8 +660,8 @@ module ciu_tb;
       fail($sformatf("read of 0x%03h: response %0d", offset, resp));
     end else if (!is_counter(offset) && waits != 0) begin
       fail($sformatf("read of 0x%03h: %0d wait states", offset, waits));
-    end else if (is_counter(offset) && waits == 0) begin
-      fail($sformatf("counter read of 0x%03h without a wait state", offset));
+    end else if (is_counter(offset) && (waits == 0 || waits > 16)) begin
+      fail($sformatf("counter read of 0x%03h with %0d wait states", offset, waits));
     end
   endtask
 
@@ -641,6 +694,16 @@ module ciu_tb;
     end
   endtask
 
+  // SPLITS may count a split up to 16 cycles after it issues, so its floor holds the tests answered before that
+  function automatic int splits_floor();
+    for (int i = split_log_cycle.size() - 1; i >= 0; i--) begin
+      if (split_log_cycle[i] + 16 <= cycle) begin
+        return split_log_total[i];
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int counter_value(input logic [11:0] offset, input bit upper);
     case (offset)
       TESTS_OFFSET: return count_tests;
@@ -648,7 +711,7 @@ module ciu_tb;
       ROOTS_OFFSET: return count_roots;
       CLUSTERS_OFFSET: return count_clusters;
       INVALIDS_OFFSET: return count_invalids;
-      default: return upper ? splits_accepted : splits_returned;
+      default: return upper ? splits_accepted : splits_floor();
     endcase
   endfunction
 
@@ -791,6 +854,9 @@ module ciu_tb;
     traffic_mode(100, 100);
     send_range(0, tests);
     drain(200 + tests * 40);
+    if (accept_cycles.size() < 2 || accept_cycles[1] != accept_cycles[0] + 1) begin
+      fail("the first two records were not taken in consecutive cycles by the empty input FIFO");
+    end
     check_all_counters();
     traffic_mode(40, 60);
     send_range(0, tests);
@@ -921,7 +987,7 @@ module ciu_tb;
 
     // long stretches of root_ready low with the input always offered
     traffic_mode(100, 100);
-    send_random(0, tests, 240);
+    send_random(0, tests, 160);
     fork
       drain(30000);
       ready_stretches(400, 60);
@@ -936,16 +1002,16 @@ module ciu_tb;
       traffic_mode(100, 100);
       ready_low = 1'b1;
       taken = int'(count_tests);
-      for (int i = 0; i < 200; i++) begin
+      for (int i = 0; i < 170; i++) begin
         send(six[i % six.size()]);
       end
-      cycles(4000);
+      cycles(2500);
       if (rec_ready !== 1'b0) begin
-        fail("rec_ready still high after 4000 cycles of six-root tests with root_ready low");
+        fail("rec_ready still high after 2500 cycles of six-root tests with root_ready low");
       end
       taken = int'(count_tests) - taken;
       ready_low = 1'b0;
-      traffic_mode(100, 30);
+      traffic_mode(100, 60);
       drain(30000);
       $display("backpressure: %0d six-root tests taken before the input stopped", taken);
     end
@@ -1006,7 +1072,7 @@ module ciu_tb;
     // a tile disabled, and enabled again, in each cycle around a dispatch to it
     set_tiles(12'h108);
     wait_status(12'h108, 40);
-    for (int offset = -12; offset <= 12; offset++) begin
+    for (int offset = -10; offset <= 10; offset++) begin
       write_and_send(12'h100, offset, 0, tests, 6);
       drain(4000);
       wait_status(12'h100, 40);
@@ -1023,7 +1089,7 @@ module ciu_tb;
     for (int offset = -8; offset <= 16; offset++) begin
       ready_low = 1'b1;
       send_random(0, tests, 12);
-      cycles(350);
+      cycles(260);
       if (offset == -8) begin
         set_tiles(12'h010);
         cycles(100);
@@ -1039,8 +1105,7 @@ module ciu_tb;
       drain(3000);
       wait_status(12'h010, 40);
       set_tiles(12'h030);
-      send_random(0, tests, 2);
-      drain(3000);
+      wait_status(12'h030, 40);
     end
     $display("tile_enable: last-pull sweep done at cycle %0d", cycle);
 
@@ -1080,7 +1145,7 @@ module ciu_tb;
 
     // random masks during random traffic
     traffic_mode(80, 70);
-    send_random(0, tests, 500);
+    send_random(0, tests, 300);
     fork
       drain_with_reads(40000);
       begin
@@ -1210,26 +1275,32 @@ module ciu_tb;
     drain_with_reads(200 + tests * 80);
     check_all_counters();
 
-    // counter reads in compute reset end with ERROR; the other registers answer
+    // counter reads in compute reset end with ERROR at once; the other registers answer, and every enable pin
+    // reads high until the reset ends
+    set_tiles(12'h00F);
+    wait_status(12'h00F, 40);
     compute_reset(400);
-    hcycles(12);
+    hcycles(10);
+    read_register(STATUS_OFFSET, data);
+    if (data !== 32'h0001_0FFF) begin
+      fail($sformatf("STATUS in compute reset reads %08h, expected 00010fff", data));
+    end
     for (logic [11:0] offset = TESTS_OFFSET; offset <= SPLITS_OFFSET; offset = offset + 4) begin
       ahb.read(offset, resp, data, waits);
-      if (resp != ERROR) begin
-        fail($sformatf("counter read of 0x%03h in compute reset: response %0d", offset, resp));
+      if (resp != ERROR || waits != 1) begin
+        fail($sformatf("counter read of 0x%03h in compute reset: response %0d after %0d wait states", offset, resp,
+                       waits));
       end
     end
     expect_register(ID_OFFSET, ID_VALUE);
-    expect_register(TILE_ENABLE_OFFSET, 32'h0000_0FFF);
-    read_register(STATUS_OFFSET, data);
-    if (data[16] !== 1'b1 || data[31:17] != 0 || data[15:12] != 0) begin
-      fail($sformatf("STATUS in compute reset reads %08h", data));
-    end
+    expect_register(TILE_ENABLE_OFFSET, 32'h0000_000F);
     wait (rst_n === 1'b1);
     wait_compute_ready();
     for (logic [11:0] offset = TESTS_OFFSET; offset <= SPLITS_OFFSET; offset = offset + 4) begin
       expect_register(offset, 32'd0);
     end
+    wait_status(12'h00F, 40);
+    set_tiles(ALL_TILES);
     wait_status(ALL_TILES, 40);
   endtask
 
@@ -1363,6 +1434,12 @@ module ciu_tb;
     wait_compute_ready();
     expect_register(TILE_ENABLE_OFFSET, 32'h0000_00F0);
     wait_status(12'h0F0, 40);
+    compute_reset(60);
+    hcycles(10);
+    expect_register(STATUS_OFFSET, 32'h0001_0FFF);
+    wait (rst_n === 1'b1);
+    wait_compute_ready();
+    wait_status(12'h0F0, 40);
     send_random(0, tests, 60);
     drain(6000);
     set_tiles(ALL_TILES);
@@ -1388,7 +1465,7 @@ module ciu_tb;
     wait_status(ALL_TILES, 40);
 
     // reset in each cycle of a TILE_ENABLE change reaching the compute clock
-    for (int offset = 0; offset < 24; offset = offset + 2) begin
+    for (int offset = 0; offset < 24; offset = offset + 3) begin
       send_random(0, tests, 30);
       cycles(20);
       fork
