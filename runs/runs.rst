@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that reached a stage. Times are at SS (0.63 V, 100 C) with 5% derates and the
-setup uncertainty, on estimated wires (no routing yet). Hold is the worst hold slack at SS and FF
+setup uncertainty, on estimated wires up to global routing and on extracted wires after detailed
+routing; final rows give sign-off's own figures for the final views. Hold is the worst hold slack at SS and FF
 together; before the clock tree it is ideal and not yet repaired. Overflow is that of global
-placement. Area is the standard-cell area without taps (at the top, the top's own cells). The records
-beside this table describe the runs that decided something.
+placement, and on routed rows that of global routing. Area is the standard-cell area without taps,
+fill and decaps (at the top, the top's own cells). The records beside this table describe the runs
+that decided something.
 
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 Run                                      Stage   WNS (ps)  TNS (ps)  Hold      Overflow  DRC   Area     Record
@@ -16,6 +18,13 @@ tile, 9,067 flops, clock gates sized     place   +59.1     0         -9.9      n
 tile, 9,067 flops, clock gates sized     clock   +41.2     0         +2.1      n/r       n/a   6,063    tile_placement
 tile, 8,833 flops                        place   +34.7     0         -9.9      0.099     n/a   5,599    tile_placement
 tile, 8,833 flops                        clock   +29.4     0         +4.1      0.099     n/a   5,927    tile_placement
+tile, 3 MACs, no port buffers            route   +55.3     0         +6.7      0         0     6,129    tile_route
+tile, 3 MACs, port buffers               route   +49.2     0         +7.5      0         0     6,093    tile_route
+tile, 2 MACs, hold margin 10 ps          route   +40.4     0         +7.1      0         0     6,334    tile_route
+tile, 2 MACs, hold margin 10 ps          final   +50.7     0         +5.7      0         0     6,334    tile_route
+tile, 2 MACs, hold margin 16 ps          groute  +39.1     0         +16.0     0         n/a   6,530    tile_route
+tile, 2 MACs, hold margin 16 ps          route   +41.8     0         +12.8     0         0     6,530    tile_route
+tile, 2 MACs, hold margin 16 ps          final   +51.9     0         +9.9      0         0     6,530    tile_route
 top, scan_en budget 560 ps               place   -332.8    -3,600    -9.3      0.099     n/a   3,917    top_placement
 top, scan_en budget 0                    place   +118.2    0         -9.4      n/r       n/a   3,963    top_placement
 top, west block regions                  place   +100.7    0         -9.4      n/r       n/a   4,145    top_placement
@@ -31,6 +40,10 @@ Records
    The tile from synthesis to its trial clock tree: outline, placed timing, worst paths and insertion
    delay.
 
+``tile_route.rst``
+   The tile from its clock tree to routed final views and sign-off: port buffers, scan and lockup
+   listings, the move to two MAC units and the hold margin.
+
 ``top_placement.rst``
    The top from synthesis to global placement of its own cells: the scan enable budget and the west
    block regions.
@@ -42,7 +55,8 @@ Pictures
 --------
 
 ``ciu_tile_place.png`` and ``ciu_top_place.png`` are written by ``make pictures`` from the placed DEF
-files. In the tile, red is the split unit, green the result FIFOs and root output, blue the record
+files, and ``ciu_tile_route.png`` by ``make tile-picture`` from the tile's final GDS (M3 red, M4 green,
+M5 blue, M6 orange). In the tile, red is the split unit, green the result FIFOs and root output, blue the record
 buffer, orange the alignment, purple the polynomial builder and cyan the polynomial queue. In the top,
 red is the record input, green the dispatcher, blue the return unit, orange the register block and
 purple the spine's beat registers; the twelve tiles are hatched.
