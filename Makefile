@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-final ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -146,11 +146,14 @@ clean-tile:
 	rm -rf $(TILE)
 
 # top
-top: top-place top-check-floorplan
+top: top-final top-check-floorplan
 top-synth: $(TOP)/synth/ciu_top.v
 top-floorplan: $(TOP)/1_floorplan.odb
 top-place: $(TOP)/2_place.odb
 top-clock: $(TOP)/3_clock.odb
+top-groute: $(TOP)/4_groute.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/final/ciu_top.odb $(TOP)/final/ciu_top.gds signoff/ciu_top_bumps.toml
 
 $(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
 $(TOP)/synth/ciu_top.v: $(TOP)/stamps/synth $(TILE)/views/ciu_tile_SS.lib
@@ -167,6 +170,29 @@ $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
 $(eval $(call stamp,$(TOP)/stamps/clock,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/clock.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/3_clock.odb: $(TOP)/2_place.odb $(TOP)/stamps/clock
 	$(call layout,flow/ciu_top/clock.tcl,$(TOP),clock)
+
+$(eval $(call stamp,$(TOP)/stamps/groute,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/groute.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(TOP)/4_groute.odb: $(TOP)/3_clock.odb $(TOP)/stamps/groute
+	$(call layout,flow/ciu_top/groute.tcl,$(TOP),groute)
+
+$(eval $(call stamp,$(TOP)/stamps/route,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/route.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(TOP)/5_route.odb: $(TOP)/4_groute.odb $(TOP)/stamps/route
+	$(call layout,flow/ciu_top/route.tcl,$(TOP),route)
+
+# final views from the routed database, and the GDS with the tile's own layout in each tile's place
+TOP_ROUTED := 5_route
+$(eval $(call stamp,$(TOP)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,$(TOP_ROUTED)))
+$(TOP)/final/ciu_top.odb: $(TOP)/$(TOP_ROUTED).odb $(TOP)/stamps/final
+	$(call layout,flow/ciu_top/final.tcl,$(TOP),final,ROUTED=$(TOP_ROUTED))
+
+$(TOP)/final/ciu_top.gds: $(TOP)/final/ciu_top.odb $(TILE)/final/ciu_tile.gds flow/ciu_top/merge_gds.py
+	python3 flow/ciu_top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP)/final/ciu_top.def --top ciu_top \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --gds $(CELL_GDS) \
+	  --blocks $(TILE)/final/ciu_tile.gds --out $@ > $(TOP)/logs/gds.log 2>&1 || { tail $(TOP)/logs/gds.log; exit 1; }
+
+# feed points of the supplies under the bump array, for sign-off's drop analysis
+signoff/ciu_top_bumps.toml: $(TOP)/final/ciu_top.odb flow/ciu_top/bump_sources.py
+	python3 flow/ciu_top/bump_sources.py --def $(TOP)/final/ciu_top.def --out $@
 
 top-check-floorplan: $(TOP)/2_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP),check_floorplan,BLOCK=ciu_top STAGE=2_place)

@@ -1,10 +1,22 @@
-include = "signoff/ciu_top.limits.toml"
+include = ["signoff/ciu_top.limits.toml", "signoff/ciu_top_bumps.toml"]
 design = "designs/ciu_top.json"
 
 [files]
 synth = "build/ciu_top/synth/ciu_top.v"
 def = "build/ciu_top/final/ciu_top.def"
 gds = "build/ciu_top/final/ciu_top.gds"
+
+# scan is swapped in and the top's own chains 8 to 11 are stitched by the layout flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches chains 8 to 11 by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each of the top's chains ends on a lockup latch that opens at the falling edge, so that the tester takes its bit with half a period of hold"
 
 [[mode]]
 name = "func"
