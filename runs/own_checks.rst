@@ -55,26 +55,25 @@ start, and every data input is unknown whenever no transfer carries it. After 32
 Results
 -------
 
-The tile's final views were routed and extracted, and the top was at its clock-tree stage, so the top's
-parasitics are estimated from placement. Both levels were copied to ``build/own_checks/snapshot``
-first, because their flows were running at the same time, and each check was called on them with the
-copied files held as they were (``-o``, which make does not hand on to the runs that ``own-checks``
-starts):
+Both levels had final views, routed and extracted. They were copied to
+``build/own_checks/final_snapshot`` first, because their flows were running at the same time, and each
+check was called on the copies with the copied files held as they were (``-o``, which make does not hand
+on to the runs that ``own-checks`` starts):
 
 ::
 
-    S=build/own_checks/snapshot
-    make -o $S/ciu_tile/final/ciu_tile.odb -o $S/ciu_top/3_clock.odb -o $S/ciu_tile/synth/ciu_tile.v \
-      -o $S/ciu_top/synth/ciu_top.v TILE=$S/ciu_tile TOP=$S/ciu_top TOP_STAGE=3_clock \
+    S=build/own_checks/final_snapshot
+    make -o $S/ciu_tile/final/ciu_tile.odb -o $S/ciu_top/final/ciu_top.odb -o $S/ciu_tile/synth/ciu_tile.v \
+      -o $S/ciu_top/synth/ciu_top.v TILE=$S/ciu_tile TOP=$S/ciu_top \
       check-vt check-scan check-xprop check-flat-timing
 
 =========================================  ===========================================  ========
 Check                                      Figure                                       Result
 =========================================  ===========================================  ========
 SLVT, tile synthesized / final             5.8% / 4.6% of 30,043 / 39,491 cells         pass
-SLVT, top synthesized / ``3_clock``        0.2% / 8.2% of 16,254 / 36,082 cells         pass
+SLVT, top synthesized / final              0.2% / 11.3% of 16,254 / 44,419 cells        pass
 scan shift, tile final                     8 chains of 1,190 flops                      pass
-scan shift, top ``3_clock`` with tiles     chains 0-7 of 14,280 flops through 12        pass
+scan shift, top final with tiles           chains 0-7 of 14,280 flops through 12        pass
                                            tiles, 8-10 of 2,183 on ``clk``, 11 of 83
                                            on ``hclk``, 120,872 flops in all
 four-state reset                           203 ``clk`` and 105 ``hclk`` cycles          pass
@@ -83,42 +82,47 @@ four-state reset                           203 ``clk`` and 105 ``hclk`` cycles  
 flat timing                                see below                                    fail
 =========================================  ===========================================  ========
 
-======  ==========  ==========  ==========  ==========  ===================  =======================
-Corner  Setup (ps)  Hold (ps)   Insertion   Skew        Top-to-tile skew     Result
-======  ==========  ==========  ==========  ==========  ===================  =======================
-SS      +41.8       +0.5        699.1 ps    228.5 ps    64.2 ps              fail (insertion, skew)
-FF      +395.6      -11.5       507.3 ps    194.6 ps    82.2 ps              fail (hold, skew)
-======  ==========  ==========  ==========  ==========  ===================  =======================
+The four checks took 10 s, 33 s, 2 s and 65 s.
 
-Setup and hold are the worst slacks between registers. The tiles' own registers span 470.6 to 534.4 ps
-at SS, 50 ps inside each tile, and meet both limits. The top's own registers span 486.2 to 699.1 ps, and
-its latest, in the dispatcher's order FIFO behind a clock gate, sets the insertion and the skew. The
-worst port for top-to-tile skew is beat bit 225 of ``u_tile7``, whose pin register and the beat register
-that drives it see the clock 64 ps apart. The FF hold miss runs inside the top, from the west stage of
-tile 8's status lines into the return unit's count FIFO.
+======  ==========  ==========  ==========  ==========  ===================  ======================
+Corner  Setup (ps)  Hold (ps)   Insertion   Skew        Top-to-tile skew     Result
+======  ==========  ==========  ==========  ==========  ===================  ======================
+SS      +41.8       +25.8       522.3 ps    95.9 ps     59.8 ps              fail (top-to-tile)
+FF      +476.8      +8.3        360.3 ps    74.6 ps     50.9 ps              fail (top-to-tile)
+======  ==========  ==========  ==========  ==========  ===================  ======================
+
+Setup and hold are the worst slacks between registers, and the worst setup path at SS lies inside a
+tile. Insertion and skew meet their limits at both corners, with 73 ps and 4 ps to spare at SS. The
+tiles' registers span 426.4 to 490.2 ps at SS, about 51 ps inside each tile, and the top's own registers
+469.5 to 522.3 ps. The latest of all is in the dispatcher's order FIFO, behind a clock gate. The plan's
+30 ps between the top's registers and the tiles is missed on every tile, by up to 30 ps at SS, on the
+tiles' ``root_done``, ``root_count`` and ``split_event`` outputs and on beat bits:
 
 ::
 
-    flat: ss clk insertion 699.1 ps (limit 595), skew 228.5 ps over 120888 registers (limit 100)
-    flat: ss clk earliest at u_tile7/u_align.aligned_frame[12]$_DFF_P_/CLK, latest at u_dispatch.u_order.g_entry[19].word[0]$_DFF_P_/CLK
-    flat: ss top-to-tile skew 64.2 ps at u_tile7/beat_data[225] (limit 30)
-    flat: ff hold between registers -11.5 ps from g_status[8].u_west.q[1]$_SDFF_PP0_/QN to u_return.g_count[8].u_counts.g_entry[30].word[0]$_DFF_P_/D
+    flat: ss clk insertion 522.3 ps (limit 595), skew 95.9 ps over 120888 registers (limit 100)
+    flat: ss clk earliest at u_tile10/u_align.aligned_frame[12]$_DFF_P_/CLK, latest at u_dispatch.u_order.g_entry[1].word[2]$_DFF_P_/CLK
+    flat: ss FAILS: top-to-tile skew 59.8 ps at u_tile4/root_done
+    flat: ff clk insertion 360.3 ps (limit 595), skew 74.6 ps over 120888 registers (limit 100)
+    flat: ff FAILS: top-to-tile skew 50.9 ps at u_tile10/beat_data[243]
 
-The figures reported but not judged were a setup slack of -43.5 ps at SS from the lockup latch of chain 10
-to ``scan_out[10]``, hold slacks of -25.6 ps at SS from ``root_ready`` and -48.5 ps at FF from
-``rec_data`` into the top's input registers, and a setup slack of -3.1 ps at SS from the lockup latch
-of ``u_tile3`` into the first scan flop of ``u_tile4``.
+Among the paths reported but not judged, one misses: hold at FF from ``rst_n`` into the return unit's
+count registers, by 9.9 ps. Setup from the last lockup latch of ``u_tile2`` into the first scan flop of
+``u_tile3`` has 68.8 ps at SS, even at the functional period.
 
-The top's clock tree was being reworked during these runs, and the figures moved with it. On the placed
-top, whose clock net had no tree, the check failed by far, as it should:
+The figures moved with the top's clock tree, which was reworked during these runs. On the placed top,
+whose clock net had no tree, the check failed by far, as it should:
 
-===========================================  ============  ==========  ==================
-Run                                          Insertion SS  Skew SS     Top-to-tile skew
-===========================================  ============  ==========  ==================
-tile ``3_clock``, top ``2_place``, no tree   11,996 ps     9,566 ps    4,761 ps
-tile final, top ``3_clock``, three MACs      559.3 ps      90.7 ps     63.7 ps
-tile final, top ``3_clock``, two MACs        699.1 ps      228.5 ps    64.2 ps
-===========================================  ============  ==========  ==================
+================================================  ============  ==========  ==================
+Run                                               Insertion SS  Skew SS     Top-to-tile skew
+================================================  ============  ==========  ==================
+tile ``3_clock``, top ``2_place``, no tree        11,996 ps     9,566 ps    4,761 ps
+tile final, top ``3_clock``, three MACs           559.3 ps      90.7 ps     63.7 ps
+tile final, top ``3_clock``, two MACs             699.1 ps      228.5 ps    64.2 ps
+tile final, top final, two MACs                   522.3 ps      95.9 ps     59.8 ps
+================================================  ============  ==========  ==================
+
+The runs on the top's clock-tree stage used parasitics estimated from its placement.
 
 Checks seen failing
 -------------------
@@ -179,9 +183,8 @@ a net is allowed to lack parasitics only when it reaches no pin or is driven by 
 Not checked
 -----------
 
-- The top's final views did not exist yet, so flat timing has not run on extracted parasitics at the top,
-  and the scan check not on the top's routed netlist. The top's clock stage in the snapshot was built
-  against the views of an earlier run of the tile than the final tile timed with it.
+- ``make own-checks`` itself was not run on the final views, since both levels' flows were rebuilding
+  them at the time. Its four targets were run one by one on copies.
 - Flat timing covers the functional mode only. The shift mode is timed by sign-off at each level.
 - Insertion and skew are read on the rising edge and without derates. With the 5% derates, the tile's
   own skew grows from 25 to 43 ps.
