@@ -41,7 +41,7 @@ module ciu_tb;
     end
   end
 
-  // hclk runs 0.24% slow of 2.5 ns so that its phase to clk sweeps every 0.4 us
+  // hclk runs 0.24% slow of 2.5 ns, so its phase to clk sweeps through a clk period about every 0.5 us
   initial begin
     int seed_value;
     hclk = 1'b0;
@@ -648,6 +648,10 @@ module ciu_tb;
   endtask
 
   // register access helpers
+  int counter_reads = 0;
+  int counter_waits = 0;
+  int counter_waits_max = 0;
+
   function automatic bit is_counter(input logic [11:0] offset);
     return offset >= TESTS_OFFSET && offset <= SPLITS_OFFSET && offset[1:0] == 2'b00;
   endfunction
@@ -662,6 +666,13 @@ module ciu_tb;
       fail($sformatf("read of 0x%03h: %0d wait states", offset, waits));
     end else if (is_counter(offset) && (waits == 0 || waits > 16)) begin
       fail($sformatf("counter read of 0x%03h with %0d wait states", offset, waits));
+    end
+    if (is_counter(offset) && resp == OKAY) begin
+      counter_reads = counter_reads + 1;
+      counter_waits = counter_waits + waits;
+      if (waits > counter_waits_max) begin
+        counter_waits_max = waits;
+      end
     end
   endtask
 
@@ -1082,8 +1093,8 @@ module ciu_tb;
     end
     $display("tile_enable: dispatch sweep done at cycle %0d", cycle);
 
-    // the last pull of a disabled tile in each cycle around its enable falling: tile 4's records fill the
-    // output first, so tile 5's last pull follows the rise of root_ready by a fixed time
+    // the last pull of a disabled tile in each cycle around its enable falling. Tile 4's records fill the
+    // output first, so tile 5's last pull follows the rise of root_ready by a fixed time.
     set_tiles(12'h030);
     wait_status(12'h030, 40);
     for (int offset = -8; offset <= 16; offset++) begin
@@ -1307,8 +1318,8 @@ module ciu_tb;
   int read_okay;
   int read_error;
 
-  // one counter read posted at a given time around a compute reset edge; an OKAY read returns a count that
-  // the compute domain held out of reset while the read was open
+  // one counter read posted at a given time around a compute reset edge. An OKAY read must return a count
+  // that the compute domain held out of reset while the read was open.
   task automatic read_near_compute_reset(input logic [11:0] offset, input real edge_ns, input real fall_ns,
                                          input real rise_ns, input int offset_hclk);
     real post_ns;
@@ -1550,7 +1561,7 @@ module ciu_tb;
     send_random(0, tests, 40);
     drain(4000);
 
-    // alone in mid-traffic: TILE_ENABLE returns to 0xFFF, read in the first cycle after
+    // alone in mid-traffic, with TILE_ENABLE read or written in the first cycle after
     for (int i = 0; i < 6; i++) begin
       set_tiles(12'h3C3 ^ 12'(i));
       send_random(0, tests, 40);
@@ -1697,6 +1708,10 @@ module ciu_tb;
     run_test(test_name);
     $display("run %s ended at cycle %0d; a record was offered in the first cycle after %0d of %0d compute resets",
              test_name, cycle, first_cycle_offers, compute_resets);
+    if (counter_reads > 0) begin
+      $display("%0d counter reads, %0.1f wait states on average, %0d at most", counter_reads,
+               real'(counter_waits) / real'(counter_reads), counter_waits_max);
+    end
     errors = errors + ahb.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
