@@ -13,18 +13,6 @@ set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# placement regions
-# the regions have placed the west block; the tree builder's legalizer moves cells tens of microns out
-# of them, so they end here
-foreach group [$block_db getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-}
-foreach region [$block_db getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -79,7 +67,8 @@ proc free_site {master x y} {
   return [lrange $best 1 end]
 }
 
-# places a clock buffer at a free site near a point, fixed, driving a new net of its own name
+# places a clock buffer at a free site near a point, fixed, driving a new net named after it; a net
+# never takes an instance's own name, which netlist readers refuse
 proc clock_buffer {name master_name x y} {
   global block_db db
   set master [$db findMaster $master_name]
@@ -88,7 +77,7 @@ proc clock_buffer {name master_name x y} {
   $inst setOrient $orient
   $inst setLocation $site_x $site_y
   $inst setPlacementStatus FIRM
-  [$inst findITerm Y] connect [odb::dbNet_create $block_db $name]
+  [$inst findITerm Y] connect [odb::dbNet_create $block_db ${name}_out]
   [$inst findITerm VDD] connect [$block_db findNet VDD]
   [$inst findITerm VSS] connect [$block_db findNet VSS]
   return $inst

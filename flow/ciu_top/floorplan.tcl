@@ -50,7 +50,7 @@ for {set column 0} {$column < $columns} {incr column} {
 swap_scan_flops
 
 # west block
-# the record input, dispatcher and return unit keep to the west block, and the register block to its
+# the record input, dispatcher, return unit and splits counter keep to the west block, and the register block to its
 # south end beside the AHB-Lite pins; the spine takes the rest
 set register_height 40.0
 proc west_region {name x1 y1 x2 y2 patterns} {
@@ -74,7 +74,7 @@ proc west_region {name x1 y1 x2 y2 patterns} {
 }
 west_region registers $margin $margin [expr {$margin + $west_block}] [expr {$margin + $register_height}] {u_regs.*}
 west_region west_block $margin [expr {$margin + $register_height}] [expr {$margin + $west_block}] [expr {$die_height - $margin}] \
-  {u_rec_in.* u_dispatch.* u_return.*}
+  {u_rec_in.* u_dispatch.* u_return.* u_split_count.*}
 # the west beat register spreads along the spine's west end, clear of the entrance that the beat bus and
 # the return lines pass, so that its 417 inputs and seven loads a bit do not meet in one corner
 set beat_west [expr {$margin + $west_block + 6.0}]
