@@ -581,9 +581,10 @@ are plain and about 5 um wide, within the 10 um limit.
 ===========  ==================================================================
 Region       Contents
 ===========  ==================================================================
-west block   about 30 um wide, between the west edge and column 0: record
-             input, dispatcher, return unit and output FIFO, with the register
-             block at its south end beside the AHB-Lite pins
+west block   about 40 um wide, between the west edge and column 0: record
+             input, dispatcher, return unit and output FIFO, with their
+             logic, and the register block at its south end beside the
+             AHB-Lite pins
 spine        beat bus with its west and midpoint registers, return bus stages,
              and the credit, count, pull, enable, reset and split lines
 columns      two tiles each, with the column's clock tap in the spine between
@@ -591,8 +592,10 @@ columns      two tiles each, with the column's clock tap in the spine between
 ===========  ==================================================================
 
 The west beat register and the control registers that talk to column 0 sit at
-the spine's west end and are clocked from column 0's tap. Their clock paths to
-the tiles that they drive are then mostly shared, and hold needs little repair.
+the spine's west end and are clocked beside column 0's tap. Their clock paths
+to the tiles that they drive are then mostly shared, and hold needs little
+repair. The west block is wider than first planned because the spine's
+entrance, 32 um high between tiles 0 and 6, crowded at 30 um.
 
 =====  ======================================================================
 Edge   Pins
@@ -615,8 +618,12 @@ The compute clock enters at the southwest corner. A trunk runs north through
 the west block to the spine and east along the spine to the midpoint of the
 tile array. From there an H-tree, balanced in delay, reaches six taps, one in
 the spine between the two tiles of each column. Each tap drives the ``clk``
-pins of its two tiles and the spine registers of its column. The trunk and the
-H-tree are built by script on M6 and M7 at double width and double spacing.
+pins of its two tiles. Beside it, on the same branch, root buffers feed the
+spine registers of its column, and on the west branch the registers of the
+west block. Each root is delayed by buffers until its registers take the clock
+with the tile registers, whose insertion the tile's slow view gives. The trunk
+and the H-tree are built by script on M6 and M7 at double spacing and three
+times the least width, since the kit's rules forbid an even multiple.
 
 Inside a tile the clock passes exactly one level of clock gates. The registered
 ``enable`` is combined into the enable of each register group's gate rather
