@@ -100,6 +100,32 @@ port register skew at SS               7.5 ps              7.5 ps
 The workload's power at TT is 5.49 mW and the static drop 0.27% of VDD, against the tile's 1% share.
 Cells fill 60.2% of the core.
 
+Whole sign-off
+--------------
+
+The whole sign-off of the tile, with the top's testbench driving all twelve tiles, passed 26 checks
+and failed only ``record``, because ``runs/signoff.csv`` had no row for the tile yet:
+
+::
+
+    PASS  bench        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    ERROR record       runs/signoff.csv has no row for ciu_tile: run once with --record, and commit it
+    SIGNOFF FAIL ciu_tile (not signed off): 26 passed; failed: record
+
+A second whole run with ``--record`` wrote the tile's 19 figures to ``runs/signoff.csv`` and ended
+with ``SIGNOFF PASS ciu_tile: 26 passed``, in about 15 minutes.
+
+The mutation run left five survivors, in the alignment's zero-exponent test, a MAC unit's and the root
+gate's enable under reset, the root output's reset branch and the split unit's room count. Their
+tests belong to the testbench. The workload measured 0.376 tests a cycle (20.24 splits and 2.18
+records a test).
+
+A second build of the whole tile flow in an empty folder wrote the same final DEF, byte for byte, and
+the same figures at every stage, in 2 minutes on eight threads.
+
 Routed tile
 -----------
 

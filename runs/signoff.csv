@@ -1,0 +1,20 @@
+name,figure,value
+ciu_tile,bench_cycles,10941
+ciu_tile,bench_records_per_test,2.181
+ciu_tile,bench_splits_per_test,20.24
+ciu_tile,bench_tests_per_cycle,0.3762
+ciu_tile,bench_tests_per_cycle_whole_run,0.3656
+ciu_tile,bench_workload_end_ns,12273.1
+ciu_tile,bench_workload_start_ns,1639.4
+ciu_tile,cell_area_um2,6529.94
+ciu_tile,core_area_um2,10919.3
+ciu_tile,die_area_um2,11384.6
+ciu_tile,excepted_endpoints,0
+ciu_tile,exceptions,2
+ciu_tile,hold_slack_ns,0.009941
+ciu_tile,period_ns,1.25
+ciu_tile,power_mw,5.48931
+ciu_tile,setup_slack_ns,0.051925
+ciu_tile,synth_cells,30043
+ciu_tile,timed_endpoints,38440
+ciu_tile,wire_length_um,186806
