@@ -332,7 +332,10 @@ for another record of the same tile between them.
 Tile ports
 ~~~~~~~~~~
 
-All are on the south edge and registered at the pin inside the tile.
+All are on the south edge and registered at the pin inside the tile. One
+input also goes further: ``beat_valid`` enables the clock gate of the beat data
+register directly, so that the 416 data flip-flops load only on this tile's
+beats and do not toggle with the other tiles' traffic on the shared bus.
 
 =============  ====  =====  ================================================
 Port           Dir   Width  Function
