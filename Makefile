@@ -11,7 +11,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-final ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-final top-picture ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -96,6 +96,11 @@ $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
 tile-picture: runs/ciu_tile_route.png
 runs/ciu_tile_route.png: $(TILE)/final/ciu_tile.gds flow/layout_picture.py
 	python3 flow/layout_picture.py --gds $< --width 1200 --out $@
+
+# routed picture of the top: M4 red, M5 green, M6 blue, M7 orange
+top-picture: runs/ciu_top_route.png
+runs/ciu_top_route.png: $(TOP)/final/ciu_top.gds flow/layout_picture.py
+	python3 flow/layout_picture.py --gds $< --width 2400 --metals 40 50 60 70 --out $@
 
 # placement pictures for the run records
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -18,6 +18,29 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each of the top's chains ends on a lockup latch that opens at the falling edge, so that the tester takes its bit with half a period of hold"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave handles alike; TILE_ENABLE is the only writable register and takes HWDATA[11:0]"
+
+# crossings between the compute clock and the fabric clock, all inside the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dispatch.g_tile[*].pin", "u_regs.acknowledge", "u_regs.compute_reset", "u_regs.enable_register", "u_regs.request"]
+reason = "two-stage synchronisers: the tile enable pins and the counter acknowledge and compute reset indication into hclk, the tile enable register and the counter request into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.counter_index"]
+to = ["u_regs.snapshot"]
+reason = "the counter index is held while a counter request is up, and the snapshot's clock gate opens only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+to = ["u_regs.read_data"]
+reason = "the snapshot is held until the request falls, and the read data register takes it only on the synchronised acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ciu_top_func.sdc"]
