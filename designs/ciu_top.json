@@ -62,8 +62,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
-      "+test=random",
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=tile_enable +seed=3",
+      "+test=ahb +seed=4",
+      "+test=reset_compute +seed=5",
+      "+test=reset_fabric +seed=6",
+      "+test=reset_both +seed=7"
     ]
   },
   "spec": "doc/spec.rst",
