@@ -107,6 +107,80 @@ def find_radius(u, v, wanted, candidates):
     raise RuntimeError("no radius gives %s" % wanted)
 
 
+# origin subtraction corners
+
+IDENTITY = ((1.0, 0.0, 0.0), (0.0, 1.0, 0.0))
+ULP = 2.0 ** -23
+
+
+def operand_forms(larger, smaller):
+    """(point, origin) pairs with the difference larger - smaller, the point larger or the origin larger."""
+    return (larger, smaller), (-smaller, -larger)
+
+
+def corner_record(x_pair, y_pair, sign, offsets):
+    """Points 0 and 3 take the differences of x_pair and y_pair, points 1 and 2 sit on the origin.
+
+    Subtractor lane 0 forms point 0 and lane 1 point 3, so both lanes see the corner. The end radius
+    is chosen so that mul(q, q) = mul(u, u) + mul(v, v) + offset, for the first offset that some q
+    reaches: f(0) and f(1) then lie within two product steps of zero, and a difference one step off
+    flips their sign (offset 1 or 2 against a larger difference, 0 or -1 against a smaller one).
+    """
+    end = (sign * x_pair[0], sign * y_pair[0], 0.0)
+    origin = (sign * x_pair[1], sign * y_pair[1], 0.0)
+    inner = origin + (0.125,)
+
+    def record(radius):
+        return model.pack_record([end + (radius,), inner, inner, end + (radius,)], origin, *IDENTITY)
+
+    details = model.front_end(record(0.0))
+    u = details["u"][0]
+    v = details["v"][0]
+    square = model.mul(u, u) + model.mul(v, v)
+    for offset in offsets:
+        wanted = square + offset
+        root = math.isqrt(wanted << 18)
+        for q in range(root - 2, root + 3):
+            if model.mul(q, q) == wanted:
+                return record(q * 2.0 ** (details["exponent"] - 144))
+    raise RuntimeError("no end radius for %s" % (offsets,))
+
+
+def subtraction_corner_tests():
+    tests = []
+
+    # exponent gaps 20 to 31 between the operands: the point or the origin is 1 + 33 ulp, just
+    # above the alignment's rounding boundary, and the other operand 1.5 * 2^-gap takes it below
+    # for gaps up to 24 and leaves it above from 25 on
+    larger = 1.0 + 33 * ULP
+    for gap in range(20, 32):
+        smaller = 1.5 * 2.0 ** -gap
+        point_larger, origin_larger = operand_forms(larger, smaller)
+        variants = [("x_point_larger", point_larger, origin_larger, 1.0),
+                    ("x_origin_larger", origin_larger, point_larger, 1.0),
+                    ("x_point_larger_neg", point_larger, origin_larger, -1.0),
+                    ("x_origin_larger_neg", origin_larger, point_larger, -1.0)]
+        if gap >= 24:
+            variants = [variants[gap % 4]]
+        for suffix, x_pair, y_pair, sign in variants:
+            tests.append(("sub_gap%d_%s" % (gap, suffix), corner_record(x_pair, y_pair, sign, (1, 2))))
+
+    # the difference's bits below the last place read 101 after normalisation, so only the sticky
+    # bit from the third of them (bit 1 of the normalised sum) rounds it up: a subtraction that
+    # keeps the exponent, an addition that carries into the next binade, and one that does not
+    corners = (("sub", 1.125 + 40 * ULP, 0.125 + 59 * 2.0 ** -26),
+               ("add_carry", 1.625 + 65 * ULP, -(0.375 + 2.0 ** -25)),
+               ("add", 1.0 + 32 * ULP, -(0.125 + 5 * 2.0 ** -26)))
+    for corner, big, small in corners:
+        point_larger, origin_larger = operand_forms(big, small)
+        for suffix, x_pair, y_pair, sign in (("x_point_larger", point_larger, origin_larger, 1.0),
+                                             ("x_origin_larger", origin_larger, point_larger, 1.0),
+                                             ("x_point_larger_neg", point_larger, origin_larger, -1.0),
+                                             ("x_origin_larger_neg", origin_larger, point_larger, -1.0)):
+            tests.append(("sub_sticky_%s_%s" % (corner, suffix), corner_record(x_pair, y_pair, sign, (0, -1))))
+    return tests
+
+
 def directed_tests():
     tests = []
 
@@ -189,6 +263,8 @@ def directed_tests():
         points = [(point, 0.5, 1.0, 0.25), (0.25, 0.125, 1.0, 0.25), (-0.5, 0.25, 1.0, 0.25),
                   (0.75, -0.25, 1.0, 0.25)]
         add(name, model.pack_record(points, (offset, 0.0, 0.0), *identity))
+    for name, record in subtraction_corner_tests():
+        add(name, record)
     tiny = Raw(0x00800001)
     add("sub_tiny_flushed", model.pack_record(
         [(tiny, 0.0, 0.0, 0.0)] + filler, (2.0 ** -126, 0.0, 0.0), *identity))
@@ -384,6 +460,20 @@ def check_directed(tests):
     first = model.front_end(tests[[n for _, n in tests].index("sub_tie_even_then_align_tie")][0])
     second = model.front_end(tests[[n for _, n in tests].index("sub_above_tie_then_align_up")][0])
     assert first["p"][0][0] == 131072 and second["p"][0][0] == 131073
+    sticky_magnitude = {"sub": 131073, "add_carry": 131073, "add": 147457}
+    for record, name in tests:
+        if not name.startswith(("sub_gap", "sub_sticky")):
+            continue
+        details = model.front_end(record)
+        magnitudes = [abs(details["u"][0]), abs(details["v"][0]), abs(details["u"][3]), abs(details["v"][3])]
+        kinds = [model.unpack_root(value)["kind"] for value in by_name[name][0]]
+        if name.startswith("sub_gap"):
+            wanted = 131072 if int(name[7:9]) <= 24 else 131073
+            assert kinds == [model.KIND_NONE], name
+        else:
+            wanted = sticky_magnitude[name.split("_x_")[0][len("sub_sticky_"):]]
+            assert kinds == [model.KIND_ROOT] * 2, name
+        assert magnitudes == [wanted] * 4, (name, magnitudes)
 
 
 def retag(tests, base):
