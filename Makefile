@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -11,7 +12,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-final top-picture ci clean-tile clean-top FORCE
+.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -158,6 +159,7 @@ top-place: $(TOP)/2_place.odb
 top-clock: $(TOP)/3_clock.odb
 top-groute: $(TOP)/4_groute.odb
 top-route: $(TOP)/5_route.odb
+top-clock-eco: $(TOP)/6_clock_eco.odb
 top-final: $(TOP)/final/ciu_top.odb $(TOP)/final/ciu_top.gds signoff/ciu_top_bumps.toml
 
 $(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
@@ -172,7 +174,7 @@ $(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/
 $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
 	$(call layout,flow/ciu_top/place.tcl,$(TOP),place)
 
-$(eval $(call stamp,$(TOP)/stamps/clock,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/clock.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/clock,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/balance.tcl flow/ciu_top/clock.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/3_clock.odb: $(TOP)/2_place.odb $(TOP)/stamps/clock
 	$(call layout,flow/ciu_top/clock.tcl,$(TOP),clock)
 
@@ -184,8 +186,13 @@ $(eval $(call stamp,$(TOP)/stamps/route,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/
 $(TOP)/5_route.odb: $(TOP)/4_groute.odb $(TOP)/stamps/route
 	$(call layout,flow/ciu_top/route.tcl,$(TOP),route)
 
+# the clock ECO balances the taps and the register roots again on the extracted trunk
+$(eval $(call stamp,$(TOP)/stamps/clock_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/balance.tcl flow/ciu_top/eco.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(TOP)/6_clock_eco.odb: $(TOP)/5_route.odb $(TOP)/stamps/clock_eco
+	$(call layout,flow/ciu_top/eco.tcl,$(TOP),clock_eco)
+
 # final views from the routed database, and the GDS with the tile's own layout in each tile's place
-TOP_ROUTED := 5_route
+TOP_ROUTED := 6_clock_eco
 $(eval $(call stamp,$(TOP)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,$(TOP_ROUTED)))
 $(TOP)/final/ciu_top.odb: $(TOP)/$(TOP_ROUTED).odb $(TOP)/stamps/final
 	$(call layout,flow/ciu_top/final.tcl,$(TOP),final,ROUTED=$(TOP_ROUTED))

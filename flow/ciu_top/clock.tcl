@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/ciu_top/setup.tcl
+source flow/ciu_top/balance.tcl
 
 read_db $build_dir/2_place.odb
 read_sdc $sdc
@@ -13,92 +14,8 @@ set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set db [ord::get_db]
 
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
-
-proc box_centre {box} {
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# a free site for a clock buffer near a point: the nearest row, then the nearest run of sites clear
-# of taps and other fixed cells
-proc free_site {master x y} {
-  global block_db dbu
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set fixed {}
-  foreach inst [$block_db getInsts] {
-    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
-      lappend fixed [$inst getBBox]
-    }
-  }
-  set target_x [expr {round($x * $dbu - $width / 2)}]
-  set target_y [expr {round($y * $dbu - $height / 2)}]
-  set best ""
-  foreach row [$block_db getRows] {
-    set box [$row getBBox]
-    set step [[$row getSite] getWidth]
-    if {[$box xMax] - [$box xMin] < $width} {
-      continue
-    }
-    set column [expr {max(0, min(([$box xMax] - $width - [$box xMin]) / $step, round(double($target_x - [$box xMin]) / $step)))}]
-    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 14 -14 20 -20} {
-      set site_x [expr {[$box xMin] + ($column + $shift) * $step}]
-      if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
-        continue
-      }
-      set clear 1
-      foreach other $fixed {
-        if {$site_x < [$other xMax] && [$other xMin] < $site_x + $width && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMin] + $height} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        set cost [expr {abs($site_x - $target_x) + abs([$box yMin] - $target_y)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $site_x [$box yMin] [$row getOrient]]
-        }
-        break
-      }
-    }
-  }
-  return [lrange $best 1 end]
-}
-
-# places a clock buffer at a free site near a point, fixed, driving a new net named after it; a net
-# never takes an instance's own name, which netlist readers refuse
-proc clock_buffer {name master_name x y} {
-  global block_db db
-  set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block_db $master $name]
-  lassign [free_site $master $x $y] site_x site_y orient
-  $inst setOrient $orient
-  $inst setLocation $site_x $site_y
-  $inst setPlacementStatus FIRM
-  [$inst findITerm Y] connect [odb::dbNet_create $block_db ${name}_out]
-  [$inst findITerm VDD] connect [$block_db findNet VDD]
-  [$inst findITerm VSS] connect [$block_db findNet VSS]
-  return $inst
-}
-
-proc drive {driver load} {
-  [$load findITerm A] connect [[$driver findITerm Y] getNet]
-}
-
-proc output_net_of {inst} {
-  return [[$inst findITerm Y] getNet]
-}
-
 # tiles and their columns
-set tiles {}
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] eq "ciu_tile"} {
-    lappend tiles [list [regsub {^u_tile} [$inst getName] ""] $inst]
-  }
-}
-set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+set tiles [column_tiles]
 set columns [expr {[llength $tiles] / 2}]
 
 # each column's tap sits in the spine between the clk pins of its two tiles
@@ -269,82 +186,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc tile_insertion {pin} {
-  set cell [get_property [get_cells [get_property $pin instance]] liberty_cell]
-  set lib_file [get_property [get_property $cell library] filename]
-  set in [open $lib_file]
-  set text [read $in]
-  close $in
-  regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $text -> template values
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
-  regexp $pattern $text -> index
-  set slews [split $index ,]
-  set values [split $values ,]
-  set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
-  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
-  set s0 [lindex $slews [expr {$i - 1}]]
-  set s1 [lindex $slews $i]
-  set v0 [lindex $values [expr {$i - 1}]]
-  set v1 [lindex $values $i]
-  return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
-}
-proc tree_registers {net} {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend registers {*}[tree_registers [$output getNet]]
-    } elseif {[$inst findITerm CLK] ne "NULL"} {
-      lappend registers [get_pins [$inst getName]/CLK]
-    }
-  }
-  return $registers
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / max(1, [llength $pins])}]
-}
-
 # tap balance
-# the centre taps sit at their branch and the outer ones at the end of a long wire, so each tap takes
-# the buffer that brings its tiles' clk pins closest to the latest tap
-proc tap_arrival {column} {
-  global tiles columns
-  return [mean_arrival [lmap tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {get_pins [$tile getName]/clk}]]
-}
-set tap_choices {}
-foreach size {4f 6f 8 10 12f} {
-  foreach vt {SL L R} {
-    lappend tap_choices BUFx${size}_ASAP7_75t_$vt
-  }
-}
-set tree_lines {}
-set latest 0.0
-for {set column 0} {$column < $columns} {incr column} {
-  set latest [expr {max($latest, [tap_arrival $column])}]
-}
-for {set column 0} {$column < $columns} {incr column} {
-  set tap [get_cells [[lindex $tap_buffers $column] getName]]
-  set best [list [expr {abs($latest - [tap_arrival $column])}] [get_name [get_property $tap liberty_cell]]]
-  foreach choice $tap_choices {
-    replace_cell $tap $choice
-    set miss [expr {abs($latest - [tap_arrival $column])}]
-    if {$miss < [lindex $best 0]} {
-      set best [list $miss $choice]
-    }
-  }
-  replace_cell $tap [lindex $best 1]
-  lappend tree_lines [format "tap %d: %s, tiles at %.1f ps" $column [lindex $best 1] [tap_arrival $column]]
-  puts "clock: [lindex $tree_lines end]"
-}
+set tree_lines [balance_taps $tap_buffers]
 
 # register trees
 # the tree builder works below the register roots only; the nets behind clock gates get their trees
@@ -377,41 +220,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # root delays
-# the top's registers of each column are delayed to the tile registers' arrival, which is the tiles'
-# clk pin plus the insertion that the tile's slow view states, late derate included; delay buffers go
-# in front of each root until the mean arrival of its registers reaches that
-set delay_master BUFx4_ASAP7_75t_L
-set late_derate 1.05
-dict for {key root} $roots {
-  lassign $key column kind
-  if {$column eq "west"} {
-    set column 0
-  }
-  set pins [lmap tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + $columns}]]] {get_pins [$tile getName]/clk}]
-  set target [expr {[mean_arrival $pins] + $late_derate * [tile_insertion [lindex $pins 0]]}]
-  set registers [tree_registers [output_net_of $root]]
-  set added 0
-  while {$added < 30} {
-    set short [expr {$target - [mean_arrival $registers]}]
-    if {$short < 10.0} {
-      break
-    }
-    set input_net [[$root findITerm A] getNet]
-    lassign [box_centre [$root getBBox]] x y
-    for {set count [expr {max(1, int($short / 25.0))}]} {$count > 0} {incr count -1} {
-      set buffer [clock_buffer [$root getName]_delay_$added $delay_master $x [expr {$y + 0.27 * ($added % 4 + 1)}]]
-      [$root findITerm A] disconnect
-      [$buffer findITerm A] connect $input_net
-      [$root findITerm A] connect [output_net_of $buffer]
-      set input_net [output_net_of $buffer]
-      incr added
-    }
-    estimate_parasitics -placement
-  }
-  lappend tree_lines [format "%s: %d registers, %d delay buffers, mean arrival %.1f ps, target %.1f ps" \
-    [$root getName] [llength $registers] $added [mean_arrival $registers] $target]
-  puts "clock: [lindex $tree_lines end]"
-}
+lappend tree_lines {*}[delay_roots $roots BUFx4_ASAP7_75t_L {estimate_parasitics -placement}]
 detailed_placement
 set out [open $build_dir/reports/3_clock.tree w]
 puts $out [join $tree_lines \n]
