@@ -29,6 +29,10 @@ top, scan_en budget 560 ps               place   -332.8    -3,600    -9.3      0
 top, scan_en budget 0                    place   +118.2    0         -9.4      n/r       n/a   3,963    top_placement
 top, west block regions                  place   +100.7    0         -9.4      n/r       n/a   4,145    top_placement
 top, west block regions, new tile views  place   +103.4    0         -9.4      0.097     n/a   4,161    top_placement
+top, 40 um west block, regions kept      route   +68.2     0         +7.6      0         0     6,323    top_route
+top, port buffers, regions kept          groute  n/r       n/r       n/r       10,493    n/a   n/r      top_route
+top, regions end after placement         route   +73.5     0         +7.3      0         0     6,268    top_route
+top, clock ECO on extracted wires        final   +83.2     0         +1.7      0         0     6,262    top_route
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -48,6 +52,11 @@ Records
    The top from synthesis to global placement of its own cells: the scan enable budget and the west
    block regions.
 
+``top_route.rst``
+   The top from its clock tree to the final views: the scripted trunk and H-tree, the register roots
+   delayed to the tiles' insertion, the spine entrance's congestion, the clock ECO and the sign-off
+   figures.
+
 ``checks.rst``
    The project's checks, each seen to fail on a bad input.
 
@@ -60,3 +69,6 @@ M5 blue, M6 orange). In the tile, red is the split unit, green the result FIFOs 
 buffer, orange the alignment, purple the polynomial builder and cyan the polynomial queue. In the top,
 red is the record input, green the dispatcher, blue the return unit, orange the register block and
 purple the spine's beat registers; the twelve tiles are hatched.
+``ciu_top_route.png`` is written by ``make top-picture`` from the top's final GDS with the tiles' own
+layout in place (M4 red, M5 green, M6 blue, M7 orange); the spine runs along the middle and the west
+block at the left edge.
