@@ -124,9 +124,14 @@ module ciu_result #(
     assign done_valid[c] = (count_used != '0);
     assign done_count[c] = count[count_read_pointer];
 
-    write_check : assert property (@(posedge clk) disable iff (!rst_n) write_valid[c] |-> free_count != '0);
-    read_check : assert property (@(posedge clk) disable iff (!rst_n) read_pop[c] |-> 32'(free_count) != DEPTH);
-    done_check : assert property (@(posedge clk) disable iff (!rst_n) done_pop[c] |-> count_used != '0);
+    // the reset comes through three registers from the top's pin, which start at random, so the checks
+    // wait until it has been high at the three edges before
+    write_check : assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && write_valid[c] |-> free_count != '0);
+    read_check : assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && read_pop[c] |-> 32'(free_count) != DEPTH);
+    done_check : assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && done_pop[c] |-> count_used != '0);
   end
 
 endmodule

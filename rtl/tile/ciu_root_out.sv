@@ -139,7 +139,11 @@ module ciu_root_out #(
     root_data <= pull_record;
   end
 
-  accept_check : assert property (@(posedge clk) disable iff (!rst_n) accept_valid |-> order_ready);
-  pull_check : assert property (@(posedge clk) disable iff (!rst_n) pull_q |-> announced != '0);
+  // the reset comes through three registers from the top's pin, which start at random, so the checks
+  // wait until it has been high at the three edges before
+  accept_check : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && accept_valid |-> order_ready);
+  pull_check : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && pull_q |-> announced != '0);
 
 endmodule

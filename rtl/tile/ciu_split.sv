@@ -429,11 +429,15 @@ module ciu_split #(
   for (genvar c = 0; c < 2; c++) begin : g_recurrence
     assign issue_here[c] = issue && issue_context == 1'(c);
 
+    // the reset comes through three registers from the top's pin, which start at random, so the checks
+    // wait until it has been high at the three edges before
     split_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-      issue_here[c] |-> !$past(issue_here[c]) && !$past(issue_here[c], 2));
+      $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && issue_here[c]
+      |-> !$past(issue_here[c]) && !$past(issue_here[c], 2));
 
     split_recurrence : assert property (@(posedge clk) disable iff (!rst_n)
-      $past(issue_here[c], 3) |-> issue_here[c] || !busy[c]);
+      $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && $past(issue_here[c], 3)
+      |-> issue_here[c] || !busy[c]);
   end
 
 endmodule

@@ -74,9 +74,15 @@ module ciu_split_stack (
   assign top_depth = top_entry[8:6];
   assign top_start = top_entry[5:0];
 
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) push |-> !level[ENTRIES]);
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) pop |-> !level[0]);
-  level_check : assert property (@(posedge clk) disable iff (!rst_n) $onehot(level));
-  exclusive_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && pop));
+  // the reset comes through three registers from the top's pin, which start at random, so the checks
+  // wait until it has been high at the three edges before
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && push |-> !level[ENTRIES]);
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) && pop |-> !level[0]);
+  level_check : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) |-> $onehot(level));
+  exclusive_check : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) |-> !(push && pop));
 
 endmodule
