@@ -76,8 +76,11 @@ handles them. Bench runs are named by their ``+test=`` argument.
        and margins): tile about 110 x 73 um, west block about 30 um, die
        about 715 x 178 um. Storing records after alignment is the first
        saving to weigh, and the first synthesis settles the outline.
-     - First tile synthesis, run (to be named) in the run records. The CI
-       floorplan check (1.5:1, 60%, pins on one edge, 4:1 top).
+     - Run records "Tile placement and trial clock tree" (first synthesis:
+       cell and flip-flop counts and the outline) and "Workload throughput and
+       the result FIFO depth" (counts at the chosen configuration). The
+       floorplan check of the landing checks (1.5:1, 60%, pins on one edge,
+       4:1 top).
    * - R6
      - Clock insertion had no margin. The farthest tile pin is 745 to 795 um
        from the corner, 290 to 370 ps of trunk, and a gated tile needs 210 to
@@ -88,8 +91,10 @@ handles them. Bench runs are named by their ``+test=`` argument.
        tile and its insertion near 200 ps, measured at its first clock tree.
        The 595 ps and 100 ps limits are checked over every register by the
        project's flat timing script.
-     - Tile clock tree run (to be named). Flat timing of the top at SS and FF
-       (to be named).
+     - Run records "Tile placement and trial clock tree" (201 ps at the first
+       tree) and "Tile routing and sign-off" (168 ps mean when routed). Flat
+       timing at SS and FF in the run records "Own checks" and "Top clock tree
+       and routing".
    * - R7
      - The builder and a two-entry polynomial queue cost throughput. At two
        MAC units the builder is busy 81% of cycles, and a one-tile model gave
@@ -110,8 +115,8 @@ handles them. Bench runs are named by their ``+test=`` argument.
      - The west beat register and the column 0 control registers sit at the
        spine's west end on column 0's tap, and the skew between a top
        register and the tile registers it talks to is held under 30 ps.
-     - Top placement and clock tree run (to be named): hold buffer count and
-       FF hold slack.
+     - Run record "Top clock tree and routing": hold buffer count, FF hold
+       slack, and the top-to-tile skew of the flat timing script.
    * - R9
      - Disabling a tile lost a record. The dispatcher sent two beats at t and
        t + 1 while the tile's enable fell at t + 1, the beats landed on a
@@ -133,8 +138,8 @@ handles them. Bench runs are named by their ``+test=`` argument.
        clock, every clock gate is open while its domain's reset is asserted,
        and each beat carries ``beat_index``.
      - ``+test=reset_compute`` with tiles stopped before the reset. A run from
-       a random start state and the four-state run with no unknown control
-       output after reset (to be named).
+       a random start state in sign-off's gate simulation, and the four-state
+       reset check of the run record "Own checks".
    * - R11
      - A counter read that met the start of a compute reset stalled the bus.
        The request rose in the 2 to 3 ``hclk`` cycles before the synchronised
