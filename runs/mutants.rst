@@ -30,12 +30,12 @@ differences whose rounding rests on bit 1 of the normalised remainder, each
 in both lanes, with the end radius set so that one step of error in a
 difference changes a record.
 
-====================  ================  =================
-Bar                   before            after
-====================  ================  =================
-all, at least 85%     26 of 30          29 of 30
-control, at least 70% 17 of 20          17 of 20
-====================  ================  =================
+======================  ==========  ==========
+Bar                     before      after
+======================  ==========  ==========
+all, at least 85%       26 of 30    29 of 30
+control, at least 70%   17 of 20    17 of 20
+======================  ==========  ==========
 
 Survivors
 ---------
