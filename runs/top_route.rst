@@ -103,6 +103,9 @@ tiles' pins.
 Not checked
 -----------
 
-The kit's DRC and LVS decks ran separately (see the runs table). The tiles are timed by their
-Liberty views at the top; flat timing reads their routed netlist and parasitics. The clock ECO
-balances at SS only, so the taps spread by 13 ps at FF.
+``signoff run --only decks`` passes on the merged GDS: DRC on 357 of the die's 1,785 windows of
+10 um (24 minutes; 187,164 markers lie in the 13 rules that stock blocks also break), and LVS, which
+traces the top's metal to every cell pin and takes each tile as its pins. Windows that the draw left
+out are unchecked, the trunk's wide wires among them where no window fell. The tiles are timed by
+their Liberty views at the top; only flat timing reads their routed netlist and parasitics. The clock
+ECO balances at SS only, so the tile ``clk`` pins spread by 13 ps at FF.
