@@ -33,6 +33,7 @@ top, 40 um west block, regions kept      route   +68.2     0         +7.6      0
 top, port buffers, regions kept          groute  n/r       n/r       n/r       10,493    n/a   n/r      top_route
 top, regions end after placement         route   +73.5     0         +7.3      0         0     6,268    top_route
 top, clock ECO on extracted wires        final   +83.2     0         +1.7      0         0     6,262    top_route
+top, rebuilt from synthesis              final   +62.6     0         +1.7      0         0     6,215    top_route
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.

@@ -26,7 +26,7 @@ ECO does it again on the extracted routed wires, together with the choice of eac
 ===================================  ==========================  ==========================
 Tile ``clk`` pins (derated)          SS, late                    FF, early
 ===================================  ==========================  ==========================
-columns 0 to 5, after the clock ECO  348.9 to 351.2 ps           212.8 to 225.6 ps
+columns 0 to 5, after the clock ECO  349.6 to 351.9 ps           213.7 to 225.0 ps
 ===================================  ==========================  ==========================
 
 =======================================  ======  ======  ======  ======  ======  ======
@@ -34,7 +34,7 @@ Tap (SS, ps)                             0       1       2       3       4      
 =======================================  ======  ======  ======  ======  ======  ======
 clock stage, estimated, derated          312.3   313.4   311.3   313.2   311.6   310.6
 routed before the ECO, flat, no derate   334.2   319.2   337.2   327.9   312.1   327.0
-after the clock ECO, derated             349.9   348.9   350.9   350.9   351.5   351.1
+after the clock ECO, derated             350.0   351.1   349.6   350.1   352.3   350.2
 =======================================  ======  ======  ======  ======  ======  ======
 
 Once routed, the taps that the clock stage had balanced on estimated wires spread by 25 ps, the
@@ -43,16 +43,17 @@ centre taps of each half earliest. The flat timing script over both levels' fina
 =========================================  =========  =========  ======
 Quantity                                   SS         FF         Limit
 =========================================  =========  =========  ======
-insertion, every register                  515.7 ps   356.9 ps   595 ps
-skew over every register                   56.8 ps    51.6 ps    100 ps
-top to tile registers, worst port          38.4 ps    31.8 ps    30 ps
+insertion, every register                  516.4 ps   357.1 ps   595 ps
+skew over every register                   58.0 ps    50.9 ps    100 ps
+top to tile registers, worst port          42.9 ps    30.7 ps    30 ps
 =========================================  =========  =========  ======
 
 The last row still fails. The script takes the late arrival on one side against the early arrival on
 the other, and without derates those differ by about 21 ps at the registers of either level (10 ps at
 a tile's ``clk`` pin), so a port meets 30 ps only if both sides' means agree to about 5 ps. The worst
 ports are beat bits of the west and midpoint beat registers, whose 417 flops sit behind one clock gate
-each and spread by up to 15 ps.
+each and spread by up to 15 ps. Flat hold from the record inputs is -5.9 ps at FF, which the script
+does not judge; sign-off, which times the ports from the top's own mean arrival, passes them.
 
 Spine entrance
 --------------
@@ -84,9 +85,10 @@ Sign-off
 --------
 
 ``signoff run signoff/ciu_top.toml --only timing,layout,logic`` passes all 19 checks on the final
-views: setup +83.2 ps (func, SS), hold +1.7 ps (func, FF), clock latency 504 ps and skew 54 ps over the
-top's own registers, static drop 1.68% against the top's 2% with the bump array's 396 feed points,
-no router violation, 697 mm of wire.
+views, rebuilt from synthesis with the tile's present views: setup +62.6 ps (func, SS), hold +1.7 ps
+(FF, both modes), clock latency 502 ps and skew 61 ps over the top's own registers, port skew 38 ps,
+static drop 1.73% against the top's 2% with the bump array's 396 feed points, no router violation,
+692 mm of wire, 81.8 mW with the tiles.
 
 ===================================  ===========  ===========  =========  ==========  =====
 Run                                  Setup (SS)   Hold         Overflow   Area        DRC
@@ -94,6 +96,7 @@ Run                                  Setup (SS)   Hold         Overflow   Area  
 first routed top, regions kept       +68.2 ps     +7.6 ps      0          6,323 um2   0
 regions ended after placement        +73.5 ps     +7.3 ps      0          6,268 um2   0
 with the clock ECO, final            +83.2 ps     +1.7 ps      0          6,262 um2   0
+rebuilt from synthesis, final        +62.6 ps     +1.7 ps      0          6,215 um2   0
 ===================================  ===========  ===========  =========  ==========  =====
 
 Setup and hold are sign-off's on the final rows and the flow's on the others; DRC is the router's.
