@@ -12,7 +12,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture ci clean-tile clean-top FORCE
+.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -167,7 +167,7 @@ $(TOP)/synth/ciu_top.v: $(TOP)/stamps/synth $(TILE)/views/ciu_tile_SS.lib
 	$(call synthesize,ciu_top,$(TOP)/synth,constraints/ciu_top_func.sdc,$(TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
 
 $(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/floorplan.tcl,$(THREADS)))
-$(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/views/ciu_tile.lef
+$(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 	$(call layout,flow/ciu_top/floorplan.tcl,$(TOP),floorplan)
 
 $(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/place.tcl constraints/ciu_top_func.sdc,$(THREADS)))
@@ -282,3 +282,23 @@ $(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb $(TILE)/%.v scripts/estimated_
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_tile_$*.log,BLOCK=ciu_tile DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
 $(CHECKS)/estimate/ciu_top_%.spef: $(TOP)/%.odb $(TOP)/%.v scripts/estimated_spef.tcl
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_top_$*.log,BLOCK=ciu_top DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
+
+# sign-off of every level from its sources: the tile first, since the top's check of levels reads the
+# tile's own run, then the top, the slice check on the routed tile and the project's own checks
+SIGNOFF_JOBS ?= 4
+signoff: tile top
+	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
+	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top
+	$(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile
+	$(MAKE) --no-print-directory own-checks
+
+# hand-off views for chip integration
+HANDOFF := build/handoff
+handoff: tile top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP)/final/ciu_top.gds $(TOP)/final/ciu_top.v $(TOP)/final/ciu_top.spef $(HANDOFF)/
+	cp $(TILE)/final/ciu_tile.gds $(TILE)/final/ciu_tile.v $(TILE)/final/ciu_tile.spef $(HANDOFF)/
+	cp $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib \
+	  $(TILE)/views/ciu_tile_FF.lib $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
