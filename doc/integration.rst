@@ -2,7 +2,7 @@ Virga-CIU integration notes
 ===========================
 
 The curve intersection unit is delivered as one hard macro, ``ciu_top``, of
-about 715 x 178 um in ASAP7. It holds twelve hardened ``ciu_tile`` macros and
+844.1 x 209.5 um in ASAP7. It holds twelve hardened ``ciu_tile`` macros and
 the control top, about 365,000 cells in all, and runs at 800 MHz. Each
 ray-tracing core instantiates one. Its ports and registers are specified in
 the interface document, and its floorplan, clocking and sizes in the
@@ -17,14 +17,16 @@ its targets and the state of sign-off.
 =========  ========================================================================
 View       Contents
 =========  ========================================================================
-GDS        ``ciu_top`` with the tiles merged
-LEF        outline, pins and obstructions of ``ciu_top``, with its supply pins on M9
-Liberty    timing models of ``ciu_top`` and ``ciu_tile`` at SS (0.63 V, 100 C) and FF
-           (0.77 V, 0 C)
+GDS        ``ciu_top`` with the twelve tiles merged, and ``ciu_tile`` alone
+LEF        abstract of ``ciu_tile``: outline, pins and obstructions, supply pins on M6
+Liberty    timing models of ``ciu_tile`` at SS (0.63 V, 100 C), TT and FF
 netlist    routed Verilog of ``ciu_top`` and ``ciu_tile``, with scan stitched
 SPEF       extracted parasitics of ``ciu_top`` and ``ciu_tile``
-SDC        constraints of ``ciu_top`` for the modes ``func`` and ``shift``
+SDC        constraints of both levels for the modes ``func`` and ``shift``
 =========  ========================================================================
+
+``make handoff`` collects them in one folder. No abstract or timing model of
+``ciu_top`` itself is built yet.
 
 The timing models cover the functional mode. Sign-off checks setup and hold
 in both modes at SS and FF, with extracted parasitics and 5% on-chip
