@@ -34,6 +34,8 @@ top, port buffers, regions kept          groute  n/r       n/r       n/r       1
 top, regions end after placement         route   +73.5     0         +7.3      0         0     6,268    top_route
 top, clock ECO on extracted wires        final   +83.2     0         +1.7      0         0     6,262    top_route
 top, rebuilt from synthesis              final   +62.6     0         +1.7      0         0     6,215    top_route
+tile, whole sign-off, be814f8            final   +51.9     0         +9.9      0         0     6,530    signoff_both
+top, whole sign-off, be814f8             final   +62.6     0         +1.7      0         0     6,215    signoff_both
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -60,6 +62,18 @@ Records
 
 ``checks.rst``
    The project's checks, each seen to fail on a bad input.
+
+``own_checks.rst``
+   Flat timing, SLVT share, scan shift and the four-state reset test, with their figures.
+
+``workload_fifo_depth.rst``
+   The workload's throughput against the result FIFO depth and the number of MAC units.
+
+``mutants.rst``
+   The mutant runs of the top's bench, the cases added for them and the survivors.
+
+``signoff_both.rst``
+   The whole sign-off of both levels and the own checks on one commit.
 
 Pictures
 --------

@@ -18,3 +18,23 @@ ciu_tile,setup_slack_ns,0.051925
 ciu_tile,synth_cells,30043
 ciu_tile,timed_endpoints,38440
 ciu_tile,wire_length_um,186806
+ciu_top,bench_cycles,10941
+ciu_top,bench_records_per_test,2.181
+ciu_top,bench_splits_per_test,20.24
+ciu_top,bench_tests_per_cycle,0.3762
+ciu_top,bench_tests_per_cycle_whole_run,0.3656
+ciu_top,bench_workload_end_ns,12273.1
+ciu_top,bench_workload_start_ns,1639.4
+ciu_top,cell_area_um2,6214.94
+ciu_top,core_area_um2,174590
+ciu_top,die_area_um2,176862
+ciu_top,excepted_endpoints,364
+ciu_top,exceptions,10
+ciu_top,hold_slack_ns,0.001736
+ciu_top,max_delays_ns,1.25
+ciu_top,period_ns,1.25
+ciu_top,power_mw,81.8283
+ciu_top,setup_slack_ns,0.062647
+ciu_top,synth_cells,16287
+ciu_top,timed_endpoints,38148
+ciu_top,wire_length_um,692226
