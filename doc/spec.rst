@@ -573,7 +573,7 @@ straps. The supply pins are on M6.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is 844.1 x 209.5 um, close to 4:1 (the plan's estimate was about
+The top is 844.1 x 209.5 um, close to 4:1 (the first estimate was about
 715 x 178 um, before the first synthesis gave the tile's size). The twelve tiles stand in two
 rows of six along the long east-west axis, facing a horizontal spine about
 32 um high. The north row is placed as drawn, with its pins to the south. The
@@ -744,7 +744,7 @@ channels) and 2 x 73 + 32 = 178 um high (two tiles and the spine), a ratio of
 727 x 182 um at the same ratio. The top's own logic is about 17,000 cells and
 the whole block about 12 x 29,000 + 17,000 = 365,000 cells (estimates).
 The built tile is 130.14 x 87.48 um with about 9,500 registers (a store by
-store count of the RTL, larger than the plan's), and with a 40 um west block
+store count of the RTL, larger than the first estimate), and with a 40 um west block
 the built die is 844.1 x 209.5 um (run record "Top clock tree and routing").
 
 The west block holds about 2,500 flip-flops (estimate), mostly the two-entry

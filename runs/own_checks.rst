@@ -94,7 +94,7 @@ FF      +476.8      +8.3        360.3 ps    74.6 ps     50.9 ps              fai
 Setup and hold are the worst slacks between registers, and the worst setup path at SS lies inside a
 tile. Insertion and skew meet their limits at both corners, with 73 ps and 4 ps to spare at SS. The
 tiles' registers span 426.4 to 490.2 ps at SS, about 51 ps inside each tile, and the top's own registers
-469.5 to 522.3 ps. The latest of all is in the dispatcher's order FIFO, behind a clock gate. The plan's
+469.5 to 522.3 ps. The latest of all is in the dispatcher's order FIFO, behind a clock gate. The specification's
 30 ps between the top's registers and the tiles is missed on every tile, by up to 30 ps at SS, on the
 tiles' ``root_done``, ``root_count`` and ``split_event`` outputs and on beat bits:
 

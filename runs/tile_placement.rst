@@ -11,7 +11,7 @@ Outline
 
 Synthesis gave 29,922 cells, 8,833 of them registers, and 4,847.5 um2. The swap to scan flops adds
 644 um2. With 15% of growth for clock tree and repair at 60% utilization, the core is 125.55 x 83.70 um
-and the die 127.71 x 85.86 um (1.49:1), against the plan's 110 x 73 um for 6,200 flops. The placed
+and the die 127.71 x 85.86 um (1.49:1), against the first estimate of 110 x 73 um for 6,200 flops. The placed
 design fills 53.1% of the core, which leaves the growth. The earlier RTL with 9,067 registers gave a
 die of 129.33 x 86.94 um.
 
@@ -22,14 +22,14 @@ The placed tile meets the clock with 34.7 ps to spare at SS, with scan flops, cl
 and 38 ps of uncertainty, and no endpoint fails. The worst paths are the split unit's sum stage, the
 MAC units' product stage and the record buffer to the alignment:
 
-=======  =========================================  ===================================
-Slack    From                                       To
-=======  =========================================  ===================================
-+34.7    ``u_split.op_triple[44]``                  ``u_split.sum_coef[117]``
-+37.7    ``u_split.op_triple[1]``                   ``u_split.sum_coef[98]``
-+37.9    ``u_poly_build.g_unit[1].u_mac.carry_in1`` ``u_poly_build.g_unit[1].u_mac.product2[21]``
-+43.6    ``u_rec_buffer.head_low[376]``             ``u_align.aligned_radii[58]``
-=======  =========================================  ===================================
+=======  ==========================================  ================================================
+Slack    From                                        To
+=======  ==========================================  ================================================
++34.7    ``u_split.op_triple[44]``                   ``u_split.sum_coef[117]``
++37.7    ``u_split.op_triple[1]``                    ``u_split.sum_coef[98]``
++37.9    ``u_poly_build.g_unit[1].u_mac.carry_in1``  ``u_poly_build.g_unit[1].u_mac.product2[21]``
++43.6    ``u_rec_buffer.head_low[376]``              ``u_align.aligned_radii[58]``
+=======  ==========================================  ================================================
 
 The sum path arrives at 1,148.9 ps against 1,183.6 ps required (setup 28.4 ps, uncertainty 38 ps).
 The cells are 37.2% LVT, 57.2% RVT and 5.6% SLVT, well under the specification's SLVT limit. No path
@@ -46,7 +46,7 @@ Trial clock tree
 The tree is built on the placed tile with the LVT buffers BUFx4 to BUFx12f, then hold and setup are
 repaired. On the current RTL the insertion delay at SS, with the late derate, is 157.8 ps at the
 earliest register and 201.1 ps at the latest (``u_result.g_context[1].g_record[9].value[36]``), a skew
-of 43.3 ps, against the plan's budget of about 200 ps. After the tree the tile meets setup by 29.4 ps
+of 43.3 ps, against the budget of about 200 ps. After the tree the tile meets setup by 29.4 ps
 and hold by 4.1 ps at SS and FF, with 5,927 um2 of cells.
 
 =====================================  ==========  ============  ==========
@@ -58,7 +58,7 @@ Tree                                   Latest      Setup WNS     Area
 =====================================  ==========  ============  ==========
 
 In the earlier RTL every register group's gate sat behind the tile's root gate, two gate levels where
-the plan counts one, and the latest path ran through the root buffer, the root gate, four buffer
+the specification counts one, and the latest path ran through the root buffer, the root gate, four buffer
 levels, the unit's gate and a leaf buffer. The current RTL feeds every group's gate from the
 free-running clock and folds the registered enable into its enable, so the latest path now runs through
 the root buffer, two buffer levels, the unit's gate (``u_result.g_context[1].g_record[9].u_gate``) and

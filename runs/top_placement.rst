@@ -31,7 +31,7 @@ West block
 ----------
 
 Placed freely, the dispatcher and the return unit went into the spine near the first three columns,
-where most of their wires go. The plan keeps them in the west block with the record input and puts
+where most of their wires go. The specification keeps them in the west block with the record input and puts
 the register block at its south end beside the AHB-Lite pins. Two inclusive regions now hold them
 there: ``registers`` (30 x 40 um) for ``u_regs`` and ``west_block`` above it for ``u_rec_in``,
 ``u_dispatch`` and ``u_return``. The regions cost 17.5 ps of setup slack (+100.7 ps) and about 180 um2
