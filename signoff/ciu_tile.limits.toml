@@ -26,3 +26,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: a 1.5:1 rectangle at 60% utilization, 130.14 x 87.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 11400

@@ -62,3 +62,8 @@ min = 0.36
 [[goal]]
 figure = "bench_splits_per_test"
 min = 20.0
+
+# outline at RTL freeze: two rows of six tiles on the spine, about 4:1, 844.13 x 209.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 177000
