@@ -2,13 +2,14 @@
 # Run from the project root with CORNER, TOP_NETLIST, TILE_NETLIST, TOP_SPEF, TILE_SPEF, SDC, PARASITICS,
 # REPORT, PLATFORM_DIR and THREADS in the environment.
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set report $::env(REPORT)
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 set misses {}
 proc miss {message} {
   lappend ::misses $message
-  puts "flat: $::corner FAILS: $message"
+  puts "flat: $::corner $::mode FAILS: $message"
 }
 proc ps {value} {
   return [format %.1f [expr {$value * 1e12}]]
@@ -74,15 +75,45 @@ if {[llength $unannotated] > 0} {
   miss "[llength $unannotated] nets have no parasitics, first [lindex $unannotated 0]"
 }
 
+# constraints
+# The port budgets count from the clock arrival of the top's own registers, as in the top's timing with its
+# tiles as models, so the register that the constraints would choose over the tiles' registers too is
+# replaced by the top's reference register at this corner.
+set in [open $::env(REFERENCE)]
+set references [dict create]
+foreach line [split [read $in] \n] {
+  if {[llength $line] == 2} {
+    dict set references {*}$line
+  }
+}
+close $in
+proc top_reference {clock} {
+  if {![dict exists $::references $clock]} {
+    miss "no reference register on $clock"
+    return [list -clock $clock]
+  }
+  return [list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]]
+}
+set in [open $::env(SDC)]
+set text [read $in]
+close $in
+set budgets [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_reference \1]} text]
+if {$budgets == 0} {
+  miss "the constraints place no port budget at the mean clock arrival"
+}
+set out [open $report.sdc w]
+puts -nonewline $out $text
+close $out
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $report.sdc
 set_propagated_clock [all_clocks]
 
 # slack
 set out [open $report w]
-puts $out "flat timing of ciu_top with [llength $tiles] tiles at $corner, parasitics $::env(PARASITICS)"
+puts $out "flat timing of ciu_top with [llength $tiles] tiles at $corner in the $mode mode, parasitics $::env(PARASITICS)"
 puts $out "top netlist $::env(TOP_NETLIST), spef $::env(TOP_SPEF)"
 puts $out "tile netlist $::env(TILE_NETLIST), spef $::env(TILE_SPEF)"
+puts $out "constraints $::env(SDC), port budgets from [dict values $references]"
 close $out
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report
@@ -108,59 +139,98 @@ proc path_text {path} {
   }
   return [format "%.1f ps from %s to %s" {*}$path]
 }
-
-# worst slack inside the tiles and at the top's own registers
-# pin properties are in the library's unit, ps
-foreach side {tile top} {
-  set worst($side,max) 1e9
-  set worst($side,min) 1e9
+proc judge {kind delay args} {
+  set name [dict get {max setup min hold} $delay]
+  set path [worst_path $delay {*}$args]
+  puts "flat: $::corner $::mode $name $kind [path_text $path]"
+  if {[llength $path] == 0} {
+    miss "no $name path $kind"
+  } elseif {[lindex $path 0] < 0} {
+    miss [format "%s slack %.1f ps %s, from %s to %s" $name [lindex $path 0] $kind {*}[lrange $path 1 2]]
+  }
 }
-foreach pin [all_registers -data_pins] {
-  set side [expr {[string match u_tile*/* [get_full_name $pin]] ? "tile" : "top"}]
-  foreach delay {max min} {
-    set slack [get_property $pin slack_$delay]
-    if {$slack ne "" && $slack < $worst($side,$delay)} {
-      set worst($side,$delay) $slack
+puts "flat: $corner $mode parasitics $::env(PARASITICS)"
+puts "flat: $corner $mode setup wns [ps $setup] tns [ps $setup_tns] ps"
+puts "flat: $corner $mode hold wns [ps $hold] tns [ps $hold_tns] ps"
+foreach clock [dict keys $references] {
+  set pin [get_pins [dict get $references $clock]]
+  puts [format "flat: %s %s port budgets on %s count from %s, arrival %.1f to %.1f ps" $corner $mode $clock \
+    [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# every path between registers, clock gate enables included, every path that crosses a tile's edge, in
+# each direction, and every path from and to the ports
+# In the functional mode a scan input is used only for its hold, since it shifts at the 10 ns period.
+set registers [all_registers -clock_pins]
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+set data_pins [all_registers -data_pins]
+if {$mode eq "func"} {
+  set captures(max) [concat [get_pins -quiet -filter "lib_pin_name != SI" $data_pins] $enables]
+} else {
+  set captures(max) [concat $data_pins $enables]
+}
+set captures(min) [concat $data_pins $enables]
+foreach pin $registers {
+  if {[regexp {^(u_tile\d+)/} [get_full_name $pin] -> tile]} {
+    lappend launches($tile) $pin
+    lappend launches(tiles) $pin
+  } else {
+    lappend launches(top) $pin
+  }
+}
+foreach delay {max min} {
+  foreach pin $captures($delay) {
+    if {[regexp {^(u_tile\d+)/} [get_full_name $pin] -> tile]} {
+      lappend ends($delay,$tile) $pin
+      lappend ends($delay,tiles) $pin
+    } else {
+      lappend ends($delay,top) $pin
     }
   }
 }
-puts "flat: $corner parasitics $::env(PARASITICS)"
-puts "flat: $corner setup wns [ps $setup] tns [ps $setup_tns] ps (tiles [format %.1f $worst(tile,max)], top [format %.1f $worst(top,max)])"
-puts "flat: $corner hold wns [ps $hold] tns [ps $hold_tns] ps (tiles [format %.1f $worst(tile,min)], top [format %.1f $worst(top,min)])"
-
-# register to register paths, clock gate enables included, are judged here; the top's port budgets count
-# from the mean arrival of its registers, which a flat design takes over the tiles' registers too, so
-# sign-off judges them at the top
-# A scan input is used only in shift mode, at the 10 ns period, so its setup is not judged at the
-# functional one; its hold is, since hold does not depend on the period.
-set registers [all_registers -clock_pins]
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-set data_pins [all_registers -data_pins]
-set functional [concat [get_pins -quiet -filter "lib_pin_name != SI" $data_pins] \
-  [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]]
-set scan_inputs [get_pins -quiet -filter "lib_pin_name == SI" $data_pins]
-set captures(max) $functional
-set captures(min) [concat $functional $scan_inputs]
 foreach delay {max min} {
-  set name [dict get {max setup min hold} $delay]
-  set path [worst_path $delay -from $registers -to $captures($delay)]
-  puts "flat: $corner $name between registers [path_text $path]"
-  if {[llength $path] == 0} {
-    miss "no $name path between registers"
-  } elseif {[lindex $path 0] < 0} {
-    miss [format "%s slack %.1f ps between registers" $name [lindex $path 0]]
+  judge "between registers" $delay -from $registers -to $captures($delay)
+  judge "from the top into the tiles" $delay -from $launches(top) -to $ends($delay,tiles)
+  judge "from the tiles to the top" $delay -from $launches(tiles) -to $ends($delay,top)
+  # the tiles meet only where the scan chains hop from one to the next
+  if {$mode eq "func" && $delay eq "max"} {
+    judge "from the inputs" $delay -from [all_inputs -no_clocks]
+    judge "to the outputs" $delay -to [all_outputs]
+    continue
   }
-  puts "flat: $corner $name from inputs [path_text [worst_path $delay -from [all_inputs]]], not judged here"
-  puts "flat: $corner $name to outputs [path_text [worst_path $delay -to [all_outputs]]], not judged here"
+  set worst {}
+  foreach tile $tiles {
+    set others {}
+    foreach other $tiles {
+      if {$other ne $tile} {
+        lappend others {*}$ends($delay,$other)
+      }
+    }
+    set path [worst_path $delay -from $launches($tile) -to $others]
+    if {[llength $path] > 0 && ([llength $worst] == 0 || [lindex $path 0] < [lindex $worst 0])} {
+      set worst $path
+    }
+  }
+  set name [dict get {max setup min hold} $delay]
+  puts "flat: $corner $mode $name from tile to tile [path_text $worst]"
+  if {[llength $worst] == 0} {
+    miss "no $name path from tile to tile"
+  } elseif {[lindex $worst 0] < 0} {
+    miss [format "%s slack %.1f ps from tile to tile, from %s to %s" $name {*}$worst]
+  }
+  judge "from the inputs" $delay -from [all_inputs -no_clocks]
+  judge "to the outputs" $delay -to [all_outputs]
 }
-puts "flat: $corner setup to scan inputs [path_text [worst_path max -from $registers -to $scan_inputs]], not judged here"
+if {$mode eq "func"} {
+  puts "flat: $corner $mode setup to scan inputs [path_text [worst_path max -from $registers -to [get_pins -quiet -filter "lib_pin_name == SI" $data_pins]]], not judged in this mode"
+}
 
 # compute clock
 # insertion and skew are the tree's own at this corner, so the derates come off first
 unset_timing_derate
 set insertion_limit 595.0
 set skew_limit 100.0
-set interface_limit 30.0
 # skew takes the early arrival of the earliest register against the late arrival of the latest, since
 # early and late arrivals differ by their slews even without derates
 foreach pin [all_registers -clock_pins -clock clk] {
@@ -207,9 +277,9 @@ foreach group [concat top $tiles] {
   }
 }
 set skew [expr {$latest(all) - $earliest(all)}]
-puts [format "flat: %s clk insertion %.1f ps (limit %.0f), skew %.1f ps over %d registers (limit %.0f)" \
-  $corner $latest(all) $insertion_limit $skew [llength $earlies(all)] $skew_limit]
-puts "flat: $corner clk earliest at $first_name(all), latest at $last_name(all)"
+puts [format "flat: %s %s clk insertion %.1f ps (limit %.0f), skew %.1f ps over %d registers (limit %.0f)" \
+  $corner $mode $latest(all) $insertion_limit $skew [llength $earlies(all)] $skew_limit]
+puts "flat: $corner $mode clk earliest at $first_name(all), latest at $last_name(all)"
 if {$latest(all) > $insertion_limit} {
   miss [format "insertion delay %.1f ps" $latest(all)]
 }
@@ -262,13 +332,11 @@ foreach tile $tiles {
   }
 }
 close $out
-puts [format "flat: %s top-to-tile skew %.1f ps at %s (limit %.0f)" $corner $worst_interface $worst_port $interface_limit]
-if {$worst_interface > $interface_limit} {
-  miss [format "top-to-tile skew %.1f ps at %s" $worst_interface $worst_port]
-}
+puts [format "flat: %s %s top-to-tile skew %.1f ps at %s, a figure that the slack above judges" $corner $mode \
+  $worst_interface $worst_port]
 
 if {[llength $misses] > 0} {
-  puts "flat: $corner FAIL, [llength $misses] misses, report $report"
+  puts "flat: $corner $mode FAIL, [llength $misses] misses, report $report"
   exit 1
 }
-puts "flat: $corner pass, report $report"
+puts "flat: $corner $mode pass, report $report"
