@@ -18,5 +18,5 @@ run_simulation = { mkdir -p $(dir $(3)); \
 run_timing = { mkdir -p $(dir $(2)); \
   $(3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) timeout $(CHECK_TIME_LIMIT) \
     laypnr -exit -no_init -threads $(CHECK_THREADS) -log $(2) $(1) > /dev/null 2>&1; status=$$?; \
-  grep -E '^flat:|^Error|^\[ERROR' $(2); \
+  grep -E '^(flat|reference):|^Error|^\[ERROR' $(2); \
   if [ $$status -ne 0 ]; then echo "timing session failed with status $$status, log $(2)"; false; fi; }
