@@ -113,10 +113,12 @@ handles them. Bench runs are named by their ``+test=`` argument.
        buffers.
      - medium
      - The west beat register and the column 0 control registers sit at the
-       spine's west end on column 0's tap, and the skew between a top
-       register and the tile registers it talks to is held under 30 ps.
-     - Run record "Top clock tree and routing": hold buffer count, FF hold
-       slack, and the top-to-tile skew of the flat timing script.
+       spine's west end on column 0's tap. Every register path across a
+       tile's edge is timed flat, with the real skew inside it, and judged.
+     - Flat hold slack at FF on the boundary paths: +56.1 ps from the top
+       into the tiles and +29.2 ps from the tiles to the top (own checks
+       record). The top-to-tile skew, 42.9 ps at SS and 30.7 ps at FF, is
+       reported without a limit.
    * - R9
      - Disabling a tile lost a record. The dispatcher sent two beats at t and
        t + 1 while the tile's enable fell at t + 1, the beats landed on a

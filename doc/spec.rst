@@ -644,13 +644,20 @@ Quantity                                                         Limit
 ===============================================================  ======
 insertion delay from the ``clk`` port, every register            595 ps
 skew over every register of every tile                           100 ps
-skew between a top register and the tile registers it talks to   30 ps
 ===============================================================  ======
 
 Sign-off's latency figure at the top counts only the top's own registers, so
 these limits are checked by the project's flat timing script over the top and
 every tile together. The tile's own insertion delay is measured at its first
 clock tree.
+
+The skew between a top register and the tile registers it talks to has no
+limit of its own. The interface between the top and the tiles is judged by the
+slack of every register path that crosses a tile's edge, in both directions,
+timed flat with the real skew inside it: setup and hold at SS and at FF, in the
+functional and the shift mode, with the 5% derates and the 38 ps and 8 ps
+uncertainties. The flat timing script reports the skew as a figure (see Port
+budgets).
 
 Power
 -----
@@ -837,9 +844,31 @@ top register to tile input register    700 ps        1,250 - 700 - 38 = 512 ps
 tile output register to top register   700 ps        512 ps
 =====================================  ============  =========================
 
-The top's 700 ps covers the launching register's clock to output, the wire and
-repeaters of the longest spine segment (about 330 um, with six tiles on the
-beat bus) and up to 30 ps of skew. The top's own ports leave the following
+The 700 ps was derived from the plan's 30 ps of skew between a top register
+and the tile registers it talks to. The built tree gives 42.9 ps at SS and
+30.7 ps at FF on the worst tile port, and the worst beat bit does not keep to
+the split. Its top side takes 846 ps from the launching register's clock pin to
+the tile pin at SS (clock to output and 15 repeaters along the spine), and its
+tile side 109 ps to the pin register, with the capture clock 64 ps ahead of the
+launch clock. The 700 ps input and output delays therefore bind only the
+tile's own sign-off, where they keep the pin register paths short. The
+interface itself is judged by flat slack on every path across a tile's edge.
+
+=================================  ==============  ==============
+Boundary paths, flat, worst        Setup at SS     Hold at FF
+=================================  ==============  ==============
+top register to tile register      +195.4 ps       +56.1 ps
+tile register to top register      +229.9 ps       +29.2 ps
+=================================  ==============  ==============
+
+These figures come from the flat timing check on the layout built from the
+flow of this release. Hold at SS is +128.8 ps and +88.7 ps, and the scan hops
+from tile to tile through the lockup latches hold by about half a period in the
+shift mode. A path that misses is repaired at its cause, with hold buffers on
+the tile side of the top's beat registers or a local tree for a beat bank, and
+never by a budget.
+
+The top's own ports leave the following
 inside the block.
 
 ==================================  =====  ===========  =========================

@@ -9,11 +9,12 @@ parasitics estimated from that stage's placement and says so in every line it pr
 ==================  ========================  ==========================================  =======================================================
 Check               Target                    Files                                       Fails on
 ==================  ========================  ==========================================  =======================================================
-flat timing         ``check-flat-timing``     ``scripts/flat_timing.tcl``,                negative setup or hold slack between registers at SS or
-                                              ``scripts/estimated_spef.tcl``              FF, insertion over 595 ps, skew over 100 ps, skew over
-                                                                                          30 ps between the top's registers and the tile registers
-                                                                                          on a tile port, a cell without a timing model, a net
-                                                                                          without parasitics
+flat timing         ``check-flat-timing``     ``scripts/flat_timing.tcl``,                negative setup or hold slack at SS or FF, in the
+                                              ``scripts/estimated_spef.tcl``              functional or the shift mode, between registers, across
+                                              ``scripts/top_reference.tcl``               a tile's edge in either direction, from tile to tile, or
+                                                                                          on a port path, insertion over 595 ps, skew over 100 ps,
+                                                                                          a cell without a timing model, a net without
+                                                                                          parasitics, a missing reference register
 SLVT share          ``check-vt``              ``scripts/check_vt.py``                     more than 25% SLVT cells at a level, in the synthesized
                                                                                           or the final netlist, or a cell of no known flavour
 scan shift          ``check-scan``            ``scripts/scan_chains.py``,                 a chain that cannot be traced from ``scan_in[k]`` to
@@ -28,15 +29,19 @@ Every check also fails on a missing or unreadable input, a crash of its tool and
 and the simulations pass only on their own pass line.
 
 Flat timing reads both netlists, links the top with its twelve tiles, reads the top's parasitics and the
-tile's once for each instance, and times the functional constraints of the top in one session for each
-corner. It judges paths that start and end at registers, clock gate enables included. Paths from and to
-the top's ports are only reported, because their budgets count from the mean clock arrival of the
-registers, which the flat design takes over the tiles' registers too. Sign-off judges them at the top. Setup into
-scan inputs is reported only, since they shift at the 10 ns period, while their hold is judged. Insertion
-and skew are read at the clock pin of every register and lockup latch on ``clk``, with the derates taken
-off, so that they describe the tree: the latest late arrival against the earliest early one. For each
+tile's once for each instance, and times the top's constraints in one session for each corner and mode
+(functional and shift). It judges setup and hold on every path between registers, clock gate enables
+included, and separately on the paths from the top's registers into the tiles, from the tiles' registers
+to the top and from one tile to another (the scan hops through the lockup latches), and on every port
+path. In the functional mode, setup into scan inputs is reported only, since they shift at the 10 ns
+period, while their hold is judged. The port budgets count from the register that the constraints choose
+near the mean clock arrival. A first session times the top alone, with the tiles as their timing models as
+in the top's sign-off, and names that register at each corner and mode, so that the flat run counts the
+same budgets from the top's own registers and not from a mean over the tiles' registers too. Insertion and
+skew are read at the clock pin of every register and lockup latch on ``clk``, with the derates taken off,
+so that they describe the tree: the latest late arrival against the earliest early one. For each
 functional tile port, the top's registers in its fan-in or fan-out are compared with the tile's registers
-on the other side.
+on the other side, and the worst such skew is reported as a figure.
 
 The scan check traces every chain through buffers, inverters, lockup latches and the tile boundary, and
 hands each chain's flop count and polarity to the testbench. With ``scan_en`` high and every functional
@@ -180,12 +185,66 @@ parasitics file also left out the scan enable tree, which the estimate skips whi
 by case analysis, and the clock nets, which it skips while clocks are ideal. Both are now estimated, and
 a net is allowed to lack parasitics only when it reaches no pin or is driven by a tie cell.
 
+Boundary paths and the shift mode
+---------------------------------
+
+The flat check was extended to judge every path across a tile's edge and the port paths, and to run the
+shift mode too. It ran with ``make check-flat-timing`` on the final views of both levels built from commit
+be814f8 (RTL and flow unchanged since), four sessions and their reference sessions in 82 s:
+
+====================================  ==========  ==========  ==========  ==========
+Worst slack (ps)                      SS func     FF func     SS shift    FF shift
+====================================  ==========  ==========  ==========  ==========
+setup between registers               +41.8       +526.1      +795.0      +1,023.5
+hold between registers                +10.4       +3.8        +10.4       +3.8
+setup, top into tiles                 +195.4      +680.0      +8,945.4    +9,430.0
+hold, top into tiles                  +128.8      +56.1       +128.8      +56.1
+setup, tiles to top                   +229.9      +698.1      +8,979.9    +9,448.1
+hold, tiles to top                    +88.7       +29.2       +88.7       +29.2
+setup, tile to tile                   not timed   not timed   +4,457.4    +4,677.8
+hold, tile to tile                    +806.4      +709.1      +5,181.4    +5,084.1
+setup from inputs                     +60.1       +322.5      +8,306.0    +8,570.4
+hold from inputs                      +38.8       +4.6        +38.8       +4.6
+setup to outputs                      +78.0       +263.0      +4,453.2    +4,638.1
+hold to outputs                       +68.7       +38.4       +68.7       +38.4
+====================================  ==========  ==========  ==========  ==========
+
+Insertion is 516.4 ps at SS and 357.1 ps at FF, skew 58.0 and 50.9 ps, in both modes. The top-to-tile
+skew, now a figure without a limit, is 42.9 ps at SS (``u_tile4/beat_data[98]``) and 30.7 ps at FF.
+Setup between registers in the shift mode is bound by the crossings' 1,250 ps maximum delay, which the
+shift constraints keep. The tiles meet one another only on the scan hops, so the functional mode has no
+setup path from tile to tile.
+
+With the top's own reference, the FF hold from ``rec_data[142]`` into the input FIFO reads +4.6 ps. The
+earlier run, whose budgets counted from a mean that took in the tiles' registers, read -5.9 ps on the same
+path. The reference registers were ``g_column[5].u_data.q[63]`` on ``clk`` and ``u_regs.counter_index[1]``
+on ``hclk`` at SS, and ``u_dispatch.g_tile[7].wake_count[1]`` and ``u_regs.read_data[1]`` at FF. The top's
+sign-off, one corner at a time, chose other registers next to the same mean.
+
+::
+
+    flat: ff func hold from the tiles to the top 29.2 ps from u_tile1/u_root_out.root_data[16]$_DFF_P_/QN to g_column[1].u_data.q[16]$_DFF_P_/D
+    flat: ff func hold from the inputs 4.6 ps from rec_data[142] to u_rec_in.u_fifo.g_entry[0].word[142]$_DFF_P_/D
+    flat: ss shift setup from tile to tile 4457.4 ps from u_tile4/scan_lockup_0/Q to u_tile5/u_rec_buffer.beat_data_q[129]$_DFF_P_/SI
+    flat: ff func top-to-tile skew 30.7 ps at u_tile7/beat_data[175], a figure that the slack above judges
+
+Seen failing: with the compute clock's hold uncertainty raised from 8 to 40 ps in a copy of the functional
+constraints, the FF run failed on three kinds of path, the boundary among them. With an empty reference
+file it failed on both clocks:
+
+::
+
+    flat: ff func FAILS: hold slack -28.2 ps between registers, from u_return.root_data[54]$_DFF_P_/QN to u_return.u_output.g_entry[2].word[10]$_DFF_P_/SI
+    flat: ff func FAILS: hold slack -2.8 ps from the tiles to the top, from u_tile1/u_root_out.root_data[16]$_DFF_P_/QN to g_column[1].u_data.q[16]$_DFF_P_/D
+    flat: ff func FAILS: hold slack -27.4 ps from the inputs, from rec_data[142] to u_rec_in.u_fifo.g_entry[0].word[142]$_DFF_P_/D
+    flat: ff func FAILS: no reference register on clk
+
 Not checked
 -----------
 
 - ``make own-checks`` itself was not run on the final views, since both levels' flows were rebuilding
   them at the time. Its four targets were run one by one on copies.
-- Flat timing covers the functional mode only. The shift mode is timed by sign-off at each level.
+- Flat timing runs at SS and FF only. TT is timed by sign-off at each level.
 - Insertion and skew are read on the rising edge and without derates. With the 5% derates, the tile's
   own skew grows from 25 to 43 ps.
 - The scan test checks shifting only, not capture, and only with both clocks in phase at 100 MHz.

@@ -143,6 +143,10 @@ proc judge {kind delay args} {
   set name [dict get {max setup min hold} $delay]
   set path [worst_path $delay {*}$args]
   puts "flat: $::corner $::mode $name $kind [path_text $path]"
+  set out [open $::report a]
+  puts $out "\nworst $name path $kind"
+  close $out
+  report_checks -path_delay $delay {*}$args -format full_clock_expanded -fields {slew cap fanout} >> $::report
   if {[llength $path] == 0} {
     miss "no $name path $kind"
   } elseif {[lindex $path 0] < 0} {
