@@ -531,9 +531,9 @@ Floorplan
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-The tile is a 1.5:1 rectangle of about 110 x 73 um, placed at 60%
-utilization. Its outline is derived in section Sizes and margins and is settled
-by the first synthesis. The long edges run east to west. Every pin is on the
+The tile is a 1.5:1 rectangle of 130.14 x 87.48 um, placed at 60%
+utilization. Its outline is derived in section Sizes and margins and has been
+fixed since the RTL froze. The long edges run east to west. Every pin is on the
 south edge, and the pins are grouped by interface.
 
 =======  =========================================================  ===============
@@ -741,6 +741,27 @@ outline at 1.5:1                       112 x 75 um       110 x 74 um
 The floorplan starts from 110 x 73 um (8,030 um^2). The aligned slots would
 fill it to 61% and raw slots to 63%, so the outline is set from the first
 synthesis's flip-flop and cell counts.
+
+The outline is fixed at RTL freeze. The synthesized tile, with its flip-flops
+as their scan twins, takes 5,669 um^2 of cells. Grown by 15% and placed at 60%,
+it needs a core of 10,866 um^2, which at 1.5:1 is 127.7 x 85.1 um. Rounded up
+to an even number of rows, the core is 316 rows of 0.27 um by 2,370 sites of
+0.054 um.
+
+=================  =====================  ===============
+Level              Core                   Die
+=================  =====================  ===============
+tile               127.98 x 85.32 um      130.14 x 87.48 um
+top                841.968 x 207.36 um    844.128 x 209.52 um
+=================  =====================  ===============
+
+Both have a 1.08 um margin on every side. The top's core is the west block
+(40 um), six tiles and five 4 um channels plus one margin, rounded up to whole
+sites, and two tile heights and the 32.4 um spine (32 um rounded up to an even
+number of rows). The floorplan scripts use these figures and stop if the
+synthesized cells would fill the tile's core beyond 61% after growth or the
+tile rows would not fit the top. The floorplan check holds both built layouts
+to them.
 
 Top outline
 ~~~~~~~~~~~

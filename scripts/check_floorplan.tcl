@@ -24,8 +24,8 @@ set die_height [um [$die dy]]
 
 # targets
 set targets [dict create \
-  ciu_tile {aspect 1.5 aspect_tolerance 0.02 utilization 0.60 top_layer M6 chains {0 1 2 3 4 5 6 7} chain_clock clk} \
-  ciu_top {aspect 4.0 aspect_tolerance 0.25 top_layer M7 chains {8 9 10 11} channel 10.0}]
+  ciu_tile {die {130.14 87.48} aspect 1.5 aspect_tolerance 0.02 utilization 0.60 top_layer M6 chains {0 1 2 3 4 5 6 7} chain_clock clk} \
+  ciu_top {die {844.128 209.52} aspect 4.0 aspect_tolerance 0.25 top_layer M7 chains {8 9 10 11} channel 10.0}]
 set target [dict get $targets $block]
 
 # routing layers
@@ -44,6 +44,8 @@ foreach bterm [$db_block getBTerms] {
 }
 
 # outline
+lassign [dict get $target die] width height
+expect {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001} {die [format "%.3f x %.3f" $die_width $die_height] um, fixed at $width x $height um}
 set aspect [expr {$die_width / $die_height}]
 expect {abs($aspect - [dict get $target aspect]) <= [dict get $target aspect_tolerance]} {aspect [format %.3f $aspect], target [dict get $target aspect]}
 

@@ -8,16 +8,21 @@ read_sdc $sdc
 set_parasitics
 
 # outline
-# the core takes the synthesized area with flops as their scan twins, grown by the share that clock tree and repair add
+# the synthesized cells, with flops as their scan twins and grown by the share that clock tree and repair
+# add, must still fit the fixed core at the target utilization
 set area [expr {[cell_area] + [scan_swap_growth]}]
-set core_area [expr {$area * $growth / $utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height / 2) * 2 * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" $area $core_width $core_height $die_width $die_height]
+set fill [expr {$area * $growth / ($core_width * $core_height)}]
+puts [format "tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% after growth" $area $core_width \
+  $core_height $die_width $die_height [expr {100 * $fill}]]
+if {$fill > $utilization + 0.01} {
+  error [format "the cells fill %.1f%% of the fixed core after growth, over the %.0f%% target" [expr {100 * $fill}] [expr {100 * $utilization}]]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

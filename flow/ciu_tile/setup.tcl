@@ -2,10 +2,13 @@ set block ciu_tile
 set sdc constraints/ciu_tile_func.sdc
 
 # floorplan
+# the outline is fixed since the RTL froze: 2,370 sites by 316 rows, 130.14 x 87.48 um with the margin
 set utilization 0.60
 set aspect 1.5
 set growth 1.15
 set core_margin 1.08
+set core_sites 2370
+set core_rows 316
 
 # routing
 set signal_layers M2-M6

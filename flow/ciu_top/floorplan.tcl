@@ -27,8 +27,9 @@ set columns [expr {[llength $tiles] / 2}]
 set spine [expr {ceil($spine / $row_height / 2) * 2 * $row_height}]
 set core_width [expr {ceil(($west_block + $columns * $tile_width + ($columns - 1) * $channel + $margin) / $site_width) * $site_width}]
 set core_height [expr {2 * $tile_height + $spine}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+if {$core_width + 2 * $margin > $die_width + 0.001 || $core_height + 2 * $margin > $die_height + 0.001} {
+  error [format "the tile rows need %.3f x %.3f um, over the fixed die" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+}
 puts [format "top: tiles %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" $tile_width $tile_height $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

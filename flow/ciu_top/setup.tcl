@@ -2,6 +2,9 @@ set block ciu_top
 set sdc constraints/ciu_top_func.sdc
 
 # floorplan
+# the outline is fixed since the RTL froze, and the tile rows must fit it
+set die_width 844.128
+set die_height 209.52
 set west_block 40.0
 set spine 32.0
 set channel 4.0
