@@ -57,7 +57,7 @@ Its first version also failed on the good tile and top, because repair had put b
 chains and at the top's scan outputs; the chain trace now passes through buffers and inverters.
 
 Once the outlines were fixed, the check also holds each die to its fixed size. A copy of the placed
-tile with its die widened by one site's four units of width (216 database units, 0.216 um) failed, and
+tile with its die widened by four sites (0.216 um) failed, and
 the built tile and top passed (floorplans rebuilt from the fixed figures were identical to the earlier
 ones, DEF for DEF):
 
