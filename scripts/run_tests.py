@@ -1,45 +1,69 @@
 #!/usr/bin/env python3
-"""Runs the project's landing checks in order and prints one line per check and a closing count."""
+"""Runs the project's landing checks in two lanes side by side, and prints each check's output when it
+ends, one verdict line per check and a closing count."""
 
 import subprocess
 import sys
+import threading
 import time
+from pathlib import Path
 
-STEPS = [
-    ("model unit checks", ["python3", "model/test_model.py"]),
-    ("generated cases up to date", ["make", "check-cases"]),
-    ("top: lock, design, bench, coverage, mutants",
-     ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "7",
-      "--out", "build/signoff/ci_top"]),
-    ("tile: lock, design, bench, coverage, mutants",
-     ["signoff", "run", "signoff/ciu_tile.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "7",
-      "--out", "build/signoff/ci_tile"]),
-    ("tile flow through placement, equivalence, floorplan", ["make", "ci"]),
-    ("tile early sign-off", ["make", "tile-early"]),
-    ("top flow through placement, floorplan", ["make", "top-place", "top-check-floorplan"]),
-    ("top early sign-off", ["make", "top-early"]),
+# The top's bench and mutants take longest, so they have a lane and nine jobs to themselves. The other
+# lane runs the tile's (six jobs) and then the flows, whose sessions take six threads.
+LANES = [
+    [
+        ("top: lock, design, bench, coverage, mutants",
+         ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "9",
+          "--out", "build/signoff/ci_top"]),
+    ],
+    [
+        ("model unit checks", ["python3", "model/test_model.py"]),
+        ("generated cases up to date", ["make", "check-cases"]),
+        ("tile: lock, design, bench, coverage, mutants",
+         ["signoff", "run", "signoff/ciu_tile.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
+          "--out", "build/signoff/ci_tile"]),
+        ("tile flow through placement, equivalence, floorplan", ["make", "ci"]),
+        ("tile early sign-off", ["make", "tile-early"]),
+        ("top flow through placement, floorplan", ["make", "top-place", "top-check-floorplan"]),
+        ("top early sign-off", ["make", "top-early"]),
+    ],
 ]
+
+LOGS = Path("build/test_logs")
+lock = threading.Lock()
+results = []
+
+
+def run_lane(steps, only):
+    for name, command in steps:
+        if only and name.split(":")[0] not in only and name not in only:
+            continue
+        log = LOGS / (name.split(":")[0].replace(" ", "_").replace(",", "") + ".log")
+        start = time.time()
+        with open(log, "w") as out:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+        seconds = time.time() - start
+        verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
+        with lock:
+            print(f"=== {name}: {' '.join(command)}", flush=True)
+            sys.stdout.write(log.read_text(errors="replace"))
+            print(f"=== {verdict} {name} in {seconds:.0f} s", flush=True)
+            results.append(status == 0)
 
 
 def main():
     only = set(sys.argv[1:])
-    passed = 0
-    failed = 0
-    for name, command in STEPS:
-        if only and name.split(":")[0] not in only and name not in only:
-            continue
-        start = time.time()
-        print(f"=== {name}: {' '.join(command)}", flush=True)
-        result = subprocess.run(command)
-        seconds = time.time() - start
-        verdict = "PASS" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
-        print(f"=== {verdict} {name} in {seconds:.0f} s", flush=True)
-        if result.returncode == 0:
-            passed += 1
-        else:
-            failed += 1
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    LOGS.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    lanes = [threading.Thread(target=run_lane, args=(steps, only)) for steps in LANES]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    passed = results.count(True)
+    failed = results.count(False)
+    print(f"{passed} passed, {failed} failed in {time.time() - start:.0f} s")
+    return 1 if failed or not results else 0
 
 
 if __name__ == "__main__":
