@@ -831,6 +831,15 @@ module ciu_tb;
     end
   endfunction
 
+  function automatic void tests_without_splits(ref int found[$]);
+    found.delete();
+    for (int test = 0; test < test_splits.size(); test++) begin
+      if (test_splits[test] == 0) begin
+        found.push_back(test);
+      end
+    end
+  endfunction
+
   function automatic void traffic_mode(input int valid, input int ready);
     valid_pct = valid;
     ready_pct = ready;
@@ -876,6 +885,25 @@ module ciu_tb;
     $display("directed: %0d tests twice, %0d records", tests, count_records);
   endtask
 
+  // Tests without a split, one every three cycles. Round robin gives each tile one every 36 cycles, longer than the
+  // builder's period of 27, so every tile reports each test before it takes the next. 64 in a row exceed the tests
+  // that a tile can hold, so receipt-order bookkeeping that drifts by one a test wraps.
+  task automatic lone_tests(input int per_tile);
+    int quick[$];
+    tests_without_splits(quick);
+    if (quick.size() == 0) begin
+      fail("no test without a split among the vectors");
+      return;
+    end
+    traffic_mode(100, 100);
+    for (int i = 0; i < 12 * per_tile; i++) begin
+      send(quick[i % quick.size()]);
+      cycles(3);
+    end
+    drain(3000);
+    $display("lone tests: %0d through each tile, done at cycle %0d", per_tile, cycle);
+  endtask
+
   // random records in phases of different input and output rates
   task automatic run_random();
     int tests;
@@ -883,6 +911,7 @@ module ciu_tb;
     tests = load_case("random");
     limit_ns = 40 * 1000 + int'(tests) * 300;
     wait_reset_done();
+    lone_tests(64);
     per_phase = (tests + 3) / 4;
     for (int phase = 0; phase < 4; phase++) begin
       int first;
@@ -987,10 +1016,45 @@ module ciu_tb;
     end
   endtask
 
+  // waits until rec_ready has stayed low for the given number of cycles
+  task automatic input_stopped(input int quiet, input int limit);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < quiet && waited < limit) begin
+      @(posedge clk);
+      low = (rec_ready === 1'b0) ? low + 1 : 0;
+      waited = waited + 1;
+    end
+    if (low < quiet) begin
+      fail($sformatf("rec_ready still rising after %0d cycles with root_ready low", limit));
+    end
+  endtask
+
+  // one-record tests offered with root_ready low until the input stops; gives the number taken and drops the rest
+  task automatic tests_held(output int taken);
+    int quick[$];
+    tests_without_splits(quick);
+    traffic_mode(100, 100);
+    ready_low = 1'b1;
+    taken = int'(count_tests);
+    for (int i = 0; i < 160; i++) begin
+      send(quick[i % quick.size()]);
+    end
+    input_stopped(200, 4000);
+    taken = int'(count_tests) - taken;
+    plan_next = plan.size();
+    ready_low = 1'b0;
+    drain(6000);
+  endtask
+
   task automatic run_backpressure();
     int tests;
     int six[$];
     int taken;
+    int one_tile;
+    int two_tiles;
     tests = load_case("random");
     void'(load_case("directed"));
     limit_ns = 150 * 1000;
@@ -1027,9 +1091,22 @@ module ciu_tb;
       $display("backpressure: %0d six-root tests taken before the input stopped", taken);
     end
 
-    // tests finish back to back in tile 2 while tile 9 is drained
+    // one-record tests with root_ready held low, through one tile and then two. A tile holds both result FIFOs
+    // full (16 records each), its polynomial queue (4) and its two record slots, so the second tile adds at least
+    // 38 tests to what the block takes. The top's input and output FIFOs hold as many in both.
+    set_tiles(12'h004);
+    wait_status(12'h004, 40);
+    tests_held(one_tile);
     set_tiles(12'h204);
     wait_status(12'h204, 40);
+    tests_held(two_tiles);
+    if (two_tiles - one_tile < 2 * 16 + 4 + 2) begin
+      fail($sformatf("with root_ready low, one tile holds %0d one-record tests and two hold %0d", one_tile, two_tiles));
+    end
+    $display("backpressure: %0d one-record tests taken before the input stopped with one tile, %0d with two",
+             one_tile, two_tiles);
+
+    // tests finish back to back in tile 2 while tile 9 is drained
     traffic_mode(100, 100);
     ready_low = 1'b1;
     for (int i = 0; i < 8; i++) begin
