@@ -359,9 +359,8 @@ scan_out       out   8      scan chain outputs
 =============  ====  =====  ================================================
 
 The registers behind ``enable`` and ``rst_n`` are on the free-running clock.
-The rest of the tile runs on a clock gated by the registered ``enable``. Every
-clock gate is open while its domain's reset is asserted, so that a reset reaches
-a stopped tile.
+The rest of the tile runs on clocks gated by the registered ``enable`` (section
+Clock gating).
 
 Top
 ---
@@ -524,6 +523,53 @@ lockup latch. The top links chain k of every tile in series, south row west to
 east and then north row east to west, between ``scan_in[k]`` and
 ``scan_out[k]`` for k of 0 to 7. The top's own registers form chains 8 to 10
 on ``clk`` and chain 11 on ``hclk``.
+
+Clock gating
+------------
+
+Each register group takes its clock through a gate of its own
+(``ciu_clock_gate``), so that the clock pulses only in the cycles in which the
+group loads. The workload's power, and the static drop that is figured from
+it, rest on these gates. A gated clock pulses only in the cycles that the table
+gives and stays low in every other cycle. The rules apply in functional mode,
+since ``scan_en`` opens every gate in scan shift.
+
+Inside a tile, the tile is enabled while its registered ``enable`` is high and
+in reset while its registered ``rst_n`` is low. Both pin registers take the
+free-running clock (section Tile ports).
+
+============================  ===========================================  =============================================
+Gated clock                   Registers                                    Pulses in a cycle in which
+============================  ===========================================  =============================================
+tile control clock            state, valid bits, pointers and counts of    the tile is enabled or in reset
+                              every tile unit
+beat data clock               ``beat_index`` and ``beat_data`` pin         ``beat_valid`` is high at the pin and the
+                              registers                                    tile is enabled, or the tile is in reset
+MAC stage clock, four a unit  operand, product and accumulator stages      an operation enters the stage and the tile is
+                                                                           enabled, or the tile is in reset
+other tile data clocks        record slots, alignment stages, builder      the group loads and the tile is enabled, or
+                              banks and coefficients, queue entries,       the tile is in reset
+                              split loop stages, stack entries, result
+                              FIFO entries, ``root_data``
+top data clocks               FIFO entries, spine data stages, output      the group loads, or ``rst_n`` is low
+                              record register
+event counter clock           one counter                                  the counter's step is not zero, or ``rst_n``
+                                                                           is low
+register block clocks         ``TILE_ENABLE``, read data                   the register loads, or ``ahb_hresetn`` is low
+counter snapshot clock        ``snapshot``                                 the compute side first sees a counter request
+                                                                           and ``rst_n`` is high
+============================  ===========================================  =============================================
+
+A tile that is disabled and out of reset therefore has no clock beyond its two
+pin registers, and a MAC stage takes no clock between operations. Neither rule
+shows at the ports: a disabled tile has been drained, and each run of an
+accumulator starts by discarding the old value. A gate that opens too often
+changes only the power.
+
+Every gate but one is open while its domain's reset is asserted, so that the
+reset reaches a stopped tile and the registers that it clears. The counter
+snapshot's gate has no reset term, so that the snapshot keeps its value
+through a compute reset (section Registers).
 
 Floorplan
 ---------
