@@ -12,7 +12,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture ci clean-tile clean-top FORCE
+.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture tile-sdc top-sdc ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -208,6 +208,32 @@ signoff/ciu_top_bumps.toml: $(TOP)/final/ciu_top.odb flow/ciu_top/bump_sources.p
 
 top-check-floorplan: $(TOP)/2_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP),check_floorplan,BLOCK=ciu_top STAGE=2_place)
+
+# constraints that stand alone, for each level, mode and corner: the port budgets as numbers at the routed
+# layout's clock arrival, each file read back into the layout and its port slack held to the source's
+VIEW_CORNERS := SS TT FF
+SDC_MODES := func shift
+lower = $(subst F,f,$(subst S,s,$(subst T,t,$(1))))
+sdc_mode = $(word 1,$(subst _, ,$(1)))
+sdc_corner = $(call lower,$(word 2,$(subst _, ,$(1))))
+standalone_sdcs = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/sdc/$(2)_$(mode)_$(corner)))
+tile-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TILE),ciu_tile))
+top-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TOP),ciu_top))
+.SECONDARY: $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(TOP),ciu_top))
+
+$(eval $(call stamp,$(TILE)/stamps/sdc,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_tile_func.sdc constraints/ciu_tile_shift.sdc,))
+$(TILE)/sdc/ciu_tile_%.sdc: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/sdc
+	$(call layout,flow/standalone_sdc.tcl,$(TILE),sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
+$(TILE)/sdc/ciu_tile_%.checked: $(TILE)/sdc/ciu_tile_%.sdc
+	$(call layout,flow/check_sdc.tcl,$(TILE),check_sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
+	touch $@
+
+$(eval $(call stamp,$(TOP)/stamps/sdc,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_top_func.sdc constraints/ciu_top_shift.sdc,))
+$(TOP)/sdc/ciu_top_%.sdc: $(TOP)/final/ciu_top.odb $(TOP)/stamps/sdc $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ciu_tile_$(corner).lib)
+	$(call layout,flow/standalone_sdc.tcl,$(TOP),sdc_$*,BLOCK=ciu_top MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
+$(TOP)/sdc/ciu_top_%.checked: $(TOP)/sdc/ciu_top_%.sdc
+	$(call layout,flow/check_sdc.tcl,$(TOP),check_sdc_$*,BLOCK=ciu_top MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
+	touch $@
 
 clean-top:
 	rm -rf $(TOP)
