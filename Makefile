@@ -12,7 +12,7 @@ TILE_RTL := $(call design_files,designs/ciu_tile.json)
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 
-.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture tile-sdc top-sdc ci clean-tile clean-top FORCE
+.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture top-views tile-sdc top-sdc ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -234,6 +234,26 @@ $(TOP)/sdc/ciu_top_%.sdc: $(TOP)/final/ciu_top.odb $(TOP)/stamps/sdc $(foreach c
 $(TOP)/sdc/ciu_top_%.checked: $(TOP)/sdc/ciu_top_%.sdc
 	$(call layout,flow/check_sdc.tcl,$(TOP),check_sdc_$*,BLOCK=ciu_top MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
 	touch $@
+
+# views of the top for the chip: the abstract, checked against the routed pins and the floorplan's edges,
+# and a timing model at each corner with the tiles read flat, each with its own parasitics, then timed as
+# the one cell of a chip netlist against the routed block's port slack
+top-views: $(TOP)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ciu_top_$(corner).checked)
+
+$(eval $(call stamp,$(TOP)/stamps/views,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/views.tcl flow/ciu_top/abstract.tcl flow/ciu_top/model_timing.tcl scripts/check_abstract.py,))
+$(TOP)/views/ciu_top_%.lib: $(TOP)/final/ciu_top.odb $(TILE)/final/ciu_tile.odb $(TOP)/sdc/ciu_top_func_%.checked $(TOP)/stamps/views
+	$(call layout,flow/ciu_top/views.tcl,$(TOP),views_$*,VIEW_CORNER=$(call lower,$*) TILE_DIR=$(TILE))
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ciu_top_$(corner).lib)
+$(TOP)/views/ciu_top_%.checked: $(TOP)/views/ciu_top_%.lib
+	$(call layout,flow/ciu_top/model_timing.tcl,$(TOP),model_timing_$*,VIEW_CORNER=$(call lower,$*))
+	touch $@
+
+# the south pins stay below the west block, whose east edge is 41.08 um from the die's
+$(TOP)/views/ciu_top.lef: $(TOP)/final/ciu_top.odb $(TOP)/stamps/views $(TILE)/views/ciu_tile.lef
+	$(call layout,flow/ciu_top/abstract.tcl,$(TOP),abstract)
+	python3 scripts/check_abstract.py --lef $@ --def $(TOP)/final/ciu_top.def --west clk rst_n 'rec_*' 'root_*' \
+	  --south hclk 'ahb_*' 'scan_*' --south-end 41.08 --corner-pin clk --blocked M1-M7 --grid M8 --supply M9 \
+	  || { rm -f $@; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)
