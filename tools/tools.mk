@@ -20,7 +20,7 @@ define layout
 	$(4) BUILD_DIR=$(2) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  laypnr -exit -no_init -threads $(THREADS) -log $(2)/logs/$(3).log $(1) > /dev/null 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)|check failed' $(2)/logs/$(3).log | tail -20; exit 1; }
-	@grep -E '^[0-9]_[a-z_]+ wns|checks passed|^(scan|utilization|floorplan|bitslice|stream|clock|merge|[0-9]_[a-z_]+):' $(2)/logs/$(3).log || true
+	@grep -E '^[0-9]_[a-z_]+ wns|checks passed|^(scan|utilization|floorplan|bitslice|stream|clock|merge|sdc|abstract|model|[0-9]_[a-z_]+):' $(2)/logs/$(3).log || true
 endef
 
 # $(call equivalence,TOP,NETLIST,WORK_DIR,RTL_FILES,HINTS,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
