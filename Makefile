@@ -342,12 +342,13 @@ signoff: tile top
 	$(MAKE) --no-print-directory own-checks
 
 # hand-off views for chip integration
+# The platform has one set of extraction rules, so one SPEF of each level serves every corner.
 HANDOFF := build/handoff
-handoff: tile top
+handoff: tile top top-views tile-sdc top-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP)/final/ciu_top.gds $(TOP)/final/ciu_top.v $(TOP)/final/ciu_top.spef $(HANDOFF)/
 	cp $(TILE)/final/ciu_tile.gds $(TILE)/final/ciu_tile.v $(TILE)/final/ciu_tile.spef $(HANDOFF)/
-	cp $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib \
-	  $(TILE)/views/ciu_tile_FF.lib $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
+	cp $(TOP)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ciu_top_$(corner).lib) $(HANDOFF)/
+	cp $(TILE)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ciu_tile_$(corner).lib) $(HANDOFF)/
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(TOP),ciu_top)) $(HANDOFF)/
 	ls -l $(HANDOFF)
