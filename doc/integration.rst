@@ -11,26 +11,81 @@ specification.
 Views
 -----
 
-The Makefile builds every view from a clean checkout, and the README lists
-its targets and the state of sign-off.
+The Makefile builds every view from the routed databases of both levels, and
+``make handoff`` collects them in ``build/handoff``. The README lists its
+targets and the state of sign-off. Views are never committed.
 
-=========  ========================================================================
-View       Contents
-=========  ========================================================================
-GDS        ``ciu_top`` with the twelve tiles merged, and ``ciu_tile`` alone
-LEF        abstract of ``ciu_tile``: outline, pins and obstructions, supply pins on M6
-Liberty    timing models of ``ciu_tile`` at SS (0.63 V, 100 C), TT and FF
-netlist    routed Verilog of ``ciu_top`` and ``ciu_tile``, with scan stitched
-SPEF       extracted parasitics of ``ciu_top`` and ``ciu_tile``
-SDC        constraints of both levels for the modes ``func`` and ``shift``
-=========  ========================================================================
+=================================  =======  ======================================  ==========================================
+File                               Corner   Made by                                 Checked
+=================================  =======  ======================================  ==========================================
+``ciu_top.gds``                    all      ``make top``, the top's layout with     sign-off's DRC and LVS of the top in its
+                                            the tile's own GDS in each tile         run (run record "Sign-off of both
+                                                                                    levels")
+``ciu_tile.gds``                   all      ``make tile``                           sign-off's DRC and LVS of the tile (same)
+``ciu_top.lef``                    all      ``make top-views``, the router's        outline, all 1,015 signal pins against
+                                            abstract of the routed top, M8 and M9   the routed layout, their edges and
+                                            rewritten to the grid                   layers, M1 to M7 blocked, M8 straps, M9
+                                                                                    supply pins (run record "Views of the
+                                                                                    top and standalone constraints")
+``ciu_top_SS.lib``, ``_TT``,       SS, TT,  ``make top-views``, written from the    each port's slack as one cell of a chip
+``_FF``                            FF       routed top with every tile flat, one    netlist against the routed block's (same
+                                            session a corner                        run record)
+``ciu_tile.lef``,                  SS, TT,  ``make tile``, from the routed tile     read by the top's layout and its
+``ciu_tile_*.lib``                 FF                                               sign-off; no check of their own
+``ciu_top.v``, ``ciu_tile.v``      all      the final step of each level, scan      written from the databases that sign-off
+                                            stitched                                passed; no check of the files themselves
+``ciu_top.spef``,                  all      the final step of each level            read by the flat timing check and by
+``ciu_tile.spef``                                                                   the views above; sign-off extracts its
+                                                                                    own
+``<level>_<mode>_<corner>.sdc``    SS, TT,  ``make tile-sdc top-sdc``, from the     each port's slack against the source
+                                   FF       source constraints and the routed       constraints' in the routed layout
+                                            layout's clock arrival                  (run record "Views of the top and
+                                                                                    standalone constraints")
+=================================  =======  ======================================  ==========================================
 
-``make handoff`` collects them in one folder. No abstract or timing model of
-``ciu_top`` itself is built yet.
+The platform has one set of extraction rules, so one SPEF of each level
+serves every corner.
 
-The timing models cover the functional mode. Sign-off checks setup and hold
-in both modes at SS and FF, with extracted parasitics and 5% on-chip
-variation, and the README gives its state.
+The timing models of the top describe the functional mode, with ``scan_en``
+left free so that the scan arcs are kept at the functional period. The
+tiles are read flat when the models are written, so arcs through them come
+from their routed layout and parasitics. The models are written without port
+drivers, so the chip's own cells drive the
+pins. Each output pin also carries the wire capacitance of its net inside
+the block (3.85 fF at ``ahb_hrdata[11]``), which a chip's timer adds to the
+load a second time, so outputs read up to 12.5 ps later than in the routed
+block at SS. The scan inputs read up to 2.9 ps more hold slack than in the
+routed block.
+
+The source constraints in the repository place the port budgets at the mean
+clock arrival of the block's registers through a procedure of the sign-off
+command, so they cannot be read without it. The hand-off constraints carry
+the same clocks, uncertainties, derates, exceptions, drivers and loads, with
+every port delay written as a number at that arrival in the routed layout,
+one file for each level, mode and corner. Budgets on the late side count
+from the late arrival at the register nearest the mean and those on the
+early side from its early arrival. The output delays also keep the credit
+for the clock path that this register shares with the launching registers,
+so that a port can carry a delay of its own. Each file names its reference
+register. The driver lines are skipped where ``::timing_view`` is set, for
+writing timing views. For the top's budgets the compute and fabric clocks
+arrive as follows, in the router's timer with the top's parasitics.
+
+=====  ======  ============  ==============================================  ===========
+Clock  Corner  Mean arrival  Reference register                              Early, late
+=====  ======  ============  ==============================================  ===========
+clk    SS      486.6 ps      ``g_column[5].u_data.q[63]``                    452.1, 521.0
+clk    FF      341.5 ps      ``u_dispatch.g_tile[7].wake_count[1]``          318.1, 364.9
+hclk   SS      83.7 ps       ``u_regs.counter_index[1]``                     76.9, 90.5
+hclk   FF      49.8 ps       ``u_regs.read_data[1]``                         45.7, 53.6
+=====  ======  ============  ==============================================  ===========
+
+Sign-off's own session, with parasitics that it extracts itself, reads the
+mean arrival of ``clk`` as 502.1 ps at SS and 355.6 ps at FF, and picks other
+reference registers. Its output slacks are up to 60 ps larger than with the
+hand-off constraints, partly because its reference register shares more of
+the clock tree with the launching registers, and its input slacks differ by
+up to 13 ps either way.
 
 Instantiation
 -------------
@@ -38,9 +93,11 @@ Instantiation
 ``ciu_top`` has no parameters. The macro is placed as drawn, with the record
 and root ports on its west edge facing the traversal unit, and the AHB-Lite
 and scan ports on the south edge near the west end. The compute clock pin is
-at the southwest corner. The block routes signals on M1 to M7 and its grid on
-M8 and M9, so chip wires do not cross it. ``scan_en`` must be tied low, or driven low, in functional
-operation.
+at the southwest corner. The block routes signals on M1 to M7, which its
+abstract blocks over the whole outline, and its grid on M8 and M9. The M8
+straps are obstructions and the M9 straps are the supply pins, where the
+chip's grid joins the block. ``scan_en`` must be tied low, or driven low, in
+functional operation.
 
 Clocks and resets
 -----------------
