@@ -90,3 +90,35 @@ a reference from a later one, in which the polynomial builder had changed, and f
 With the netlist and the reference from the same RTL, ``make ci`` proves the placed tile equal to its
 RTL in 12 s (mode replace, ``scan_en`` held at 0, scan outputs removed from both). The whole of
 ``make ci`` from an empty tile folder, synthesis to the floorplan check, took 35 s.
+
+Views and standalone constraints
+--------------------------------
+
+The three checks on the hand-off views were run on bad copies in a scratch folder (run record "Views
+of the top and standalone constraints"). ``flow/check_sdc.tcl`` read the top's functional SS file
+with one record input budget 5 ps smaller, and the source constraints in place of the written file:
+
+::
+
+    check failed: port slack differs by 5.000 ps at rec_data[105] max, more than 0.01 ps
+
+    check failed: ciu_top_func_SS.sdc loads the sign-off command's procedures
+    check failed: port slack differs by 521.045 ps at rec_data[42] max, more than 0.01 ps
+
+``scripts/check_abstract.py`` read the router's abstract without the bloat option and a copy of the
+good abstract with ``ahb_haddr[0]`` moved up by 0.5 um:
+
+::
+
+    abstract: FAIL M1 is not blocked over the whole block
+    abstract: FAIL M9 is obstructed over the supply pins
+    abstract: 8 failures
+
+    abstract: FAIL pin ahb_haddr[0] has [('M5', (40.032, 0.5, 40.056, 0.584))], the layout [('M5', (40.032, 0.0, 40.056, 0.084))]
+
+``flow/ciu_top/model_timing.tcl`` timed the FF model in place of the SS one and failed on 1,024 port
+sides, the first:
+
+::
+
+    check failed: ciu_top_SS ahb_haddr[0] max: the model gives 224.4 ps more slack than the routed block

@@ -75,6 +75,10 @@ Records
 ``signoff_both.rst``
    The whole sign-off of both levels and the own checks on one commit.
 
+``top_views.rst``
+   The top's abstract and timing models and the standalone constraints of both levels: how each is
+   made and checked, the arrivals that the budgets assume, and the model's arcs against sign-off.
+
 Pictures
 --------
 
