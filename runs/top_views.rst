@@ -195,8 +195,9 @@ Not run or not checked
 ----------------------
 
 - ``make handoff`` itself was not run. Its copy lines were run against the
-  scratch folder. In the shared build both levels' setup files have changed
-  since their databases were built, so the target would rebuild both levels.
+  scratch folder. Both levels' setup files have changed since their
+  databases in ``build`` were made (commit e8975be, which fixed the
+  outlines), so the target would rebuild both levels first.
 - No chip-level placement or routing has read the abstract.
 - The models describe the functional mode only.
 - Sign-off's figures are those of the endpoints whose worst path starts or
