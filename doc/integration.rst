@@ -62,30 +62,11 @@ clock arrival of the block's registers through a procedure of the sign-off
 command, so they cannot be read without it. The hand-off constraints carry
 the same clocks, uncertainties, derates, exceptions, drivers and loads, with
 every port delay written as a number at that arrival in the routed layout,
-one file for each level, mode and corner. Budgets on the late side count
-from the late arrival at the register nearest the mean and those on the
-early side from its early arrival. The output delays also keep the credit
-for the clock path that this register shares with the launching registers,
-so that a port can carry a delay of its own. Each file names its reference
-register. The driver lines are skipped where ``::timing_view`` is set, for
-writing timing views. For the top's budgets the compute and fabric clocks
-arrive as follows, in the router's timer with the top's parasitics.
-
-=====  ======  ============  ==============================================  ===========
-Clock  Corner  Mean arrival  Reference register                              Early, late
-=====  ======  ============  ==============================================  ===========
-clk    SS      486.6 ps      ``g_column[5].u_data.q[63]``                    452.1, 521.0
-clk    FF      341.5 ps      ``u_dispatch.g_tile[7].wake_count[1]``          318.1, 364.9
-hclk   SS      83.7 ps       ``u_regs.counter_index[1]``                     76.9, 90.5
-hclk   FF      49.8 ps       ``u_regs.read_data[1]``                         45.7, 53.6
-=====  ======  ============  ==============================================  ===========
-
-Sign-off's own session, with parasitics that it extracts itself, reads the
-mean arrival of ``clk`` as 502.1 ps at SS and 355.6 ps at FF, and picks other
-reference registers. Its output slacks are up to 60 ps larger than with the
-hand-off constraints, partly because its reference register shares more of
-the clock tree with the launching registers, and its input slacks differ by
-up to 13 ps either way.
+one file for each level, mode and corner. The output delays also keep the
+credit for the clock path that the reference register shares with the
+launching registers, so that a port can carry a delay of its own. Each file
+names its reference register. The driver lines are skipped where
+``::timing_view`` is set, for writing timing views.
 
 Instantiation
 -------------
@@ -125,30 +106,60 @@ Port budgets
 ------------
 
 The budgets are the part of the period that the chip may use outside the
-block, from the clock edge at the pin. Every output comes from registers, and
+block. They count from the clock's arrival at the block's own registers, not
+from the edge at the clock pin, so the chip's registers at the other end are
+taken to be clocked with the block's. Every output comes from registers, and
 no path runs from an input to an output.
 
 =======================================  =====  ============  =============
 Ports                                    Clock  Input delay   Output delay
 =======================================  =====  ============  =============
-``rec_valid``, ``rec_data``,             clk    560 ps
+``rst_n``, ``rec_valid``, ``rec_data``,  clk    560 ps
 ``root_ready``
 ``rec_ready``, ``root_valid``,           clk                  500 ps
 ``root_data``
 ``ahb_*`` inputs                         hclk   1,100 ps
 ``ahb_hreadyout``, ``ahb_hresp``,        hclk                 1,000 ps
 ``ahb_hrdata``
+``scan_in[0]`` to ``scan_in[10]``        clk    560 ps
+``scan_out[0]`` to ``scan_out[10]``      clk                  100 ps
+``scan_in[11]``                          hclk   1,100 ps
+``scan_out[11]``                         hclk                 100 ps
+``scan_en``                              clk    0
 =======================================  =====  ============  =============
+
+The arrival is that of the register nearest the mean over the block's own
+registers, the tiles' left out. Late-side budgets count from its late
+arrival and early-side ones from its early arrival. In the router's timer,
+with the top's parasitics, the clocks arrive as follows.
+
+=====  ======  ============  ==============================================  ===========
+Clock  Corner  Mean arrival  Reference register                              Early, late
+=====  ======  ============  ==============================================  ===========
+clk    SS      486.6 ps      ``g_column[5].u_data.q[63]``                    452.1, 521.0
+clk    FF      341.5 ps      ``u_dispatch.g_tile[7].wake_count[1]``          318.1, 364.9
+hclk   SS      83.7 ps       ``u_regs.counter_index[1]``                     76.9, 90.5
+hclk   FF      49.8 ps       ``u_regs.read_data[1]``                         45.7, 53.6
+=====  ======  ============  ==============================================  ===========
+
+The hand-off constraints hold these arrivals as numbers. Sign-off's own
+session, with parasitics that it extracts itself, reads the mean arrival of
+``clk`` as 502.1 ps at SS and 355.6 ps at FF, and picks other reference
+registers. Its output slacks are up to 60 ps larger than with the hand-off
+constraints, partly because its reference register shares more of the clock
+tree with the launching registers, and its input slacks differ by up to
+13 ps either way (run record "Views of the top and standalone constraints").
 
 Power grid
 ----------
 
 The block has two supplies, VDD and VSS, fed from the bump array directly
 above it. Each rail needs a bump every 50 um in both directions, with the VSS
-bumps offset by 25 um in both directions from the VDD bumps, about 51 bumps of
-each rail over the block. Each bump lands on the block's M9 straps, which feed
-its M8 and M9 grid, and the tiles are fed through M7 straps to their M6 supply
-pins. The static drop inside the block is at most 3% of each rail with the
+bumps offset by 25 um in both directions from the VDD bumps. With the first
+VDD bump at (25, 25) um, as the top's sign-off places them, 68 VDD and 64 VSS
+bumps fall over the block. Each bump lands on the block's M9 straps, which
+feed its M8 and M9 grid, and the tiles are fed through M7 straps to their M6
+supply pins. The static drop inside the block is at most 3% of each rail with the
 sustained workload's activity, 2% in the top's grid and 1% inside a tile. The
 drop in the package and bumps is outside this budget.
 
@@ -167,8 +178,8 @@ Chains    Clock   Contents
 ========  ======  =========================================================
 
 Each tile chain ends in a lockup latch, and no chain mixes the two clocks.
-Chains 0 to 7 hold about 10,300 flip-flops each (estimate), so one load takes
-about 103 us.
+Chains 0 to 7 hold 14,280 flip-flops each, chains 8 to 10 hold 2,183 and
+chain 11 holds 83 (run record "Own checks"), so one load takes 142.8 us.
 
 Throughput
 ----------
