@@ -58,7 +58,7 @@ functional SS file and gave ``rec_data[5]`` 363.2 and 76.8 ps and
 timer does.
 
 The reference registers and arrivals are in the integration notes, section
-Views. Sign-off picked other registers in its own sessions (at SS
+Port budgets. Sign-off picked other registers in its own sessions (at SS
 ``u_dispatch.u_order.g_entry[79].word[2]`` for ``clk`` and
 ``u_regs.read_data[9]`` for ``hclk``, mean arrival 502.1 and 83.6 ps, against
 486.6 and 83.7 ps here).
