@@ -86,7 +86,8 @@ lie on the west edge on M4 or M6 with ``clk`` the southernmost, that
 against the layout, full-block obstructions on M1 to M7, straps alone on M8
 and none on M9. It failed on the router's abstract without the bloat option
 (M1 to M7 not blocked, M9 obstructed) and on a copy with one pin moved by
-0.5 um.
+0.5 um. The router and OpenROAD both read the abstract after the kit's
+technology LEF as a block of 1,017 pins and 30 obstruction shapes.
 
 Timing models
 -------------
@@ -114,7 +115,9 @@ The arcs through the tiles agree, but only the flat read sees the tiles'
 own register paths in the minimum period, so the flat read stays. The SS
 model written with the port drivers came out identical byte for byte to the
 one without, so this writer does not count the drivers into the arcs; the
-models are still written without them.
+models are still written without them. A plain OpenSTA 3.1 session read the
+SS model into the same chip netlist and gave the four ports of the table
+below the same slacks as the router's timer, to 0.1 ps.
 
 ``flow/ciu_top/model_timing.tcl`` makes a chip netlist whose one cell is the
 model, with ports of the block's names, reads the same standalone
