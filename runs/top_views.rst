@@ -4,8 +4,9 @@ Views of the top and standalone constraints
 The integrator places ``ciu_top`` 64 times and times it from its views, but
 the hand-off had no abstract or timing model of the top, and its constraints
 could not be read without the sign-off command, whose procedure places the
-port budgets at the mean clock arrival. Commit 5cda5d5 adds both. All figures
-below come from ``make -j2 top-views tile-sdc top-sdc`` on that commit, run in
+port budgets at the mean clock arrival. Commits c00389d to 5cda5d5 add both.
+All figures below come from ``make -j2 top-views tile-sdc top-sdc`` on
+5cda5d5, run in
 a scratch folder whose ``final`` folders link to the routed databases of both
 levels, the same ones that the run record "Sign-off of both levels" signed
 off (``-o`` kept make from rebuilding them). The 27 sessions took 1.5 minutes.
