@@ -90,17 +90,37 @@ clk    800 MHz   100 MHz    the core's clock root, at the southwest corner
 hclk   400 MHz   100 MHz    the fabric clock, asynchronous to ``clk``
 =====  ========  =========  ===============================================
 
-The block's compute clock tree has at most 595 ps of insertion delay and 100
-ps of skew over every register. The chip's tree balances to the ``clk`` pin
-with the latency that the Liberty model gives.
+``clk`` enters on M4 at the west edge, 2.1 um above the southwest corner, and
+``hclk`` on M5 at the south edge, 33.7 um from the west edge. The compute
+clock runs from the pin along a buffered trunk to an H-tree over the spine, and
+from its taps into each tile's ``clk`` pin. The specification limits its
+insertion delay to 595 ps and its skew to 100 ps over every register of the
+top and the tiles.
+
+==========================================  ===========  ===========
+Compute clock, flat over both levels        SS           FF
+==========================================  ===========  ===========
+insertion delay, latest register            516.4 ps     357.1 ps
+skew over 120,888 registers                 58.0 ps      50.9 ps
+mean arrival at the top's own registers     486.6 ps     341.5 ps
+==========================================  ===========  ===========
+
+These are the project's flat timing check on the release layout (run record
+"Own checks", section Boundary and shift-mode timing, without derates for the
+first two rows). The port budgets count from the mean arrival at the top's own
+registers (see Port budgets), so the chip's tree must deliver ``clk`` to the
+traversal unit's registers at the pin's arrival plus that mean. The Liberty
+models give the same arrival in their arcs.
 
 Both resets are active low and synchronous to their own clock, so each must be
 driven from a register on that clock. ``rst_n`` must stay low for at least 16
 ``clk`` cycles and ``ahb_hresetn`` for at least 4 ``hclk`` cycles, with the
-clock running. Either reset may be applied alone at any time, and the
-interface document says what each does to the other domain. A counter read
-completes only while ``clk`` runs. After scan shift both resets must be applied
-before functional use.
+clock running. At power-up both are applied with both clocks running, and they
+may be released in either order. Either reset may later be applied alone at
+any time, and the interface document (section Resets) says what each does to
+the other domain. A counter read completes only while ``clk`` runs. After scan
+shift both resets must be applied before functional use, since shifting leaves
+every register in an arbitrary state.
 
 Port budgets
 ------------
@@ -163,6 +183,19 @@ supply pins. The static drop inside the block is at most 3% of each rail with th
 sustained workload's activity, 2% in the top's grid and 1% inside a tile. The
 drop in the package and bumps is outside this budget.
 
+==================================  ==============  ==============
+Power and drop, workload at TT      ``ciu_top``     ``ciu_tile``
+==================================  ==============  ==============
+total power, tiles included         81.8 mW         5.49 mW
+leakage                             0.84 mW         0.053 mW
+static drop, share                  1.73%, 2%       0.27%, 1%
+==================================  ==============  ==============
+
+The figures are sign-off's, with the activity of the bench's sustained
+workload run and the bumps above as feed points. The block's leakage is the
+top's own 0.197 mW and twelve tiles'. Leakage at SS, and power at any corner
+other than TT, were not measured.
+
 Scan
 ----
 
@@ -193,8 +226,26 @@ queueing in the tiles loses:
 
 - 2 N / (3 S) tests a cycle in the split loops
 - 0.5 tests a cycle on the beat bus
-- N / 18 tests a cycle in the polynomial builders (``MAC_COUNT`` 3)
+- N / 27 tests a cycle in the polynomial builders (``MAC_COUNT`` 2)
 - 1 / R tests a cycle at the root output
 
 The interface gives no bound on latency, which grows with the splits of the
 tests ahead in the same tile and with back pressure on ``root_ready``.
+
+Registers
+---------
+
+The AHB-Lite register block (ID, ``TILE_ENABLE``, ``STATUS`` and the event
+counters) is given in the interface document, section Registers, with the
+outcome of every access.
+
+Rebuilding the views
+--------------------
+
+Every view is built from a clean checkout with the installed tools that the
+README names. ``make signoff`` builds both levels from the RTL and runs the
+whole sign-off of the tile and then the top, the slice check and the own
+checks. ``make handoff`` then writes the top's abstract and timing models and
+the hand-off constraints, and collects every file of the table above in
+``build/handoff``. The flow is deterministic at its pinned thread count, so a
+rebuild gives the same layout.
