@@ -70,7 +70,7 @@ Records
    The workload's throughput against the result FIFO depth and the number of MAC units.
 
 ``mutants.rst``
-   The mutant runs of the top's bench, the cases added for them and the survivors.
+   The mutant runs of both levels, the cases and bench phases added for them and the survivors.
 
 ``signoff_both.rst``
    The whole sign-off of both levels and the own checks on one commit.
