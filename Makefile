@@ -261,12 +261,13 @@ clean-top:
 FORCE:
 
 # own checks
-# Flat timing across both levels, the SLVT share, scan shift through every chain and the four-state reset
-# test, which sign-off does not make. They read the final views of both levels. TILE_STAGE and TOP_STAGE
-# name an earlier stage instead (3_clock, say), whose parasitics are then estimated from its placement.
+# Flat timing across both levels, the SLVT share, scan shift through every chain, the four-state reset
+# test and the white-box checks of the RTL, which sign-off does not make. All but the last read the final
+# views of both levels. TILE_STAGE and TOP_STAGE name an earlier stage instead (3_clock, say), whose
+# parasitics are then estimated from its placement.
 include tools/checks.mk
 
-.PHONY: own-checks check-flat-timing check-vt check-scan check-xprop
+.PHONY: own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox
 
 CHECKS := build/own_checks
 TILE_STAGE ?= final
@@ -289,7 +290,7 @@ TILE_ORDER := u_tile0,u_tile1,u_tile2,u_tile3,u_tile4,u_tile5,u_tile11,u_tile10,
 
 # every check runs, and the target fails if one does
 own-checks:
-	@status=0; for check in check-vt check-scan check-xprop check-flat-timing; do \
+	@status=0; for check in check-vt check-scan check-xprop check-whitebox check-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 check-vt: $(TILE_SYNTH) $(TOP_SYNTH) $(TILE_DB) $(TOP_DB)
@@ -317,6 +318,25 @@ check-scan: $(CELL_MODELS) $(TILE_DB) $(TOP_DB)
 # the synthesized netlists of both levels, the tile's inside the top
 check-xprop: $(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH)
 	@$(call run_simulation,xprop_tb,$(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH) tests/xprop/xprop_tb.sv,$(CHECKS)/xprop/xprop.log,,reset: pass)
+
+# the top's RTL with monitors of the clock gating rules bound into every tile and MAC, on three runs of the
+# top's bench, and the counters' upper bits deposited and read over the bus; WHITEBOX_RTL takes a mutated copy
+WHITEBOX_RTL ?= rtl
+WHITEBOX_OUT ?= $(CHECKS)/whitebox
+WHITEBOX_FILES := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(patsubst rtl/%,$(WHITEBOX_RTL)/%,$(call design_files,designs/ciu_top.json)) tb/ciu_ahb_master.sv
+GATING_FILES := $(WHITEBOX_FILES) tb/ciu_tb.sv tests/whitebox/gate_monitor.sv tests/whitebox/gate_bind.sv
+GATING_RUNS := tile_enable workload reset_compute
+
+check-whitebox: $(GATING_FILES) tests/whitebox/counter_wrap_tb.sv $(GATING_RUNS:%=tests/whitebox/%.args)
+	@failed=0; for run in $(GATING_RUNS); do \
+	  $(call run_simulation,ciu_tb,$(GATING_FILES),$(WHITEBOX_OUT)/$$run.log,tests/whitebox/$$run.args,gating: pass.*) \
+	    && { grep -q '^BENCH PASS$$' $(WHITEBOX_OUT)/$$run.log || { echo "bench run $$run failed"; false; }; } \
+	    || failed=1; \
+	done; \
+	$(call run_simulation,counter_wrap_tb,$(WHITEBOX_FILES) tests/whitebox/counter_wrap_tb.sv,$(WHITEBOX_OUT)/counters.log,,counters: pass.*) \
+	  || failed=1; \
+	exit $$failed
 
 # one session a corner and mode, each after a session of the top alone that finds the registers its port
 # budgets count from
