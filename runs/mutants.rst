@@ -81,6 +81,24 @@ changes. These four break rows of the specification's clock gating rules
 (section Clock gating, added in this round), and only the power shows them.
 All nine runs pass on each of them in both checks below.
 
+The project's own white-box check (``make check-whitebox``, run record "Own checks", section White-box
+checks) reaches inside the RTL and fails on every one of these five, each applied by hand to a copy of
+the RTL:
+
+=====  =======  ======  ==============================================  ==========================================
+Level  Draw     Number  Mutant                                          White-box check
+=====  =======  ======  ==============================================  ==========================================
+top    all      12      SPLITS bit 29 stuck at 0                        counter test fails on two reads
+top    control  99      ``!rst_n`` inverted in a MAC stage gate         tile enable, workload and compute reset
+                                                                        runs fail
+tile   all      26      the same                                        the same
+top    control  104     ``!reset_n_q`` stuck at 1 in the control gate   tile enable and compute reset runs fail
+tile   control  96      ``enable_q`` stuck at 1 there                   the same
+=====  =======  ======  ==============================================  ==========================================
+
+Sign-off's mutant check runs only its own bench, so its figures below stay as they are and still count
+these five as survivors.
+
 Count of unreported tests (top 105). The tile counts the tests that it has
 taken and not yet reported with ``root_done``. Under the mutant a report that
 meets no new test leaves the count alone, and one that meets a new test lowers
@@ -157,7 +175,9 @@ weight of ``ciu_mac``, which no schedule entry uses.
 Not checked
 -----------
 
-No run checks the clock gating rules. Sign-off's bench sees only the ports, and
-no port shows a gate that opens too often. No run takes a counter past about
-2^17 (the workload's 81,000 splits), so the counters' upper bits are never
-read at 1.
+Sign-off's runs do not check the clock gating rules. Its bench sees only the
+ports, and no port shows a gate that opens too often. None of its runs takes a
+counter past about 2^17 (the workload's 81,000 splits), so the counters' upper
+bits are never read at 1 there. The white-box check covers the tile control
+and MAC stage gates and the counters' upper bits, but not the other gated
+clocks.

@@ -1,8 +1,8 @@
 Own checks
 ==========
 
-Four checks cover the targets that sign-off does not measure. ``make own-checks`` runs all of them and
-fails if one fails. Each reads the final views of both levels by default. ``TILE_STAGE`` and
+Five checks cover the targets that sign-off does not measure. ``make own-checks`` runs all of them and
+fails if one fails. Each but the white-box check reads the final views of both levels by default. ``TILE_STAGE`` and
 ``TOP_STAGE`` name an earlier stage of a level instead (``3_clock``, say), and flat timing then uses
 parasitics estimated from that stage's placement and says so in every line it prints.
 
@@ -23,6 +23,10 @@ scan shift          ``check-scan``            ``scripts/scan_chains.py``,       
                                                                                           that arrives wrong or unknown
 four-state reset    ``check-xprop``           ``tests/xprop/xprop_tb.sv``                 any control output unknown in a cycle after reset, an
                                                                                           access that never completes, a test not returned
+white-box RTL       ``check-whitebox``        ``tests/whitebox/``                         a tile control or MAC stage clock that pulses in a
+                                                                                          cycle that the clock gating rules do not give or
+                                                                                          misses one that they give, a failed bench run, a
+                                                                                          counter that reads other than its set or counted value
 ==================  ========================  ==========================================  =======================================================
 
 Every check also fails on a missing or unreadable input, a crash of its tool and a run over 30 minutes,
@@ -238,6 +242,111 @@ file it failed on both clocks:
     flat: ff func FAILS: hold slack -2.8 ps from the tiles to the top, from u_tile1/u_root_out.root_data[16]$_DFF_P_/QN to g_column[1].u_data.q[16]$_DFF_P_/D
     flat: ff func FAILS: hold slack -27.4 ps from the inputs, from rec_data[142] to u_rec_in.u_fifo.g_entry[0].word[142]$_DFF_P_/D
     flat: ff func FAILS: no reference register on clk
+
+White-box checks
+----------------
+
+The white-box check runs the top's RTL and looks inside it, which the sign-off bench may not do. The
+top's bench is compiled unchanged together with ``tests/whitebox/gate_monitor.sv`` and
+``tests/whitebox/gate_bind.sv``, which bind a monitor into every ``ciu_tile`` and every ``ciu_mac`` and a
+summary into ``ciu_top``. At each rising edge of the free-running clock a monitor works out whether the
+specification's clock gating rules (section Clock gating) let its gated clocks pulse, and at the falling
+edge it compares this with the pulses that it counted. The rules judged are these:
+
+- The tile control clock pulses exactly when the registered ``enable`` is high or the registered
+  ``rst_n`` is low. The monitor keeps its own copies of both pin registers.
+- Each of the four MAC stage clocks pulses exactly when an operation enters the stage and the tile is
+  enabled, or the tile is in reset. The monitor follows the operations through the stages on the tile
+  control clock, as the MAC does.
+
+Cycles with ``scan_en`` high or an unknown input are skipped. The summary prints its pass line only when
+no cycle broke a rule, some stage cycles had their gate closed, and, in the tile enable run
+(``+gating_disabled_tile``), some tile cycles had the control gate closed. Each run must also end with
+the bench's ``BENCH PASS``. Three of the bench's nine runs are used: ``+test=tile_enable +seed=3``, which
+disables tiles, ``+test=workload`` and ``+test=reset_compute +seed=5``, which resets the compute domain
+during traffic.
+
+The counter test (``tests/whitebox/counter_wrap_tb.sv``) drives ``ciu_top`` with the bench's AHB-Lite
+master and no records. Once ``STATUS`` bit 16 has cleared, it writes each counter's ``count`` register
+directly, with 0x6AC35A00 plus its index and then the complement, so that bits 29 to 31 are read at both values, and
+reads it back with the counter read protocol, which must give OKAY after 1 to 16 wait states. SPLITS is
+then set to 0x1FFFFFFD, 0x3FFFFFF7 and 0xFFFFFFF8 in turn, and the tiles' ``split_event`` net in the top is
+forced for 13, 9 and 12 splits, so that the reads must give 0x2000000A, 0x40000000 and 0x00000004. A
+counter is written at the falling edge of ``clk`` while no event is pending, when its gated clock cannot
+pulse.
+
+``make check-whitebox`` on commit 1dc28c0 passed in 9.8 s, the three bench runs at about 2 s each:
+
+::
+
+    gating: pass, 12 tiles over 268560 cycles (213210 with the control gate closed), 24 MACs over 2148480 stage cycles (1934184 closed)
+    gating: pass, 12 tiles over 133344 cycles (0 with the control gate closed), 24 MACs over 1066752 stage cycles (201216 closed)
+    gating: pass, 12 tiles over 199836 cycles (26962 with the control gate closed), 24 MACs over 1598688 stage cycles (930654 closed)
+    counters: pass, 16 counter reads, bits 29 to 31 seen at 0 and 1 in all six counters, SPLITS across 2^29, 2^30 and 2^32
+
+The lines are those of the tile enable, workload and compute reset runs and the counter test. The
+workload run disables no tile, so only the other two judge a closed control gate.
+
+Seen failing
+~~~~~~~~~~~~
+
+Each mutant was applied by hand to a copy of ``rtl/`` under ``build/whitebox_work/<name>/rtl`` and run
+with ``make check-whitebox WHITEBOX_RTL=build/whitebox_work/<name>/rtl
+WHITEBOX_OUT=build/whitebox_work/<name>``. Every one failed the target. A mutant of the module reaches
+every instance, where sign-off's mutants each reach one, but each monitor judges its own instance.
+
+===============  =============================================  ==================================
+Name             Mutant                                         Runs that fail
+===============  =============================================  ==================================
+mac_reset        ``ciu_mac.sv`` line 73, ``!rst_n`` inverted    tile enable, workload, compute
+                 in ``stage_enable && run || !rst_n``           reset
+root_reset       ``ciu_tile.sv`` line 38, ``!reset_n_q``        tile enable, compute reset
+                 replaced by 1 in the root gate's enable
+root_enable      ``ciu_tile.sv`` line 38, ``enable_q``          tile enable, compute reset
+                 replaced by 1
+splits_bit29     ``ciu_regs.sv`` line 282, bit 29 of SPLITS     counter test
+                 read as 0 in ``selected``
+invalids_bit29   ``ciu_regs.sv`` line 279, bit 29 of INVALIDS   counter test
+                 read as 0 in ``selected``
+===============  =============================================  ==================================
+
+Line 279 of ``ciu_regs.sv`` selects INVALIDS, and SPLITS is the default branch at line 282, so bit 29 was
+cut on each. Under mac_reset the stage gates close in reset and open in every other cycle, and the
+monitors report both. Under the tile mutants the control gate stays open while the tile is disabled:
+
+::
+
+    gating: ciu_tb.dut.u_tile0.u_poly_build.g_unit[0].u_mac.u_gate_monitor: stage 0 clock pulsed 0 times at 6250 with operation 0, run 1, rst_n 0
+    gating: ciu_tb.dut.u_tile0.u_poly_build.g_unit[0].u_mac.u_gate_monitor: stage 0 clock pulsed 1 times at 25000 with operation 0, run 1, rst_n 1
+    gating: FAIL, 202656 violations, 0 tile cycles with the control gate closed, 201216 stage cycles closed
+
+    gating: ciu_tb.dut.u_tile0.u_gate_monitor: tile control clock pulsed 1 times at 56250 with enable 0 and rst_n 1 registered
+    gating: FAIL, 213210 violations, 213210 tile cycles with the control gate closed, 1934184 stage cycles closed
+
+    counters: SPLITS read 0x4ac35a05 (response 0, 5 wait states), expected 0x6ac35a05, bit 29 0 against 1
+    counters: SPLITS across 2^29 read 0x0000000a (response 0, 5 wait states), expected 0x2000000a, bit 29 0 against 1
+    counters: INVALIDS read 0x4ac35a04 (response 0, 5 wait states), expected 0x6ac35a04, bit 29 0 against 1
+
+The first lines are from the workload run of mac_reset, the next two from the tile enable run of
+root_reset (root_enable gives the same lines), and the last three from the counter test. Times are in
+ps. Each violation line is an ``$error``, so the simulator exits with status 1, and the summary prints
+``gating: FAIL`` in place of its pass line. Under the two tile mutants the workload run still passes,
+since no tile is disabled in it.
+
+The target's first version kept its failure flag in a shell variable that ``run_simulation`` also sets,
+so the counter test's pass reset it and the three gating mutants passed the target, though every one of
+their runs failed. The flag now has a name of its own.
+
+Not checked by the white-box check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only the tile control clock and the MAC stage clocks are judged. The beat data clock, the other tile
+  and top data clocks, the event counter clocks, the register block clocks and the snapshot clock are
+  not.
+- The monitors run on the RTL alone, since the netlists keep neither the hierarchy nor the names.
+- The cell model of the clock gate has no delays, so glitches on a gated clock are not seen.
+- The counters are set rather than counted up from zero. Only SPLITS counts events in the test, from a
+  forced ``split_event`` net and not from splits made by the tiles. The other five are only set and read.
 
 Not checked
 -----------
