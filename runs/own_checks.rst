@@ -243,6 +243,12 @@ file it failed on both clocks:
     flat: ff func FAILS: hold slack -27.4 ps from the inputs, from rec_data[142] to u_rec_in.u_fifo.g_entry[0].word[142]$_DFF_P_/D
     flat: ff func FAILS: no reference register on clk
 
+The target's loop first kept its verdict in a shell variable that the timing macro also sets, so a
+failing session could be hidden by a later passing one (in the first version of this check too, whose
+two sessions then both failed). The variable was renamed. With a stand-in for the timer on the path
+that failed only the SS functional session, ``make check-flat-timing`` now ends with an error while the
+three other sessions pass.
+
 White-box checks
 ----------------
 
