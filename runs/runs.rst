@@ -36,6 +36,8 @@ top, clock ECO on extracted wires        final   +83.2     0         +1.7      0
 top, rebuilt from synthesis              final   +62.6     0         +1.7      0         0     6,215    top_route
 tile, whole sign-off, be814f8            final   +51.9     0         +9.9      0         0     6,530    signoff_both
 top, whole sign-off, be814f8             final   +62.6     0         +1.7      0         0     6,215    signoff_both
+tile, clean make signoff, 2e38b36        final   +51.9     0         +9.9      0         0     6,530    signoff_clean
+top, clean make signoff, 2e38b36         final   +62.6     0         +1.7      0         0     6,215    signoff_clean
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -74,6 +76,10 @@ Records
 
 ``signoff_both.rst``
    The whole sign-off of both levels and the own checks on one commit.
+
+``signoff_clean.rst``
+   ``make signoff``, ``make handoff`` and the release runs from a clean checkout of one commit, with
+   the figures against the earlier whole runs.
 
 ``top_views.rst``
    The top's abstract and timing models and the standalone constraints of both levels: how each is

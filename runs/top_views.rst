@@ -198,10 +198,9 @@ than sign-off, and 4 to 60 ps less output slack. At FF one output
 Not run or not checked
 ----------------------
 
-- ``make handoff`` itself was not run. Its copy lines were run against the
-  scratch folder. Both levels' setup files have changed since their
-  databases in ``build`` were made (commit e8975be, which fixed the
-  outlines), so the target would rebuild both levels first.
+- ``make handoff`` itself ran once this record was written, on the clean
+  rebuild of both levels (run record "Clean sign-off and release"), and built
+  every view and constraint file above.
 - No chip-level placement or routing has read the abstract.
 - The models describe the functional mode only.
 - Sign-off's figures are those of the endpoints whose worst path starts or
