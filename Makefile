@@ -340,8 +340,8 @@ check-whitebox: $(GATING_FILES) tests/whitebox/counter_wrap_tb.sv $(GATING_RUNS:
 
 # one session a corner and mode, each after a session of the top alone that finds the registers its port
 # budgets count from
-check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF) $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_FF.lib
-	@mkdir -p $(CHECKS)/flat; failed=0; for corner in ss ff; do for mode in func shift; do \
+check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF) $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
+	@mkdir -p $(CHECKS)/flat; failed=0; for corner in ss tt ff; do for mode in func shift; do \
 	  flat=$(CHECKS)/flat/$${corner}_$$mode; \
 	  { $(call run_timing,scripts/top_reference.tcl,$$flat.reference.log,CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_LIB=$(TILE)/views/ciu_tile_$$(echo $$corner | tr a-z A-Z).lib SDC=constraints/ciu_top_$$mode.sdc OUT=$$flat.reference) && \
 	  $(call run_timing,scripts/flat_timing.tcl,$$flat.log,CORNER=$$corner MODE=$$mode REFERENCE=$$flat.reference TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) SDC=constraints/ciu_top_$$mode.sdc PARASITICS='$(PARASITICS)' REPORT=$$flat.rpt); } || failed=1; \

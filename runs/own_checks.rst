@@ -9,7 +9,7 @@ parasitics estimated from that stage's placement and says so in every line it pr
 ==================  ========================  ==========================================  =======================================================
 Check               Target                    Files                                       Fails on
 ==================  ========================  ==========================================  =======================================================
-flat timing         ``check-flat-timing``     ``scripts/flat_timing.tcl``,                negative setup or hold slack at SS or FF, in the
+flat timing         ``check-flat-timing``     ``scripts/flat_timing.tcl``,                negative setup or hold slack at SS, TT or FF, in the
                                               ``scripts/estimated_spef.tcl``              functional or the shift mode, between registers, across
                                               ``scripts/top_reference.tcl``               a tile's edge in either direction, from tile to tile, or
                                                                                           on a port path, insertion over 595 ps, skew over 100 ps,
@@ -219,6 +219,12 @@ Setup between registers in the shift mode is bound by the crossings' 1,250 ps ma
 shift constraints keep. The tiles meet one another only on the scan hops, so the functional mode has no
 setup path from tile to tile.
 
+TT was added to the check after the release, on the same layout (``make check-flat-timing``, six
+sessions and their reference sessions). Both modes pass there too. Between registers, setup is +369.7 ps
+and hold +6.6 ps. Across the tiles' edges, setup is +512.3 ps into the tiles and +534.0 ps to the top, and
+hold +85.7 ps and +52.6 ps. On the ports, setup is +207.2 ps and hold +20.9 ps. Insertion is 410.2 ps,
+skew 48.9 ps and the top-to-tile skew 28.8 ps.
+
 With the top's own reference, the FF hold from ``rec_data[142]`` into the input FIFO reads +4.6 ps. The
 earlier run, whose budgets counted from a mean that took in the tiles' registers, read -5.9 ps on the same
 path. The reference registers were ``g_column[5].u_data.q[63]`` on ``clk`` and ``u_regs.counter_index[1]``
@@ -359,7 +365,6 @@ Not checked
 
 - ``make own-checks`` itself was not run on the final views, since both levels' flows were rebuilding
   them at the time. Its four targets were run one by one on copies.
-- Flat timing runs at SS and FF only. TT is timed by sign-off at each level.
 - Insertion and skew are read on the rising edge and without derates. With the 5% derates, the tile's
   own skew grows from 25 to 43 ps.
 - The scan test checks shifting only, not capture, and only with both clocks in phase at 100 MHz.
