@@ -319,7 +319,7 @@ check-scan: $(CELL_MODELS) $(TILE_DB) $(TOP_DB)
 check-xprop: $(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH)
 	@$(call run_simulation,xprop_tb,$(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH) tests/xprop/xprop_tb.sv,$(CHECKS)/xprop/xprop.log,,reset: pass)
 
-# the top's RTL with monitors of the clock gating rules bound into every tile and MAC, on three runs of the
+# the top's RTL with monitors of every clock gating rule bound into it, on three runs of the
 # top's bench, and the counters' upper bits deposited and read over the bus; WHITEBOX_RTL takes a mutated copy
 WHITEBOX_RTL ?= rtl
 WHITEBOX_OUT ?= $(CHECKS)/whitebox
