@@ -23,10 +23,11 @@ scan shift          ``check-scan``            ``scripts/scan_chains.py``,       
                                                                                           that arrives wrong or unknown
 four-state reset    ``check-xprop``           ``tests/xprop/xprop_tb.sv``                 any control output unknown in a cycle after reset, an
                                                                                           access that never completes, a test not returned
-white-box RTL       ``check-whitebox``        ``tests/whitebox/``                         a tile control or MAC stage clock that pulses in a
-                                                                                          cycle that the clock gating rules do not give or
-                                                                                          misses one that they give, a failed bench run, a
-                                                                                          counter that reads other than its set or counted value
+white-box RTL       ``check-whitebox``        ``tests/whitebox/``                         a gated clock that pulses in a cycle that the clock
+                                                                                          gating rules do not give, a tile control or MAC stage
+                                                                                          clock that misses one that they give, a top gate that
+                                                                                          no rule judges, a failed bench run, a counter that
+                                                                                          reads other than its set or counted value
 ==================  ========================  ==========================================  =======================================================
 
 Every check also fails on a missing or unreadable input, a crash of its tool and a run over 30 minutes,
@@ -260,23 +261,64 @@ White-box checks
 
 The white-box check runs the top's RTL and looks inside it, which the sign-off bench may not do. The
 top's bench is compiled unchanged together with ``tests/whitebox/gate_monitor.sv`` and
-``tests/whitebox/gate_bind.sv``, which bind a monitor into every ``ciu_tile`` and every ``ciu_mac`` and a
-summary into ``ciu_top``. At each rising edge of the free-running clock a monitor works out whether the
-specification's clock gating rules (section Clock gating) let its gated clocks pulse, and at the falling
-edge it compares this with the pulses that it counted. The rules judged are these:
+``tests/whitebox/gate_bind.sv``, which bind monitors into ``ciu_tile``, ``ciu_mac``, ``ciu_flop_fifo``,
+``ciu_return``, ``ciu_event_counter``, ``ciu_regs`` and ``ciu_top``, and a probe into every
+``ciu_clock_gate``. At each rising edge of its clock a monitor works out whether the specification's clock
+gating rules (section Clock gating) let a gated clock pulse, from signals other than the gate's enable,
+and at the falling edge it compares this with the pulses that it counted. The rules judged are these:
 
-- The tile control clock pulses exactly when the registered ``enable`` is high or the registered
-  ``rst_n`` is low. The monitor keeps its own copies of both pin registers.
-- Each of the four MAC stage clocks pulses exactly when an operation enters the stage and the tile is
-  enabled, or the tile is in reset. The monitor follows the operations through the stages on the tile
-  control clock, as the MAC does.
+======================  ============================================  ==============================================
+Row of the table        A pulse is allowed in a cycle in which        Extent
+======================  ============================================  ==============================================
+tile control clock      the registered ``enable`` is high or the      exact: the clock must also pulse in every
+                        registered ``rst_n`` is low                   such cycle
+beat data clock         ``beat_valid`` is high at the tile's pin and  every pulse, at every tile
+                        the registered ``enable`` is high, or the
+                        registered ``rst_n`` is low
+MAC stage clocks        an operation enters the stage and the tile    exact, each of the four stages of every MAC
+                        is enabled, or the tile is in reset
+other tile data clocks  the tile is enabled or in reset               partly: a disabled tile out of reset must
+                                                                      have no gated clock pulse at all, but
+                                                                      whether a group loads is not judged
+top FIFO entries        the FIFO is written and the entry is next in  every pulse, in the input, order, count and
+                        turn, or ``rst_n`` is low                     output FIFOs
+spine data stages       a valid beat or record enters the stage's     every pulse, against the spine's registered
+                        valid stage, or the spine's reset is low      reset (see below)
+output record register  ``root_data`` is free (``root_valid`` low or  every pulse
+                        ``root_ready`` high) and ``root_valid`` is
+                        high after the edge, or ``rst_n`` is low
+event counter clocks    the step taken in the cycle before is not     every pulse, all six counters
+                        zero, or ``rst_n`` is low
+``TILE_ENABLE`` clock   the data phase of a word write to 0x004       every pulse
+                        ends, or ``ahb_hresetn`` is low
+read data clock         a word read of a counter is in its wait       every pulse
+                        states and has not been captured yet, or
+                        ``ahb_hresetn`` is low
+snapshot clock          ``request_seen`` is high for its first cycle  every pulse, and in reset it must stay low
+                        and ``rst_n`` is high
+======================  ============================================  ==============================================
 
-Cycles with ``scan_en`` high or an unknown input are skipped. The summary prints its pass line only when
-no cycle broke a rule, some stage cycles had their gate closed, and, in the tile enable run
-(``+gating_disabled_tile``), some tile cycles had the control gate closed. Each run must also end with
-the bench's ``BENCH PASS``. Three of the bench's nine runs are used: ``+test=tile_enable +seed=3``, which
-disables tiles, ``+test=workload`` and ``+test=reset_compute +seed=5``, which resets the compute domain
-during traffic.
+The tile monitor keeps its own copies of the two pin registers, the MAC monitor follows operations
+through the stages as the MAC does, a FIFO monitor keeps its own write pointer, a counter monitor its
+own copy of the step, and the register block monitor decodes the AHB-Lite transfers at the pins. Every
+gate inside a tile, 97 of them, reports its pulses to the tile's monitor, and the offending gate is named
+in a violation. Every gate outside the tiles is counted, and a run fails if one of them is judged by no
+row, so a gate added to the top without a monitor fails the check. All 1710 gates are covered, 1164 in
+the tiles and 546 outside them.
+
+The spine data stages take their reset from ``spine_rst_n``, the compute reset through the spine's reset
+register, which goes high one cycle after ``rst_n``. Their gates therefore pulse once more, without a load,
+in the first cycle after ``rst_n`` rises. These stages are judged against ``spine_rst_n``, the reset
+that their group sees. Read against ``rst_n`` itself, as the table has it, each stage would break the rule
+once per compute reset. The monitor counts these pulses and prints them: 11 in the tile enable and
+workload runs, one reset each, and 869 in the compute reset run, 79 for each stage.
+
+Cycles with ``scan_en`` high or an unknown input are skipped. The summary prints a line for each row,
+and its pass line only when no cycle broke a rule, every row had cycles with its gate closed, some stage
+cycles had their gate closed, and in the tile enable run (``+gating_disabled_tile``) some tile cycles
+had the control gate closed. Each run must also end with the bench's ``BENCH PASS``. Three of the
+bench's nine runs are used: ``+test=tile_enable +seed=3``, which disables tiles, ``+test=workload``
+and ``+test=reset_compute +seed=5``, which resets the compute domain during traffic.
 
 The counter test (``tests/whitebox/counter_wrap_tb.sv``) drives ``ciu_top`` with the bench's AHB-Lite
 master and no records. Once ``STATUS`` bit 16 has cleared, it writes each counter's ``count`` register
@@ -285,42 +327,81 @@ reads it back with the counter read protocol, which must give OKAY after 1 to 16
 then set to 0x1FFFFFFD, 0x3FFFFFF7 and 0xFFFFFFF8 in turn, and the tiles' ``split_event`` net in the top is
 forced for 13, 9 and 12 splits, so that the reads must give 0x2000000A, 0x40000000 and 0x00000004. A
 counter is written at the falling edge of ``clk`` while no event is pending, when its gated clock cannot
-pulse.
+pulse. The test binds no monitor.
 
-``make check-whitebox`` on commit 1dc28c0 passed in 9.8 s, the three bench runs at about 2 s each:
+``make check-whitebox`` on commit 4abd56e passed in 16.9 s. The tile enable run printed:
 
 ::
 
-    gating: pass, 12 tiles over 268560 cycles (213210 with the control gate closed), 24 MACs over 2148480 stage cycles (1934184 closed)
-    gating: pass, 12 tiles over 133344 cycles (0 with the control gate closed), 24 MACs over 1066752 stage cycles (201216 closed)
-    gating: pass, 12 tiles over 199836 cycles (26962 with the control gate closed), 24 MACs over 1598688 stage cycles (930654 closed)
+    gating: 11 spine data stage pulses without a load while rst_n was high and the spine reset low
+    gating: beat data, 12 gates over 268560 cycles (266398 closed), 2162 pulses
+    gating: other tile data, 1164 gates over 268560 cycles (213210 closed), 352432 pulses
+    gating: top FIFO entry, 525 gates over 11751075 cycles (11738922 closed), 12153 pulses
+    gating: spine data stage, 11 gates over 246202 cycles (238358 closed), 7844 pulses
+    gating: output record, 1 gates over 22383 cycles (20861 closed), 1522 pulses
+    gating: event counter, 6 gates over 134298 cycles (125871 closed), 8427 pulses
+    gating: TILE_ENABLE, 1 gates over 11164 cycles (11045 closed), 119 pulses
+    gating: read data, 1 gates over 11164 cycles (10893 closed), 55 pulses
+    gating: snapshot, 1 gates over 22382 cycles (22330 closed), 52 pulses
+    gating: pass, 12 tiles over 268560 cycles (213210 with the control gate closed), 24 MACs over 2148480 stage cycles (1934184 closed), 1710 gates in all
+
+The cycles of the other tile data row are tile cycles, and its pulses are those of every gate in the
+tiles. The cycles of the other rows are gate cycles. The pass lines of the other runs and of the counter
+test:
+
+::
+
+    gating: pass, 12 tiles over 133344 cycles (0 with the control gate closed), 24 MACs over 1066752 stage cycles (201216 closed), 1710 gates in all
+    gating: pass, 12 tiles over 199836 cycles (26962 with the control gate closed), 24 MACs over 1598688 stage cycles (930654 closed), 1710 gates in all
     counters: pass, 16 counter reads, bits 29 to 31 seen at 0 and 1 in all six counters, SPLITS across 2^29, 2^30 and 2^32
 
-The lines are those of the tile enable, workload and compute reset runs and the counter test. The
-workload run disables no tile, so only the other two judge a closed control gate.
+The workload run disables no tile, so its other tile data row has no closed cycle (``0 closed``) and
+only the other two runs judge that row and the closed control gate. Its register rows are thin: 3
+``TILE_ENABLE`` pulses and 12 counter reads.
 
 Seen failing
 ~~~~~~~~~~~~
 
-Each mutant was applied by hand to a copy of ``rtl/`` under ``build/whitebox_work/<name>/rtl`` and run
-with ``make check-whitebox WHITEBOX_RTL=build/whitebox_work/<name>/rtl
-WHITEBOX_OUT=build/whitebox_work/<name>``. Every one failed the target. A mutant of the module reaches
-every instance, where sign-off's mutants each reach one, but each monitor judges its own instance.
+Each mutant was applied by hand to a copy of ``rtl/`` under ``build/whitebox_work/<name>/rtl`` (the
+first five) or ``build/whitebox_work2/<name>/rtl`` (the rest) and run with ``make check-whitebox
+WHITEBOX_RTL=<copy> WHITEBOX_OUT=<folder>``. Every one failed the target. A mutant of the module reaches
+every instance, where sign-off's mutants each reach one, but each monitor judges its own instance. The
+first five were run on commit 1dc28c0, mac_reset, root_enable and the ten gate mutants on commit 4abd56e.
 
-===============  =============================================  ==================================
-Name             Mutant                                         Runs that fail
-===============  =============================================  ==================================
-mac_reset        ``ciu_mac.sv`` line 73, ``!rst_n`` inverted    tile enable, workload, compute
-                 in ``stage_enable && run || !rst_n``           reset
-root_reset       ``ciu_tile.sv`` line 38, ``!reset_n_q``        tile enable, compute reset
-                 replaced by 1 in the root gate's enable
-root_enable      ``ciu_tile.sv`` line 38, ``enable_q``          tile enable, compute reset
-                 replaced by 1
-splits_bit29     ``ciu_regs.sv`` line 282, bit 29 of SPLITS     counter test
-                 read as 0 in ``selected``
-invalids_bit29   ``ciu_regs.sv`` line 279, bit 29 of INVALIDS   counter test
-                 read as 0 in ``selected``
-===============  =============================================  ==================================
+=================  ==================================================  ==================================
+Name               Mutant                                              Runs that fail
+=================  ==================================================  ==================================
+mac_reset          ``ciu_mac.sv`` line 73, ``!rst_n`` inverted         tile enable, workload, compute
+                   in ``stage_enable && run || !rst_n``                reset
+root_reset         ``ciu_tile.sv`` line 38, ``!reset_n_q``             tile enable, compute reset
+                   replaced by 1 in the root gate's enable
+root_enable        ``ciu_tile.sv`` line 38, ``enable_q``               tile enable, compute reset
+                   replaced by 1
+splits_bit29       ``ciu_regs.sv`` line 282, bit 29 of SPLITS          counter test
+                   read as 0 in ``selected``
+invalids_bit29     ``ciu_regs.sv`` line 279, bit 29 of INVALIDS        counter test
+                   read as 0 in ``selected``
+beat_pin           ``ciu_rec_buffer.sv`` line 34, pin gate's enable    tile enable, workload, compute
+                   set to 1                                            reset
+tile_result        ``ciu_result.sv`` line 52, record entry gates'      tile enable, compute reset
+                   enable set to 1
+fifo_entry         ``ciu_flop_fifo.sv`` line 65, entry gates' enable   tile enable, workload, compute
+                   set to 1                                            reset
+fifo_every_entry   ``ciu_flop_fifo.sv`` line 65, the write pointer     tile enable, workload, compute
+                   term left out, so every entry takes each write      reset
+spine_data         ``ciu_spine_data_stage.sv`` line 16, enable set     tile enable, workload, compute
+                   to 1                                                reset
+output_record      ``ciu_return.sv`` line 150, output gate's enable    tile enable, workload, compute
+                   set to 1                                            reset
+counter            ``ciu_event_counter.sv`` line 26, enable set to 1   tile enable, workload, compute
+                                                                       reset
+enable_register    ``ciu_regs.sv`` line 157, ``TILE_ENABLE`` gate's    tile enable, workload, compute
+                   enable set to 1                                     reset
+read_data          ``ciu_regs.sv`` line 175, read data gate's enable   tile enable, workload, compute
+                   set to 1                                            reset
+snapshot           ``ciu_regs.sv`` line 290, snapshot gate's enable    tile enable, workload, compute
+                   set to 1                                            reset
+=================  ==================================================  ==================================
 
 Line 279 of ``ciu_regs.sv`` selects INVALIDS, and SPLITS is the default branch at line 282, so bit 29 was
 cut on each. Under mac_reset the stage gates close in reset and open in every other cycle, and the
@@ -330,7 +411,7 @@ monitors report both. Under the tile mutants the control gate stays open while t
 
     gating: ciu_tb.dut.u_tile0.u_poly_build.g_unit[0].u_mac.u_gate_monitor: stage 0 clock pulsed 0 times at 6250 with operation 0, run 1, rst_n 0
     gating: ciu_tb.dut.u_tile0.u_poly_build.g_unit[0].u_mac.u_gate_monitor: stage 0 clock pulsed 1 times at 25000 with operation 0, run 1, rst_n 1
-    gating: FAIL, 202656 violations, 0 tile cycles with the control gate closed, 201216 stage cycles closed
+    gating: FAIL, 202656 violations, 0 tile cycles with the control gate closed, 201216 stage cycles closed, 0 rows without a closed cycle or with a gate not judged
 
     gating: ciu_tb.dut.u_tile0.u_gate_monitor: tile control clock pulsed 1 times at 56250 with enable 0 and rst_n 1 registered
     gating: FAIL, 213210 violations, 213210 tile cycles with the control gate closed, 1934184 stage cycles closed
@@ -339,11 +420,32 @@ monitors report both. Under the tile mutants the control gate stays open while t
     counters: SPLITS across 2^29 read 0x0000000a (response 0, 5 wait states), expected 0x2000000a, bit 29 0 against 1
     counters: INVALIDS read 0x4ac35a04 (response 0, 5 wait states), expected 0x6ac35a04, bit 29 0 against 1
 
-The first lines are from the workload run of mac_reset, the next two from the tile enable run of
-root_reset (root_enable gives the same lines), and the last three from the counter test. Times are in
-ps. Each violation line is an ``$error``, so the simulator exits with status 1, and the summary prints
-``gating: FAIL`` in place of its pass line. Under the two tile mutants the workload run still passes,
-since no tile is disabled in it.
+The first lines are from the workload run of mac_reset on commit 4abd56e, the next two from the tile
+enable run of root_reset on commit 1dc28c0, and the last three from the counter test. On commit 4abd56e root_enable
+gives the same control clock line, followed by the same pulse seen by the other tile data row
+(``1 gated clock pulses at 56250 with enable 0 and rst_n 1 registered, one from
+ciu_tb.dut.u_tile0.u_root_gate``). The first failing lines of the gate mutants, from their tile enable
+runs unless noted:
+
+::
+
+    gating: ciu_tb.dut.u_tile0.u_gate_monitor: beat data clock pulsed 1 times at 25000 with beat_valid 0 at the pin, enable 1 and rst_n 1 registered
+    gating: ciu_tb.dut.u_tile0.u_gate_monitor: 32 gated clock pulses at 56250 with enable 0 and rst_n 1 registered, one from ciu_tb.dut.u_tile0.u_result.g_context[1].g_record[15].u_gate
+    gating: ciu_tb.dut.u_dispatch.u_order: 128 entry clock pulses at 21250, the last in entry 127, with write 0 and entry 0 next
+    gating: ciu_tb.dut.u_rec_in.u_fifo: 2 entry clock pulses at 67500, the last in entry 1, with write 1 and entry 0 next
+    gating: ciu_tb.dut.u_spine_gate_monitor: u_west_beat clock pulsed 1 times at 22500 with valid 0 after the edge and the spine reset 1
+    gating: ciu_tb.dut.u_return.u_gate_monitor: output record clock pulsed 1 times at 21250 with the register free 1, root_valid 0 after the edge, rst_n 1
+    gating: ciu_tb.dut.u_rec_in.u_tests.u_gate_monitor: counter clock pulsed 1 times at 21250 with step 0 the cycle before, rst_n 1
+    gating: ciu_tb.dut.u_regs.u_gate_monitor: TILE_ENABLE clock pulsed 1 times at 11281 with a write data phase 0, ahb_hresetn 1
+    gating: ciu_tb.dut.u_regs.u_gate_monitor: read data clock pulsed 1 times at 11281 with a counter read waiting 0, ahb_hresetn 1
+    gating: ciu_tb.dut.u_regs.u_gate_monitor: snapshot clock pulsed 1 times at 2500 with a first request 0, rst_n 0
+    gating: ciu_tb.dut.u_regs.u_gate_monitor: snapshot clock pulsed 1 times at 21250 with a first request 0, rst_n 1
+
+The lines are in the order of the table, and the snapshot mutant is shown both in reset, where its gate
+must stay closed, and out of it. Times are in ps. Each violation line is an ``$error``, so the simulator
+exits with status 1, and the summary prints ``gating: FAIL`` in place of its pass line. Under root_reset,
+root_enable and tile_result the workload run still passes the gating check, since no tile is disabled in
+it.
 
 The target's first version kept its failure flag in a shell variable that ``run_simulation`` also sets,
 so the counter test's pass reset it and the three gating mutants passed the target, though every one of
@@ -352,9 +454,16 @@ their runs failed. The flag now has a name of its own.
 Not checked by the white-box check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Only the tile control clock and the MAC stage clocks are judged. The beat data clock, the other tile
-  and top data clocks, the event counter clocks, the register block clocks and the snapshot clock are
-  not.
+- Inside a tile, only the tile control, beat data and MAC stage clocks are judged cycle by cycle. For the
+  other tile data clocks the check shows only that no gate of a disabled tile pulses out of reset. A gate
+  that pulses in an enabled tile without its group loading is not seen. A mutant that drops the ``run``
+  term of such a gate was not tried, and it would likely survive, since a disabled tile gets no work.
+- A missing pulse is caught by the gating check only for the tile control and MAC stage clocks. For the
+  other gates it shows as a wrong result in the bench, if at all.
+- The spine data stages are judged against the spine's registered reset, not against ``rst_n``, and the
+  11 and 869 pulses that this accepts are counted but not judged.
+- The read data rule allows a pulse anywhere in a counter read's wait states, and the ``TILE_ENABLE``
+  rule takes the bus's own decode of a word write to 0x004.
 - The monitors run on the RTL alone, since the netlists keep neither the hierarchy nor the names.
 - The cell model of the clock gate has no delays, so glitches on a gated clock are not seen.
 - The counters are set rather than counted up from zero. Only SPLITS counts events in the test, from a
