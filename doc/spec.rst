@@ -551,8 +551,10 @@ other tile data clocks        record slots, alignment stages, builder      the g
                               banks and coefficients, queue entries,       the tile is in reset
                               split loop stages, stack entries, result
                               FIFO entries, ``root_data``
-top data clocks               FIFO entries, spine data stages, output      the group loads, or ``rst_n`` is low
-                              record register
+top data clocks               FIFO entries, spine data stages, output      the group loads, or the reset that the group
+                              record register                              sees is asserted (``rst_n``, and for a spine
+                                                                           stage the spine's retimed copy, one cycle
+                                                                           later)
 event counter clock           one counter                                  the counter's step is not zero, or ``rst_n``
                                                                            is low
 register block clocks         ``TILE_ENABLE``, read data                   the register loads, or ``ahb_hresetn`` is low
