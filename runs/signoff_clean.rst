@@ -83,9 +83,35 @@ The README's table was checked against this run figure by figure: each
 sign-off figure against the two report files, and each own-check figure
 against the run's log.
 
+Further DRC draws
+-----------------
+
+Sign-off runs the kit's DRC deck on a sample of 10 um windows, 36 of the
+tile's 126 and 357 of the top's 1,785, and ``--seed`` draws others. After the
+release the deck ran on the same build with further draws, each a DRC-only
+run of its own:
+
+::
+
+    signoff run signoff/ciu_tile.toml --only drc --seed N -j 14 --out build/drc_tile_seedN   (N = 2 to 6)
+    signoff run signoff/ciu_top.toml --only drc --seed N -j 14 --out build/drc_top_seedN     (N = 2 to 4)
+
+Every draw passed, with no marker outside the rules that stock blocks break
+too. A tile draw took about 3 minutes and a top draw 22. The windows were
+counted by where each window's clipped shapes lie, read from the window
+files that each run leaves, since the draws overlap. The draws favour some
+windows, so each added fewer new ones than a uniform draw would.
+
+======  =====================  ======================
+Level   Draws                  Windows checked
+======  =====================  ======================
+tile    release and 5 more     96 of 126 (76%)
+top     release and 3 more     752 of 1,785 (42%)
+======  =====================  ======================
+
 Not checked
 -----------
 
-- Sign-off runs the kit's DRC deck on a sample of windows: 36 of 126 at the
-  tile and 357 of 1,785 at the top.
+- The DRC deck has not run on 30 of the tile's windows and 1,033 of the
+  top's.
 - The scan test checks shifting only.
