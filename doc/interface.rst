@@ -146,6 +146,7 @@ Offset   Name          Access  Reset value   Reset by
 0x01C    CLUSTERS      RO      0x00000000    rst_n
 0x020    INVALIDS      RO      0x00000000    rst_n
 0x024    SPLITS        RO      0x00000000    rst_n
+0x028    COUNTER_HIGH  RO      0x00000000    ahb_hresetn
 =======  ============  ======  ============  ===========
 
 ===========  =====  ======  =====  ======================================================
@@ -160,12 +161,15 @@ STATUS       15:12  RO      0      read as 0
 STATUS       16     RO      0      compute reset indication, through a two-stage
                                    synchroniser
 STATUS       31:17  RO      0      read as 0
-TESTS        31:0   RO      0      test records taken
-RECORDS      31:0   RO      0      root records taken
-ROOTS        31:0   RO      0      root records of kind root taken
-CLUSTERS     31:0   RO      0      root records of kind cluster taken
-INVALIDS     31:0   RO      0      root records of kind invalid taken
-SPLITS       31:0   RO      0      splits issued by all tiles
+TESTS        31:0   RO      0      test records taken, bits 31:0 of the count
+RECORDS      31:0   RO      0      root records taken, bits 31:0 of the count
+ROOTS        31:0   RO      0      root records of kind root taken, bits 31:0
+CLUSTERS     31:0   RO      0      root records of kind cluster taken, bits 31:0
+INVALIDS     31:0   RO      0      root records of kind invalid taken, bits 31:0
+SPLITS       31:0   RO      0      splits issued by all tiles, bits 31:0
+COUNTER_HIGH 15:0   RO      0      bits 47:32 of the count returned by the last counter
+                                   read that ended OKAY
+COUNTER_HIGH 31:16  RO      0      read as 0
 ===========  =====  ======  =====  ======================================================
 
 The compute reset indication is a ``clk`` register that is 1 from the first
@@ -187,11 +191,12 @@ its data phase, and a read in the next transfer returns the written value.
 ========================================================  ===========  ========
 Transfer                                                  Wait states  Response
 ========================================================  ===========  ========
-read of ID, TILE_ENABLE or STATUS, write of TILE_ENABLE   0            OKAY
+read of ID, TILE_ENABLE, STATUS or COUNTER_HIGH          0            OKAY
+write of TILE_ENABLE                                      0            OKAY
 counter read, compute domain out of reset                 1 to 16      OKAY
 counter read while ``STATUS`` bit 16 is 1                 0            ERROR
 counter read waiting when ``STATUS`` bit 16 rises         up to 16     ERROR
-write to ID, STATUS or a counter                          0            ERROR
+write to ID, STATUS, COUNTER_HIGH or a counter            0            ERROR
 offset that the register table does not name              0            ERROR
 ``ahb_hsize`` other than 2                                0            ERROR
 ========================================================  ===========  ========
@@ -204,8 +209,10 @@ the last cycle of an OKAY read.
 Counters
 --------
 
-The six counters live in the compute domain. They count modulo 2^32 and are
-cleared only by ``rst_n``.
+The six counters live in the compute domain. They are 48 bits wide, count
+modulo 2^48 and are cleared only by ``rst_n``. At the workload's rate of about
+7.6 splits a cycle, SPLITS wraps after about 12.8 hours, and after 8 hours at
+twelve splits in every cycle.
 
 ======== ==============================================================
 Counter  Counts
@@ -246,6 +253,35 @@ traffic their values are not consistent with each other.
 The snapshot register loads only on a new request while the compute domain is
 out of reset, so it keeps its value through a compute reset.
 
+High word
+~~~~~~~~~
+
+A counter read returns bits 31:0 of the snapshot. The same ``hclk`` edge that
+ends the read with OKAY loads bits 47:32 of the same snapshot into
+``COUNTER_HIGH``, which holds them until the next counter read that ends OKAY.
+Software that reads a counter and then ``COUNTER_HIGH`` gets one 48-bit value
+taken at one ``clk`` edge, provided that no other counter read ends OKAY in
+between. ``COUNTER_HIGH`` belongs to the fabric domain and is read like ID,
+with no wait state and no request to the compute side.
+
+=============================================  ===========================================
+Event                                          ``COUNTER_HIGH`` afterwards
+=============================================  ===========================================
+counter read that ends OKAY                    bits 47:32 of the value that the read
+                                               returned
+read of ``COUNTER_HIGH`` in the transfer       the high word of that counter read, since
+that directly follows a counter read           it is loaded with the read's last wait state
+counter read that ends in ERROR, at once or    unchanged
+after waiting (compute reset)
+counter read abandoned by a fabric reset       0
+fabric reset                                   0, until a counter read ends OKAY
+compute reset                                  unchanged. The counters clear, and the next
+                                               OKAY counter read loads their new high word.
+write to ``COUNTER_HIGH``                      unchanged, and the write gets ERROR
+read of ``COUNTER_HIGH`` while ``STATUS`` bit  OKAY with no wait state, returning the held
+16 is 1                                        value
+=============================================  ===========================================
+
 Resets
 ------
 
@@ -259,8 +295,8 @@ rst_n         16 ``clk``     every test, record, credit and counter, the input
               cycles         and output FIFOs, and the counter handshake's
                              compute side. Tile ``enable`` pins return high.
 ahb_hresetn   4 ``hclk``     the register block's transfer state, a waiting
-              cycles         counter read, the handshake's fabric side, and
-                             ``TILE_ENABLE`` to 0xFFF
+              cycles         counter read, the handshake's fabric side,
+                             ``TILE_ENABLE`` to 0xFFF and ``COUNTER_HIGH`` to 0
 ============  =============  ==================================================
 
 The 16 ``clk`` cycles of ``rst_n`` (20 ns, 8 ``hclk`` cycles) are long enough
@@ -365,6 +401,9 @@ counter read, another counter read     the second waits for the first acknowledg
                                        (up to 11 wait states)
 counter read, fabric reset             the read is abandoned, and the first read after the reset
                                        starts with the handshake idle
+counter read, ``COUNTER_HIGH`` read    the ``COUNTER_HIGH`` read returns the high word of the
+                                       last counter read that ended OKAY before its data phase
+``COUNTER_HIGH`` read, compute reset   OKAY with the held value, no wait state
 record handshake, first edge of a      the record is cleared with every other test
 compute reset
 any transfer, first cycle after a      served normally
@@ -386,3 +425,15 @@ is the only user of a tile. These rules hold at its pins in addition.
   ``root_done``, and never sends a record to a tile without a credit.
 - While ``enable`` is low, every output of the tile is low, because the tile's
   last pulse ended at least 16 cycles before its clock stopped.
+
+Release history
+---------------
+
+======== ==================================================================
+Release  Change at the ports and registers
+======== ==================================================================
+1.0      first release. The counters are 32 bits wide, and offset 0x028 is
+         not a register (ERROR).
+1.1      the six counters are 48 bits wide, and ``COUNTER_HIGH`` at 0x028
+         returns bits 47:32 of the last counter read. Nothing else changes.
+======== ==================================================================

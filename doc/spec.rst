@@ -461,10 +461,14 @@ Offset   Name             Type  Reset         Fields
 0x01C    CLUSTERS         RO    0             returned records of kind cluster
 0x020    INVALIDS         RO    0             returned records of kind invalid
 0x024    SPLITS           RO    0             splits issued by all tiles
+0x028    COUNTER_HIGH     RO    0             bits 47:32 of the last OKAY counter read
 =======  ===============  ====  ============  ==============================================
 
-The six counters live in the compute domain, count modulo 2^32, and are
-cleared by ``rst_n``. A record counts when ``root_valid`` and ``root_ready``
+The six counters live in the compute domain, are 48 bits wide, count modulo
+2^48, and are cleared by ``rst_n``. A counter read returns bits 31:0, and the
+same capture loads bits 47:32 into ``COUNTER_HIGH`` in the fabric domain, which
+``ahb_hresetn`` clears (interface description, section High word). Release 1.0
+had 32-bit counters and no register at 0x028. A record counts when ``root_valid`` and ``root_ready``
 are both high, a test when ``rec_valid`` and ``rec_ready`` are both high.
 
 Counter reads use a request and acknowledge handshake across the clocks, and
@@ -557,7 +561,8 @@ top data clocks               FIFO entries, spine data stages, output      the g
                                                                            later)
 event counter clock           one counter                                  the counter's step is not zero, or ``rst_n``
                                                                            is low
-register block clocks         ``TILE_ENABLE``, read data                   the register loads, or ``ahb_hresetn`` is low
+register block clocks         ``TILE_ENABLE``, read data and               the register loads, or ``ahb_hresetn`` is low
+                              ``COUNTER_HIGH``
 counter snapshot clock        ``snapshot``                                 the compute side first sees a counter request
                                                                            and ``rst_n`` is high
 ============================  ===========================================  =============================================
@@ -972,3 +977,102 @@ Scan chains
 With about 6,900 flip-flops a tile's eight chains hold about 860 each, and
 chain k of the top, through all twelve tiles, about 10,300 (estimates). One
 load at 100 MHz then takes about 103 us.
+
+Release 1.1 counter ECO
+-----------------------
+
+Release 1.1 widens the six event counters from 32 to 48 bits and adds
+``COUNTER_HIGH``. At the workload's 0.376 tests a cycle and 20.24 splits a test
+(run record "Clean sign-off and release"), SPLITS counts 6.1e9 splits a second
+and a 32-bit count wraps every 0.70 s, so software that samples once a second
+cannot count its wraps. A 48-bit count wraps after 12.8 hours. The tiles, the
+pins, the outline and every other register keep their 1.0 behaviour and layout.
+
+The change is made as an ECO on the routed 1.0 top. The 1.0 RTL, bench and
+scripts are kept, so the 1.0 database still rebuilds, and the 1.1 RTL and
+bench changes are patches applied to a copy.
+
+Logic
+~~~~~
+
+================================  =====  ==========================================
+Registers                         Flops  Change
+================================  =====  ==========================================
+counter bits 47:32, six counters  96     new, behind each counter's own clock gate
+snapshot bits 47:32               16     new, behind the snapshot gate
+``COUNTER_HIGH``                  16     new, behind the read data gate, cleared by
+                                         ``ahb_hresetn``
+read source, bit 2                1      new, selects ``COUNTER_HIGH``
+``ahb_hreadyout``, ``ahb_hresp``  3      next state changed: 0x028 is a register
+and the error tail
+================================  =====  ==========================================
+
+The read source is coded so that its bits 1:0 keep their 1.0 values and bit 2
+marks ``COUNTER_HIGH``, so no 1.0 register but the three above changes its
+next state. The snapshot takes all 48 bits at one ``clk`` edge and is held
+until the request falls, as in 1.0, and the read data register and
+``COUNTER_HIGH`` load at the same ``hclk`` edge on the synchronised
+acknowledge. The crossing is therefore qualified in the same way as the 32-bit
+one, with 16 more bits.
+
+The counter's increment becomes a 48-bit adder from the registered step. At SS
+it is the longest path of the change: its carry runs from ``step_q`` through
+the 48 bits to bit 47 within one 1.25 ns cycle. It is timed, not pipelined,
+because a carry that lags one cycle would let a read see bit 32 before the
+carry into it.
+
+Layout
+~~~~~~
+
+The ECO stage reads the routed 1.0 top and builds the patch into it:
+
+- The patched RTL is synthesized with the 1.0 script. An equivalence
+  comparison of the 1.0 synthesized netlist against the patched RTL, with the
+  registers paired by name and the RTL's X taken as either value, names the
+  register inputs whose logic changed. The patch then takes, from the new
+  netlist, the fan-in cone of every new register, of those inputs, and of every
+  output that reads a new register (the 32 ``ahb_hrdata`` bits).
+- The cones are built into the database with new names for their gates and the
+  synthesized names for their registers, the changed inputs and outputs are
+  moved to them, and the 1.0 gates that then drive nothing are removed. The
+  same patch applied to the 1.0 synthesized netlist gives the netlist that the
+  ECO'd layout is compared with.
+- Every 1.0 cell is locked. The new cells are placed at the mean of the cells
+  they connect to and legalised around the locked ones, each new load takes the
+  nearest net of its source's buffer tree, and each new register takes the
+  nearest leaf of its clock gate's tree.
+- Each new register is a scan flop, stitched into the chain of the nearest 1.0
+  scan register of its clock, behind it.
+- Slew and hold are repaired with new buffers only, then the changed nets are
+  routed incrementally, fill is placed again, and the final views, the
+  parasitics and the merged GDS are written as for release 1.0.
+
+The static drop and the area change little: the patch adds about 0.8% to the
+top's own cells and about 100 um^2 of cell area in the west block and the
+spine, where the counters and the register block lie.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off starts from the routed 1.0 top and holds the ports, pins,
+pin order, outline and the place of every 1.0 cell, except the gates that the
+patch removes. Its own targets follow from the change:
+
+========================  =======  ================================================
+Figure                    Bound    Derivation
+========================  =======  ================================================
+cells added               1,000    129 registers, about 670 gates of the new
+                                   cones, and up to one slew or hold buffer for
+                                   each new register
+cells removed             150      the 1.0 gates that drive only the 32 read data
+                                   outputs and the three changed registers, with
+                                   their buffers
+cells moved               0        every 1.0 cell is locked
+nets rerouted             1,600    the nets of the new cells (about 850), the 1.0
+                                   nets that gain a load (about 350) or a clock
+                                   or scan pin, and margin for the router's
+                                   neighbours
+========================  =======  ================================================
+
+The limits of release 1.0, the outline and the throughput included, hold
+unchanged.
