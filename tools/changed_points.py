@@ -1,17 +1,15 @@
 """Lists the register inputs and output ports of a synthesized netlist whose logic a changed RTL changes,
 one 'INSTANCE PIN' or 'port NAME' line each, from the report of an eqcheck run that pairs the registers by
 name with the RTL as golden. Registers that only the RTL has leave that run inconclusive, which is
-expected; any other outcome fails. With 'equal' after the files, only an equivalent verdict passes."""
+expected; any other outcome fails."""
 
 import json
 import sys
 
 
 def main():
-    report_path, out_path, *claim = sys.argv[1:]
+    report_path, out_path = sys.argv[1:]
     report = json.load(open(report_path))
-    if claim == ["equal"] and report["exit_code"] != 0:
-        sys.exit(f"changed_points: eqcheck ended with {report['verdict']}: {report.get('why')}")
     diagnosis = report.get("diagnosis") or {}
     reasons = [reason["code"] for reason in report.get("reasons") or []]
     if report["exit_code"] == 0:

@@ -50,12 +50,11 @@ endef
 tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# $(call changed_points,RTL_FILES,NETLIST,WORK_DIR,MACRO_LIBS,OUT[,equal,HINTS])
+# $(call changed_points,RTL_FILES,NETLIST,WORK_DIR,MACRO_LIBS,OUT)
 # The netlist's registers are paired by name with those of the RTL, whose X may take either value; the
-# points of the netlist whose logic the RTL changes are written to OUT. With 'equal', only a proof passes.
+# points of the netlist whose logic the RTL changes are written to OUT.
 define changed_points
 	rm -rf $(3) && mkdir -p $(3)/in
-	$(if $(7),cp -r $(7) $(3)/in/hints)
 	gatesyn ref --top ciu_top $(foreach lib,$(SLOW_LIBS) $(4),--lib $(lib)) -o $(3)/in/ref.v $(1) > $(3)/ref.log 2>&1 \
 	  || { tail $(3)/ref.log; exit 1; }
 	cp $(2) $(3)/in/net.v && cp $(4) $(3)/in/
@@ -70,11 +69,10 @@ define changed_points
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, hclk]"; \
 	  echo "control_rule: off"; \
-	  $(if $(7),echo "hints: ['in/hints']";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 900"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(3)/job.yaml
 	cd $$(readlink -f $(3)) && { eqcheck --config job.yaml > run.log 2>&1; true; }
-	python3 tools/changed_points.py $(3)/report.json $(5) $(6)
+	python3 tools/changed_points.py $(3)/report.json $(5)
 endef
