@@ -260,6 +260,62 @@ clean-top:
 
 FORCE:
 
+# release 1.1: the counter ECO on the routed top of release 1.0
+# The 1.0 sources stay as they are; the ECO's RTL and bench are patches in eco/ applied to a copy.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+TOP_ECO := build/ciu_top_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: eco-sources eco-synth eco-route eco-final
+
+eco-sources: $(ECO_SRC)/patched
+$(eval $(call stamp,$(ECO)/stamps/sources,$(ECO_PATCHES) $(shell find rtl tb tests/whitebox -type f | sort),))
+$(ECO_SRC)/patched: $(ECO)/stamps/sources
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/ && mkdir -p $(ECO_SRC)/tests && cp -r tests/whitebox $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(TOP_ECO)/synth/ciu_top.v
+$(eval $(call stamp,$(TOP_ECO)/stamps/synth,eco/rtl.patch $(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
+$(TOP_ECO)/synth/ciu_top.v: $(TOP_ECO)/stamps/synth $(ECO_SRC)/patched $(TILE)/views/ciu_tile_SS.lib
+	$(call synthesize,ciu_top,$(TOP_ECO)/synth,constraints/ciu_top_func.sdc,$(ECO_TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
+
+# the points whose logic the patch changes, from the two synthesized netlists, and the patch itself
+$(TOP_ECO)/changed_points.txt: $(TOP)/synth/ciu_top.v $(ECO_SRC)/patched
+	$(call changed_points,$(ECO_TOP_RTL),$(TOP)/synth/ciu_top.v,$(TOP_ECO)/changed,$(TILE)/views/ciu_tile_SS.lib,$@)
+$(TOP_ECO)/counter.patch: $(TOP_ECO)/changed_points.txt $(TOP_ECO)/synth/ciu_top.v flow/ciu_top/counter_patch.py scripts/netlist.py
+	python3 flow/ciu_top/counter_patch.py --old $(TOP)/synth/ciu_top.v --new $(TOP_ECO)/synth/ciu_top.v \
+	  --changed $< --platform $(PLATFORM_DIR) --macro-lib $(TILE)/views/ciu_tile_SS.lib --out $@ \
+	  --summary $(TOP_ECO)/reports/counter_patch.txt
+
+# the released synthesized netlist with the patch applied, which the ECO'd layout is compared with
+$(TOP_ECO)/patched/ciu_top.v: $(TOP_ECO)/counter.patch $(TOP)/synth/ciu_top.v flow/eco_patch.tcl flow/ciu_top/patch_netlist.tcl
+	$(call layout,flow/ciu_top/patch_netlist.tcl,$(TOP_ECO),patch_netlist,RELEASED_NETLIST=$(TOP)/synth/ciu_top.v PATCH=$< PATCHED_NETLIST=$@)
+
+# the ECO stage on the routed 1.0 top, then its final views and GDS as for any routed top
+eco-route: $(TOP_ECO)/7_counter_eco.odb
+$(eval $(call stamp,$(TOP_ECO)/stamps/counter_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/eco_patch.tcl flow/ciu_top/counter_eco.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(TOP_ECO)/7_counter_eco.odb: $(TOP)/$(TOP_ROUTED).odb $(TOP_ECO)/counter.patch $(TOP_ECO)/stamps/counter_eco
+	$(call layout,flow/ciu_top/counter_eco.tcl,$(TOP_ECO),counter_eco,RELEASED_DB=$(TOP)/$(TOP_ROUTED).odb PATCH=$(TOP_ECO)/counter.patch)
+
+eco-final: $(TOP_ECO)/final/ciu_top.odb $(TOP_ECO)/final/ciu_top.gds signoff/ciu_top_eco_frozen.toml
+$(eval $(call stamp,$(TOP_ECO)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,7_counter_eco))
+$(TOP_ECO)/final/ciu_top.odb: $(TOP_ECO)/7_counter_eco.odb $(TOP_ECO)/stamps/final
+	$(call layout,flow/ciu_top/final.tcl,$(TOP_ECO),final,ROUTED=7_counter_eco)
+
+$(TOP_ECO)/final/ciu_top.gds: $(TOP_ECO)/final/ciu_top.odb $(TILE)/final/ciu_tile.gds flow/ciu_top/merge_gds.py
+	python3 flow/ciu_top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_ECO)/final/ciu_top.def --top ciu_top \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --gds $(CELL_GDS) \
+	  --blocks $(TILE)/final/ciu_tile.gds --out $@ > $(TOP_ECO)/logs/gds.log 2>&1 || { tail $(TOP_ECO)/logs/gds.log; exit 1; }
+
+# the ECO's [frozen] table for sign-off, with the stage's removed gates and added registers as exceptions
+signoff/ciu_top_eco_frozen.toml: $(TOP_ECO)/7_counter_eco.odb flow/ciu_top/frozen_table.py
+	python3 flow/ciu_top/frozen_table.py --change $(TOP_ECO)/reports/7_counter_eco.change --patch $(TOP_ECO)/counter.patch \
+	  --start $(TOP)/final/ciu_top.def --out $@
+
 # own checks
 # Flat timing across both levels, the SLVT share, scan shift through every chain, the four-state reset
 # test and the white-box checks of the RTL, which sign-off does not make. All but the last read the final
@@ -269,7 +325,11 @@ include tools/checks.mk
 
 .PHONY: own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox
 
-CHECKS := build/own_checks
+# CHECK_TOP and CHECK_SOURCES name the top and the sources that the checks read: the 1.0 top by default,
+# the ECO'd top and the patched copy for release 1.1
+CHECKS ?= build/own_checks
+CHECK_TOP ?= $(TOP)
+CHECK_SOURCES ?= .
 TILE_STAGE ?= final
 TOP_STAGE ?= final
 # $(call stage_files,BUILD_DIR,STAGE)
@@ -278,14 +338,14 @@ stage_files = $(if $(filter final,$(2)),$(1)/final/$(notdir $(1)),$(1)/$(2))
 stage_spef = $(if $(filter final,$(2)),$(1)/final/$(notdir $(1)).spef,$(CHECKS)/estimate/$(notdir $(1))_$(2).spef)
 stage_parasitics = $(if $(filter final,$(1)),extracted,estimated from placement of $(1))
 TILE_DB := $(call stage_files,$(TILE),$(TILE_STAGE)).odb
-TOP_DB := $(call stage_files,$(TOP),$(TOP_STAGE)).odb
+TOP_DB := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE)).odb
 TILE_NETLIST := $(call stage_files,$(TILE),$(TILE_STAGE)).v
-TOP_NETLIST := $(call stage_files,$(TOP),$(TOP_STAGE)).v
+TOP_NETLIST := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE)).v
 TILE_SPEF := $(call stage_spef,$(TILE),$(TILE_STAGE))
-TOP_SPEF := $(call stage_spef,$(TOP),$(TOP_STAGE))
+TOP_SPEF := $(call stage_spef,$(CHECK_TOP),$(TOP_STAGE))
 PARASITICS := tile $(call stage_parasitics,$(TILE_STAGE)) and top $(call stage_parasitics,$(TOP_STAGE))
 TILE_SYNTH := $(TILE)/synth/ciu_tile.v
-TOP_SYNTH := $(TOP)/synth/ciu_top.v
+TOP_SYNTH := $(CHECK_TOP)/synth/ciu_top.v
 TILE_ORDER := u_tile0,u_tile1,u_tile2,u_tile3,u_tile4,u_tile5,u_tile11,u_tile10,u_tile9,u_tile8,u_tile7,u_tile6
 
 # every check runs, and the target fails if one does
@@ -321,20 +381,21 @@ check-xprop: $(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH)
 
 # the top's RTL with monitors of every clock gating rule bound into it, on three runs of the
 # top's bench, and the counters' upper bits deposited and read over the bus; WHITEBOX_RTL takes a mutated copy
-WHITEBOX_RTL ?= rtl
+WHITEBOX_RTL ?= $(CHECK_SOURCES)/rtl
 WHITEBOX_OUT ?= $(CHECKS)/whitebox
+WHITEBOX_TESTS := $(CHECK_SOURCES)/tests/whitebox
 WHITEBOX_FILES := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(patsubst rtl/%,$(WHITEBOX_RTL)/%,$(call design_files,designs/ciu_top.json)) tb/ciu_ahb_master.sv
-GATING_FILES := $(WHITEBOX_FILES) tb/ciu_tb.sv tests/whitebox/gate_monitor.sv tests/whitebox/gate_bind.sv
+  $(patsubst rtl/%,$(WHITEBOX_RTL)/%,$(call design_files,designs/ciu_top.json)) $(CHECK_SOURCES)/tb/ciu_ahb_master.sv
+GATING_FILES := $(WHITEBOX_FILES) $(CHECK_SOURCES)/tb/ciu_tb.sv $(WHITEBOX_TESTS)/gate_monitor.sv $(WHITEBOX_TESTS)/gate_bind.sv
 GATING_RUNS := tile_enable workload reset_compute
 
-check-whitebox: $(GATING_FILES) tests/whitebox/counter_wrap_tb.sv $(GATING_RUNS:%=tests/whitebox/%.args)
+check-whitebox: $(GATING_FILES) $(WHITEBOX_TESTS)/counter_wrap_tb.sv $(GATING_RUNS:%=$(WHITEBOX_TESTS)/%.args)
 	@failed=0; for run in $(GATING_RUNS); do \
-	  $(call run_simulation,ciu_tb,$(GATING_FILES),$(WHITEBOX_OUT)/$$run.log,tests/whitebox/$$run.args,gating: pass.*) \
+	  $(call run_simulation,ciu_tb,$(GATING_FILES),$(WHITEBOX_OUT)/$$run.log,$(WHITEBOX_TESTS)/$$run.args,gating: pass.*) \
 	    && { grep -q '^BENCH PASS$$' $(WHITEBOX_OUT)/$$run.log || { echo "bench run $$run failed"; false; }; } \
 	    || failed=1; \
 	done; \
-	$(call run_simulation,counter_wrap_tb,$(WHITEBOX_FILES) tests/whitebox/counter_wrap_tb.sv,$(WHITEBOX_OUT)/counters.log,,counters: pass.*) \
+	$(call run_simulation,counter_wrap_tb,$(WHITEBOX_FILES) $(WHITEBOX_TESTS)/counter_wrap_tb.sv,$(WHITEBOX_OUT)/counters.log,,counters: pass.*) \
 	  || failed=1; \
 	exit $$failed
 
@@ -349,7 +410,7 @@ check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF) $(TILE)/views/c
 
 $(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb $(TILE)/%.v scripts/estimated_spef.tcl
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_tile_$*.log,BLOCK=ciu_tile DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
-$(CHECKS)/estimate/ciu_top_%.spef: $(TOP)/%.odb $(TOP)/%.v scripts/estimated_spef.tcl
+$(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/estimated_spef.tcl
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_top_$*.log,BLOCK=ciu_top DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
 
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
