@@ -219,7 +219,7 @@ sdc_corner = $(call lower,$(word 2,$(subst _, ,$(1))))
 standalone_sdcs = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/sdc/$(2)_$(mode)_$(corner)))
 tile-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TILE),ciu_tile))
 top-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TOP),ciu_top))
-.SECONDARY: $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(TOP),ciu_top))
+.SECONDARY: $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile))
 
 $(eval $(call stamp,$(TILE)/stamps/sdc,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_tile_func.sdc constraints/ciu_tile_shift.sdc,))
 $(TILE)/sdc/ciu_tile_%.sdc: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/sdc
@@ -228,32 +228,38 @@ $(TILE)/sdc/ciu_tile_%.checked: $(TILE)/sdc/ciu_tile_%.sdc
 	$(call layout,flow/check_sdc.tcl,$(TILE),check_sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
 	touch $@
 
-$(eval $(call stamp,$(TOP)/stamps/sdc,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_top_func.sdc constraints/ciu_top_shift.sdc,))
-$(TOP)/sdc/ciu_top_%.sdc: $(TOP)/final/ciu_top.odb $(TOP)/stamps/sdc $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ciu_tile_$(corner).lib)
-	$(call layout,flow/standalone_sdc.tcl,$(TOP),sdc_$*,BLOCK=ciu_top MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
-$(TOP)/sdc/ciu_top_%.checked: $(TOP)/sdc/ciu_top_%.sdc
-	$(call layout,flow/check_sdc.tcl,$(TOP),check_sdc_$*,BLOCK=ciu_top MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
-	touch $@
+# the top's standalone constraints and views, for release 1.0's top and for the ECO'd top of 1.1
+# $(call top_views,BUILD_DIR)
+define top_views
+$$(eval $$(call stamp,$(1)/stamps/sdc,$$(FLOW_LIB) flow/ciu_top/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_top_func.sdc constraints/ciu_top_shift.sdc,))
+$(1)/sdc/ciu_top_%.sdc: $(1)/final/ciu_top.odb $(1)/stamps/sdc $$(foreach corner,$$(VIEW_CORNERS),$$(TILE)/views/ciu_tile_$$(corner).lib)
+	$$(call layout,flow/standalone_sdc.tcl,$(1),sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*))
+$(1)/sdc/ciu_top_%.checked: $(1)/sdc/ciu_top_%.sdc
+	$$(call layout,flow/check_sdc.tcl,$(1),check_sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*))
+	touch $$@
+.SECONDARY: $$(addsuffix .sdc,$$(call standalone_sdcs,$(1),ciu_top))
+
+$$(eval $$(call stamp,$(1)/stamps/views,$$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/views.tcl flow/ciu_top/abstract.tcl flow/ciu_top/model_timing.tcl scripts/check_abstract.py,))
+$(1)/views/ciu_top_%.lib: $(1)/final/ciu_top.odb $$(TILE)/final/ciu_tile.odb $(1)/sdc/ciu_top_func_%.checked $(1)/stamps/views
+	$$(call layout,flow/ciu_top/views.tcl,$(1),views_$$*,VIEW_CORNER=$$(call lower,$$*) TILE_DIR=$$(TILE))
+.SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/ciu_top_$$(corner).lib)
+$(1)/views/ciu_top_%.checked: $(1)/views/ciu_top_%.lib
+	$$(call layout,flow/ciu_top/model_timing.tcl,$(1),model_timing_$$*,VIEW_CORNER=$$(call lower,$$*))
+	touch $$@
+
+# the south pins stay below the west block, whose east edge is 41.08 um from the die's
+$(1)/views/ciu_top.lef: $(1)/final/ciu_top.odb $(1)/stamps/views $$(TILE)/views/ciu_tile.lef
+	$$(call layout,flow/ciu_top/abstract.tcl,$(1),abstract)
+	python3 scripts/check_abstract.py --lef $$@ --def $(1)/final/ciu_top.def --west clk rst_n 'rec_*' 'root_*' \
+	  --south hclk 'ahb_*' 'scan_*' --south-end 41.08 --corner-pin clk --blocked M1-M7 --grid M8 --supply M9 \
+	  || { rm -f $$@; exit 1; }
+endef
 
 # views of the top for the chip: the abstract, checked against the routed pins and the floorplan's edges,
 # and a timing model at each corner with the tiles read flat, each with its own parasitics, then timed as
 # the one cell of a chip netlist against the routed block's port slack
+$(eval $(call top_views,$(TOP)))
 top-views: $(TOP)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ciu_top_$(corner).checked)
-
-$(eval $(call stamp,$(TOP)/stamps/views,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/views.tcl flow/ciu_top/abstract.tcl flow/ciu_top/model_timing.tcl scripts/check_abstract.py,))
-$(TOP)/views/ciu_top_%.lib: $(TOP)/final/ciu_top.odb $(TILE)/final/ciu_tile.odb $(TOP)/sdc/ciu_top_func_%.checked $(TOP)/stamps/views
-	$(call layout,flow/ciu_top/views.tcl,$(TOP),views_$*,VIEW_CORNER=$(call lower,$*) TILE_DIR=$(TILE))
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ciu_top_$(corner).lib)
-$(TOP)/views/ciu_top_%.checked: $(TOP)/views/ciu_top_%.lib
-	$(call layout,flow/ciu_top/model_timing.tcl,$(TOP),model_timing_$*,VIEW_CORNER=$(call lower,$*))
-	touch $@
-
-# the south pins stay below the west block, whose east edge is 41.08 um from the die's
-$(TOP)/views/ciu_top.lef: $(TOP)/final/ciu_top.odb $(TOP)/stamps/views $(TILE)/views/ciu_tile.lef
-	$(call layout,flow/ciu_top/abstract.tcl,$(TOP),abstract)
-	python3 scripts/check_abstract.py --lef $@ --def $(TOP)/final/ciu_top.def --west clk rst_n 'rec_*' 'root_*' \
-	  --south hclk 'ahb_*' 'scan_*' --south-end 41.08 --corner-pin clk --blocked M1-M7 --grid M8 --supply M9 \
-	  || { rm -f $@; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)
@@ -268,7 +274,7 @@ TOP_ECO := build/ciu_top_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 
-.PHONY: eco-sources eco-synth eco-route eco-final
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-final eco-views eco-sdc check-released-top own-checks-eco
 
 eco-sources: $(ECO_SRC)/patched
 $(eval $(call stamp,$(ECO)/stamps/sources,$(ECO_PATCHES) $(shell find rtl tb tests/whitebox -type f | sort),))
@@ -280,16 +286,19 @@ $(ECO_SRC)/patched: $(ECO)/stamps/sources
 
 eco-synth: $(TOP_ECO)/synth/ciu_top.v
 $(eval $(call stamp,$(TOP_ECO)/stamps/synth,eco/rtl.patch $(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
-$(TOP_ECO)/synth/ciu_top.v: $(TOP_ECO)/stamps/synth $(ECO_SRC)/patched $(TILE)/views/ciu_tile_SS.lib
+$(TOP_ECO)/synth/ciu_top.v: $(TOP_ECO)/stamps/synth $(TILE)/views/ciu_tile_SS.lib | $(ECO_SRC)/patched
 	$(call synthesize,ciu_top,$(TOP_ECO)/synth,constraints/ciu_top_func.sdc,$(ECO_TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
 
 # the points whose logic the patch changes, from the two synthesized netlists, and the patch itself
-$(TOP_ECO)/changed_points.txt: $(TOP)/synth/ciu_top.v $(ECO_SRC)/patched
+$(TOP_ECO)/changed_points.txt: $(TOP)/synth/ciu_top.v $(TOP_ECO)/synth/ciu_top.v | $(ECO_SRC)/patched
 	$(call changed_points,$(ECO_TOP_RTL),$(TOP)/synth/ciu_top.v,$(TOP_ECO)/changed,$(TILE)/views/ciu_tile_SS.lib,$@)
 $(TOP_ECO)/counter.patch: $(TOP_ECO)/changed_points.txt $(TOP_ECO)/synth/ciu_top.v flow/ciu_top/counter_patch.py scripts/netlist.py
 	python3 flow/ciu_top/counter_patch.py --old $(TOP)/synth/ciu_top.v --new $(TOP_ECO)/synth/ciu_top.v \
 	  --changed $< --platform $(PLATFORM_DIR) --macro-lib $(TILE)/views/ciu_tile_SS.lib --out $@ \
 	  --summary $(TOP_ECO)/reports/counter_patch.txt
+
+# the patch and the patched netlist, which need no layout
+eco-patch: $(TOP_ECO)/patched/ciu_top.v
 
 # the released synthesized netlist with the patch applied, which the ECO'd layout is compared with
 $(TOP_ECO)/patched/ciu_top.v: $(TOP_ECO)/counter.patch $(TOP)/synth/ciu_top.v flow/eco_patch.tcl flow/ciu_top/patch_netlist.tcl
@@ -311,6 +320,18 @@ $(TOP_ECO)/final/ciu_top.gds: $(TOP_ECO)/final/ciu_top.odb $(TILE)/final/ciu_til
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --gds $(CELL_GDS) \
 	  --blocks $(TILE)/final/ciu_tile.gds --out $@ > $(TOP_ECO)/logs/gds.log 2>&1 || { tail $(TOP_ECO)/logs/gds.log; exit 1; }
 
+# the ECO'd top's views and standalone constraints, as the 1.0 top's; its pins must equal release 1.0's
+$(eval $(call top_views,$(TOP_ECO)))
+eco-views: $(TOP_ECO)/views/pins_equal $(foreach corner,$(VIEW_CORNERS),$(TOP_ECO)/views/ciu_top_$(corner).checked)
+eco-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TOP_ECO),ciu_top))
+$(TOP_ECO)/views/pins_equal: $(TOP_ECO)/views/ciu_top.lef $(TOP)/views/ciu_top.lef scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $< $(TOP)/views/ciu_top.lef
+	touch $@
+
+# the ECO starts from the released top: its final DEF must be the one that release 1.0 signed off
+check-released-top: $(TOP)/final/ciu_top.def
+	sha256sum -c eco/released_top.sha256
+
 # the ECO's [frozen] table for sign-off, with the stage's removed gates and added registers as exceptions
 signoff/ciu_top_eco_frozen.toml: $(TOP_ECO)/7_counter_eco.odb flow/ciu_top/frozen_table.py
 	python3 flow/ciu_top/frozen_table.py --change $(TOP_ECO)/reports/7_counter_eco.change --patch $(TOP_ECO)/counter.patch \
@@ -323,7 +344,7 @@ signoff/ciu_top_eco_frozen.toml: $(TOP_ECO)/7_counter_eco.odb flow/ciu_top/froze
 # parasitics are then estimated from its placement.
 include tools/checks.mk
 
-.PHONY: own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox
+.PHONY: own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox check-reset-overlap eco-check-floorplan
 
 # CHECK_TOP and CHECK_SOURCES name the top and the sources that the checks read: the 1.0 top by default,
 # the ECO'd top and the patched copy for release 1.1
@@ -332,17 +353,17 @@ CHECK_TOP ?= $(TOP)
 CHECK_SOURCES ?= .
 TILE_STAGE ?= final
 TOP_STAGE ?= final
-# $(call stage_files,BUILD_DIR,STAGE)
-stage_files = $(if $(filter final,$(2)),$(1)/final/$(notdir $(1)),$(1)/$(2))
-# $(call stage_spef,BUILD_DIR,STAGE)
-stage_spef = $(if $(filter final,$(2)),$(1)/final/$(notdir $(1)).spef,$(CHECKS)/estimate/$(notdir $(1))_$(2).spef)
+# $(call stage_files,BUILD_DIR,STAGE,BLOCK)
+stage_files = $(if $(filter final,$(2)),$(1)/final/$(3),$(1)/$(2))
+# $(call stage_spef,BUILD_DIR,STAGE,BLOCK)
+stage_spef = $(if $(filter final,$(2)),$(1)/final/$(3).spef,$(CHECKS)/estimate/$(3)_$(2).spef)
 stage_parasitics = $(if $(filter final,$(1)),extracted,estimated from placement of $(1))
-TILE_DB := $(call stage_files,$(TILE),$(TILE_STAGE)).odb
-TOP_DB := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE)).odb
-TILE_NETLIST := $(call stage_files,$(TILE),$(TILE_STAGE)).v
-TOP_NETLIST := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE)).v
-TILE_SPEF := $(call stage_spef,$(TILE),$(TILE_STAGE))
-TOP_SPEF := $(call stage_spef,$(CHECK_TOP),$(TOP_STAGE))
+TILE_DB := $(call stage_files,$(TILE),$(TILE_STAGE),ciu_tile).odb
+TOP_DB := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE),ciu_top).odb
+TILE_NETLIST := $(call stage_files,$(TILE),$(TILE_STAGE),ciu_tile).v
+TOP_NETLIST := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE),ciu_top).v
+TILE_SPEF := $(call stage_spef,$(TILE),$(TILE_STAGE),ciu_tile)
+TOP_SPEF := $(call stage_spef,$(CHECK_TOP),$(TOP_STAGE),ciu_top)
 PARASITICS := tile $(call stage_parasitics,$(TILE_STAGE)) and top $(call stage_parasitics,$(TOP_STAGE))
 TILE_SYNTH := $(TILE)/synth/ciu_tile.v
 TOP_SYNTH := $(CHECK_TOP)/synth/ciu_top.v
@@ -350,8 +371,18 @@ TILE_ORDER := u_tile0,u_tile1,u_tile2,u_tile3,u_tile4,u_tile5,u_tile11,u_tile10,
 
 # every check runs, and the target fails if one does
 own-checks:
-	@status=0; for check in check-vt check-scan check-xprop check-whitebox check-flat-timing; do \
+	@status=0; for check in check-vt check-scan check-xprop check-whitebox check-reset-overlap check-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# the same checks on the ECO'd top of release 1.1, with the patched sources and the patched synthesized
+# netlist, and its floorplan held to the same targets
+own-checks-eco: eco-final eco-sources $(TOP_ECO)/patched/ciu_top.v
+	@status=0; $(MAKE) --no-print-directory own-checks CHECK_TOP=$(TOP_ECO) CHECK_SOURCES=$(ECO_SRC) CHECKS=build/own_checks_eco \
+	  TOP_SYNTH=$(TOP_ECO)/patched/ciu_top.v || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; exit $$status
+
+eco-check-floorplan: $(TOP_ECO)/final/ciu_top.odb
+	$(call layout,scripts/check_floorplan.tcl,$(TOP_ECO),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
 
 check-vt: $(TILE_SYNTH) $(TOP_SYNTH) $(TILE_DB) $(TOP_DB)
 	python3 scripts/check_vt.py --limit 25 --macro ciu_tile ciu_tile=$(TILE_SYNTH) ciu_tile=$(TILE_NETLIST) \
@@ -399,6 +430,11 @@ check-whitebox: $(GATING_FILES) $(WHITEBOX_TESTS)/counter_wrap_tb.sv $(GATING_RU
 	  || failed=1; \
 	exit $$failed
 
+# both resets released close together, with counter reads queued from the first fabric cycle: no read
+# may return another counter's value (a probe of the handshake's stale acknowledge)
+check-reset-overlap: $(WHITEBOX_FILES) tests/probes/reset_overlap_tb.sv
+	@$(call run_simulation,reset_overlap_tb,$(WHITEBOX_FILES) tests/probes/reset_overlap_tb.sv,$(CHECKS)/probes/reset_overlap.log,,probe: pass.*)
+
 # one session a corner and mode, each after a session of the top alone that finds the registers its port
 # budgets count from
 check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF) $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
@@ -416,20 +452,26 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
 # tile's own run, then the top, the slice check on the routed tile and the project's own checks
 SIGNOFF_JOBS ?= 4
-signoff: tile top
+signoff: tile top eco-final eco-sources
 	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
 	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top
+	$(MAKE) --no-print-directory check-released-top
+	signoff run signoff/ciu_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_eco
 	$(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-eco
 
 # hand-off views for chip integration
 # The platform has one set of extraction rules, so one SPEF of each level serves every corner.
 HANDOFF := build/handoff
-handoff: tile top top-views tile-sdc top-sdc
+# Release 1.1 hands off the ECO'd top; its abstract must have the pins of release 1.0's.
+HANDOFF := build/handoff
+HANDOFF_TOP := $(TOP_ECO)
+handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP)/final/ciu_top.gds $(TOP)/final/ciu_top.v $(TOP)/final/ciu_top.spef $(HANDOFF)/
+	cp $(HANDOFF_TOP)/final/ciu_top.gds $(HANDOFF_TOP)/final/ciu_top.v $(HANDOFF_TOP)/final/ciu_top.spef $(HANDOFF)/
 	cp $(TILE)/final/ciu_tile.gds $(TILE)/final/ciu_tile.v $(TILE)/final/ciu_tile.spef $(HANDOFF)/
-	cp $(TOP)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ciu_top_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_TOP)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/views/ciu_top_$(corner).lib) $(HANDOFF)/
 	cp $(TILE)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ciu_tile_$(corner).lib) $(HANDOFF)/
-	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(TOP),ciu_top)) $(HANDOFF)/
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(HANDOFF_TOP),ciu_top)) $(HANDOFF)/
 	ls -l $(HANDOFF)

@@ -15,8 +15,13 @@ proc patch_output_net {inst pin} {
   return $net
 }
 
+# names from a netlist keep their brackets escaped in the database, as the reader stores them
+proc db_name {name} {
+  return [string map {[ {\[} ] {\]}} $name]
+}
+
 proc patch_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "patch: no instance $name"
   }
@@ -101,9 +106,9 @@ proc apply_patch {file scan} {
         if {$scan} {
           set master [scan_twin $master]
         }
-        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
         dict set names $name $inst
-        dict set ::patch_siblings $name [patch_inst $sibling]
+        dict set ::patch_siblings [$inst getName] [patch_inst $sibling]
         lappend ::patch_registers $inst
         lappend ::patch_added $inst
       }

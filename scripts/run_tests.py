@@ -8,24 +8,31 @@ import threading
 import time
 from pathlib import Path
 
-# The top's bench and mutants take longest, so they have a lane and nine jobs to themselves. The other
-# lane runs the tile's (six jobs) and then the flows, whose sessions take six threads.
+# The benches and mutants of the two tops take longest, so each has a lane and five jobs. The third lane
+# runs the tile's (five jobs) and then the flows, whose sessions take six threads, and the ECO's patch.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
-         ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "9",
+         ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "5",
           "--out", "build/signoff/ci_top"]),
+    ],
+    [
+        ("ECO sources", ["make", "eco-sources"]),
+        ("ECO top: lock, design, bench, coverage, mutants",
+         ["signoff", "run", "signoff/ciu_top_eco.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "5",
+          "--out", "build/signoff/ci_top_eco"]),
     ],
     [
         ("model unit checks", ["python3", "model/test_model.py"]),
         ("generated cases up to date", ["make", "check-cases"]),
         ("tile: lock, design, bench, coverage, mutants",
-         ["signoff", "run", "signoff/ciu_tile.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
+         ["signoff", "run", "signoff/ciu_tile.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "5",
           "--out", "build/signoff/ci_tile"]),
         ("tile flow through placement, equivalence, floorplan", ["make", "ci"]),
         ("tile early sign-off", ["make", "tile-early"]),
         ("top flow through placement, floorplan", ["make", "top-place", "top-check-floorplan"]),
         ("top early sign-off", ["make", "top-early"]),
+        ("ECO patch: synthesis, changed points, patched netlist", ["make", "eco-patch"]),
     ],
 ]
 

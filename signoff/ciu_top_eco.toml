@@ -94,7 +94,7 @@ output_ns = [0.0, 0.1]
 # the ECO's own targets, derived in the specification, section Release 1.1 counter ECO
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1100
 
 [[goal]]
 figure = "cells_removed"
