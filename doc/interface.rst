@@ -211,8 +211,8 @@ Counters
 
 The six counters live in the compute domain. They are 48 bits wide, count
 modulo 2^48 and are cleared only by ``rst_n``. At the workload's rate of about
-7.6 splits a cycle, SPLITS wraps after about 12.8 hours, and after 8 hours at
-twelve splits in every cycle.
+7.6 splits a cycle, SPLITS wraps after about 12.8 hours, and after about 12.2
+hours at the tiles' sustained maximum of eight splits a cycle.
 
 ======== ==============================================================
 Counter  Counts
@@ -260,8 +260,9 @@ A counter read returns bits 31:0 of the snapshot. The same ``hclk`` edge that
 ends the read with OKAY loads bits 47:32 of the same snapshot into
 ``COUNTER_HIGH``, which holds them until the next counter read that ends OKAY.
 Software that reads a counter and then ``COUNTER_HIGH`` gets one 48-bit value
-taken at one ``clk`` edge, provided that no other counter read ends OKAY in
-between. ``COUNTER_HIGH`` belongs to the fabric domain and is read like ID,
+taken at one ``clk`` edge, provided that no other counter read ends OKAY and no
+fabric reset is asserted in between. Where several masters or an interrupt
+handler read counters, software must make the pair of reads atomic. ``COUNTER_HIGH`` belongs to the fabric domain and is read like ID,
 with no wait state and no request to the compute side.
 
 =============================================  ===========================================
@@ -271,9 +272,11 @@ counter read that ends OKAY                    bits 47:32 of the value that the 
                                                returned
 read of ``COUNTER_HIGH`` in the transfer       the high word of that counter read, since
 that directly follows a counter read           it is loaded with the read's last wait state
-counter read that ends in ERROR, at once or    unchanged
-after waiting (compute reset)
+counter read that ends in ERROR, at once or    unchanged, also when the acknowledge and
+after waiting (compute reset)                  the indication are seen at the same edge
 counter read abandoned by a fabric reset       0
+fabric reset first sampled at the edge that    0. The read has returned its low word, but
+ends a counter read's last cycle               the reset clears the high word.
 fabric reset                                   0, until a counter read ends OKAY
 compute reset                                  unchanged. The counters clear, and the next
                                                OKAY counter read loads their new high word.

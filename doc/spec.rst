@@ -1015,11 +1015,18 @@ until the request falls, as in 1.0, and the read data register and
 acknowledge. The crossing is therefore qualified in the same way as the 32-bit
 one, with 16 more bits.
 
-The counter's increment becomes a 48-bit adder from the registered step. At SS
-it is the longest path of the change: its carry runs from ``step_q`` through
-the 48 bits to bit 47 within one 1.25 ns cycle. It is timed, not pipelined,
-because a carry that lags one cycle would let a read see bit 32 before the
-carry into it.
+The counter's increment is a carry select. The low 32 bits add the registered
+step as in 1.0, the high 16 bits form their increment beside them, and the low
+word's carry out picks the incremented or the held high word. The longest path
+of the change therefore stays a 32-bit carry plus one multiplexer, from
+``step_q`` to bit 47 within one 1.25 ns cycle at SS. A plain 48-bit adder, as
+synthesis built it, missed that cycle by 33 ps in the ECO's first layout. The
+high word is not pipelined, because a carry that lags one cycle would let a
+read see bit 32 before the carry into it.
+
+``COUNTER_HIGH`` loads on the same gated clock as the read data, and holds
+when the compute reset indication is seen at the edge that takes the
+acknowledge, because that read ends in ERROR.
 
 Layout
 ~~~~~~
@@ -1047,23 +1054,29 @@ The ECO stage reads the routed 1.0 top and builds the patch into it:
   routed incrementally, fill is placed again, and the final views, the
   parasitics and the merged GDS are written as for release 1.0.
 
-The static drop and the area change little: the patch adds about 0.8% to the
-top's own cells and about 100 um^2 of cell area in the west block and the
-spine, where the counters and the register block lie.
+The static drop and the area change little. The new high bits toggle once in
+2^32 events, so the workload's power and drop move by a few tenths of a
+percent at most, and the patch adds about 6% to the top's 16,287 own cells
+but only about 115 um^2 (2%) to their 6,215 um^2 of cell area, in the west
+block and the spine, where the counters and the register block lie. The space
+comes from filler and decap cells, which the stage places again.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
 
 The ECO's sign-off starts from the routed 1.0 top and holds the ports, pins,
 pin order, outline and the place of every 1.0 cell, except the gates that the
-patch removes. Its own targets follow from the change:
+patch removes. Its own targets follow from the change. They count logic cells
+and buffers, not filler, decap or tap cells:
 
 ========================  =======  ================================================
 Figure                    Bound    Derivation
 ========================  =======  ================================================
-cells added               1,000    129 registers, about 670 gates of the new
-                                   cones, and up to one slew or hold buffer for
-                                   each new register
+cells added               1,100    129 registers, about 800 gates of the new
+                                   cones (the high word's incrementer and
+                                   multiplexer with the low word's carry out, in
+                                   each counter), and up to one slew or hold
+                                   buffer for each new register
 cells removed             150      the 1.0 gates that drive only the 32 read data
                                    outputs and the three changed registers, with
                                    their buffers
