@@ -450,8 +450,10 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_top_$*.log,BLOCK=ciu_top DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
 
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
-# tile's own run, then the top, the slice check on the routed tile and the project's own checks
-SIGNOFF_JOBS ?= 4
+# tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
+# the routed tile and the project's own checks on both tops; twelve jobs leave three of the machine's
+# fifteen cores to the rest
+SIGNOFF_JOBS ?= 12
 signoff: tile top eco-final eco-sources
 	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
 	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top

@@ -188,3 +188,87 @@ counts (24 + 30), six stack entries (at most five are used), the pin densities
 on the tile's edge and the top's west edge, about 620 spine signals against
 about 1,090 tracks, the split loop at about 0.75 ns of logic at SS, and a
 static drop near 1% at the top on a rough power estimate.
+
+Release 1.1 counter ECO
+-----------------------
+
+The plan of the counter ECO (specification, section Release 1.1 counter ECO)
+was reviewed in the same way, against the requirements, the specification and
+the interface description alone, before the ECO's RTL was final. The rows
+below are its findings and what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - A stale acknowledge after overlapping resets could answer the next
+       counter read. The fabric reset ends first, a SPLITS read in the first
+       fabric cycle raises a request before ``STATUS`` bit 16 is seen, ends in
+       ERROR, and the compute side, just out of reset, acknowledges late. The
+       next TESTS read was claimed to take that acknowledge and return the
+       SPLITS snapshot.
+     - high
+     - None needed. The stale acknowledge does occur, but a waiting read
+       raises its request only while the synchronised acknowledge is low, so
+       the stale one holds the new request back. A probe swept the release
+       of ``rst_n`` from 1 ns before to 12 ns after the fabric reset's, at 14
+       clock phases and with the first read in each of the first three
+       cycles: 2,226 cases on the 1.0 RTL and 4,452 on the 1.1 RTL, with no
+       wrong read. With that condition removed, or with the request kept up
+       after the ERROR, the probe fails.
+     - ``make check-reset-overlap`` on both releases.
+   * - R16
+     - ``COUNTER_HIGH`` could load on a read that ends in ERROR. When the
+       acknowledge and the compute reset indication are seen at the same
+       ``hclk`` edge, the read ends in ERROR but the read data gate opens and
+       the planned register took bits 47:32 of a value never returned.
+     - medium
+     - ``COUNTER_HIGH`` holds when the indication is seen at the capturing
+       edge (specification, section Release 1.1 counter ECO).
+     - White-box counter test: the two seen in the same cycle, forced, must
+       end in ERROR with the word unchanged (it failed on the first RTL).
+   * - R17
+     - A fabric reset first sampled at the edge that ends a counter read's
+       last cycle clears ``COUNTER_HIGH`` after the low word was returned,
+       and a second master's counter read between the two reads pairs the
+       low word with another counter's high word. Neither case was stated.
+     - low
+     - The interface description states both: the high word reads 0 after
+       that reset, and a pair of reads must be atomic where several masters
+       or an interrupt handler read counters.
+     - White-box counter test: a fabric reset at 12 points of a counter read,
+       one at the last edge.
+   * - R18
+     - The plan's growth figures did not follow: about 930 new cells are 5 to
+       6% of the top's own cells, not 0.8%, and about 125 um^2, not 100.
+     - low
+     - Figures corrected to the measured ones (specification, section Release
+       1.1 counter ECO; run record "Release 1.1 counter ECO").
+     - The ECO's sign-off figures and the run record.
+   * - R19
+     - The cell targets did not say what they count. Space for the new cells
+       comes from filler, so counting fill would fail "cells removed" and
+       "cells moved" at once.
+     - medium
+     - The targets count logic cells and buffers, as sign-off's [frozen]
+       figures do, and filler and decap cells are placed again.
+     - The ECO's sign-off goals.
+   * - R20
+     - SPLITS' worst-case wrap time used twelve splits in every cycle, which
+       the tiles cannot sustain (at most eight a cycle).
+     - low
+     - The interface description gives 12.2 hours at eight splits a cycle.
+     - None needed (a figure).
+
+The review found no fault in the carry at 800 MHz (about ten gate levels for a
+48-bit increment), the new registers' place in the clock trees, or the scan
+chains. The ECO's first layout nevertheless missed the carry by 33 ps at SS,
+because synthesis built the 48-bit increment as a long chain, and the carry
+select of the specification replaced it (run record "Release 1.1 counter
+ECO").

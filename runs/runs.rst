@@ -38,6 +38,10 @@ tile, whole sign-off, be814f8            final   +51.9     0         +9.9      0
 top, whole sign-off, be814f8             final   +62.6     0         +1.7      0         0     6,215    signoff_both
 tile, clean make signoff, 2e38b36        final   +51.9     0         +9.9      0         0     6,530    signoff_clean
 top, clean make signoff, 2e38b36         final   +62.6     0         +1.7      0         0     6,215    signoff_clean
+ECO, one 48-bit adder                    route   +12.4     0         +6.5      0         0     6,318    eco_counters
+ECO, 48-bit adder, high word held        route   -32.7     -94.1     +6.5      0         0     6,319    eco_counters
+ECO, carry select                        route   +48.8     0         +5.2      0         0     6,328    eco_counters
+ECO, whole sign-off                      final   +65.9     0         +4.0      0         0     6,328    eco_counters
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
