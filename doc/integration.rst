@@ -6,7 +6,8 @@ The curve intersection unit is delivered as one hard macro, ``ciu_top``, of
 the control top, about 365,000 cells in all, and runs at 800 MHz. Each
 ray-tracing core instantiates one. Its ports and registers are specified in
 the interface document, and its floorplan, clocking and sizes in the
-specification.
+specification. These notes describe release 1.1, whose section at the end says
+what changed from release 1.0.
 
 Views
 -----
@@ -18,17 +19,19 @@ targets and the state of sign-off. Views are never committed.
 =================================  =======  ======================================  ==========================================
 File                               Corner   Made by                                 Checked
 =================================  =======  ======================================  ==========================================
-``ciu_top.gds``                    all      ``make top``, the top's layout with     sign-off's DRC and LVS of the top in its
-                                            the tile's own GDS in each tile         run (run record "Sign-off of both
-                                                                                    levels")
+``ciu_top.gds``                    all      ``make eco-final``, the ECO'd top's     sign-off's DRC and LVS of the ECO'd top
+                                            layout with the tile's own GDS in each  (run record "Clean sign-off and release
+                                            tile                                    1.1")
 ``ciu_tile.gds``                   all      ``make tile``                           sign-off's DRC and LVS of the tile (same)
-``ciu_top.lef``                    all      ``make top-views``, the router's        outline, all 1,015 signal pins against
-                                            abstract of the routed top, M8 and M9   the routed layout, their edges and
+``ciu_top.lef``                    all      ``make eco-views``, the router's        outline, all 1,015 signal pins against
+                                            abstract of the ECO'd top, M8 and M9    the routed layout, their edges and
                                             rewritten to the grid                   layers, M1 to M7 blocked, M8 straps, M9
                                                                                     supply pins (run record "Views of the
-                                                                                    top and standalone constraints")
-``ciu_top_SS.lib``, ``_TT``,       SS, TT,  ``make top-views``, written from the    each port's slack as one cell of a chip
-``_FF``                            FF       routed top with every tile flat, one    netlist against the routed block's (same
+                                                                                    top and standalone constraints"), and
+                                                                                    outline and every pin equal to release
+                                                                                    1.0's abstract
+``ciu_top_SS.lib``, ``_TT``,       SS, TT,  ``make eco-views``, written from the    each port's slack as one cell of a chip
+``_FF``                            FF       ECO'd top with every tile flat, one     netlist against the routed block's (same
                                             session a corner                        run record)
 ``ciu_tile.lef``,                  SS, TT,  ``make tile``, from the routed tile     read by the top's layout and its
 ``ciu_tile_*.lib``                 FF                                               sign-off; no check of their own
@@ -37,7 +40,7 @@ File                               Corner   Made by                             
 ``ciu_top.spef``,                  all      the final step of each level            read by the flat timing check and by
 ``ciu_tile.spef``                                                                   the views above; sign-off extracts its
                                                                                     own
-``<level>_<mode>_<corner>.sdc``    SS, TT,  ``make tile-sdc top-sdc``, from the     each port's slack against the source
+``<level>_<mode>_<corner>.sdc``    SS, TT,  ``make tile-sdc eco-sdc``, from the     each port's slack against the source
                                    FF       source constraints and the routed       constraints' in the routed layout
                                             layout's clock arrival                  (run record "Views of the top and
                                                                                     standalone constraints")
@@ -100,14 +103,14 @@ top and the tiles.
 ==========================================  ===========  ===========
 Compute clock, flat over both levels        SS           FF
 ==========================================  ===========  ===========
-insertion delay, latest register            516.4 ps     357.1 ps
-skew over 120,888 registers                 58.0 ps      50.9 ps
-mean arrival at the top's own registers     486.6 ps     341.5 ps
+insertion delay, latest register            516.4 ps     363.3 ps
+skew over 121,000 registers                 58.0 ps      57.0 ps
+mean arrival at the top's own registers     486.8 ps     341.7 ps
 ==========================================  ===========  ===========
 
-These are the project's flat timing check on the release layout (run record
-"Own checks", section Boundary and shift-mode timing, without derates for the
-first two rows). The port budgets count from the mean arrival at the top's own
+These are the project's flat timing check on the ECO'd layout, without
+derates for the first two rows, and the hand-off constraints' arrival for the
+third (run record "Release 1.1 counter ECO"). The port budgets count from the mean arrival at the top's own
 registers (see Port budgets), so the chip's tree must deliver ``clk`` to the
 traversal unit's registers at the pin's arrival plus that mean. The Liberty
 models give the same arrival in their arcs.
@@ -186,14 +189,14 @@ drop in the package and bumps is outside this budget.
 ==================================  ==============  ==============
 Power and drop, workload at TT      ``ciu_top``     ``ciu_tile``
 ==================================  ==============  ==============
-total power, tiles included         81.8 mW         5.49 mW
+total power, tiles included         81.9 mW         5.49 mW
 leakage                             0.84 mW         0.053 mW
-static drop, share                  1.73%, 2%       0.27%, 1%
+static drop, share                  1.74%, 2%       0.27%, 1%
 ==================================  ==============  ==============
 
-The figures are sign-off's, with the activity of the bench's sustained
-workload run and the bumps above as feed points. The block's leakage is the
-top's own 0.197 mW and twelve tiles'. Leakage at SS, and power at any corner
+The figures are sign-off's for the ECO'd top and the tile, with the activity
+of the bench's sustained workload run and the bumps above as feed points. The block's leakage is the
+top's own 0.198 mW and twelve tiles'. Leakage at SS, and power at any corner
 other than TT, were not measured.
 
 Scan
@@ -211,8 +214,9 @@ Chains    Clock   Contents
 ========  ======  =========================================================
 
 Each tile chain ends in a lockup latch, and no chain mixes the two clocks.
-Chains 0 to 7 hold 14,280 flip-flops each, chains 8 to 10 hold 2,183 and
-chain 11 holds 83 (run record "Own checks"), so one load takes 142.8 us.
+Chains 0 to 7 hold 14,280 flip-flops each, chain 8 holds 2,295, chains 9 and
+10 hold 2,183 and chain 11 holds 100 (run record "Release 1.1 counter ECO"),
+so one load takes 142.8 us.
 
 Throughput
 ----------
@@ -235,17 +239,39 @@ tests ahead in the same tile and with back pressure on ``root_ready``.
 Registers
 ---------
 
-The AHB-Lite register block (ID, ``TILE_ENABLE``, ``STATUS`` and the event
-counters) is given in the interface document, section Registers, with the
-outcome of every access.
+The AHB-Lite register block (ID, ``TILE_ENABLE``, ``STATUS``, the 48-bit
+event counters and ``COUNTER_HIGH``) is given in the interface document,
+section Registers, with the outcome of every access.
 
 Rebuilding the views
 --------------------
 
 Every view is built from a clean checkout with the installed tools that the
-README names. ``make signoff`` builds both levels from the RTL and runs the
-whole sign-off of the tile and then the top, the slice check and the own
-checks. ``make handoff`` then writes the top's abstract and timing models and
-the hand-off constraints, and collects every file of the table above in
+README names. ``make signoff`` builds both levels from the RTL, the 1.0 top
+and then the ECO'd top, and runs the whole sign-off of the tile, the 1.0 top
+and the ECO'd top, the slice check and the own checks on both tops.
+``make handoff`` then writes the ECO'd top's abstract and timing models and the
+hand-off constraints, and collects every file of the table above in
 ``build/handoff``. The flow is deterministic at its pinned thread count, so a
 rebuild gives the same layout.
+
+Release 1.1
+-----------
+
+Release 1.1 widens the six event counters to 48 bits and adds the read-only
+register ``COUNTER_HIGH`` at offset 0x028. It was made as an ECO on the routed
+1.0 top. The tiles, every pin, the outline, the floorplan and every 1.0 cell
+but 83 removed gates keep their place, and no other register, response or
+wait state changes. A chip that integrated release 1.0 needs no change beyond
+the new views.
+
+- The abstract did not change. ``make eco-views`` holds the ECO'd top's
+  abstract to release 1.0's, and its outline and all pins, with their layers
+  and shapes, are equal.
+- The timing models and the hand-off constraints were written again from the
+  ECO'd top. The clock arrival at the top's own registers moved by 0.2 ps, so
+  the port budgets are unchanged.
+- The top's own chains 8 and 11 hold the 129 new flip-flops, and a load still
+  takes 142.8 us.
+- Software reads a counter and then ``COUNTER_HIGH`` for the 48-bit value
+  (interface document, section High word).

@@ -38,3 +38,23 @@ ciu_top,setup_slack_ns,0.062647
 ciu_top,synth_cells,16287
 ciu_top,timed_endpoints,38148
 ciu_top,wire_length_um,692226
+ciu_top_eco,bench_cycles,10941
+ciu_top_eco,bench_records_per_test,2.181
+ciu_top_eco,bench_splits_per_test,20.24
+ciu_top_eco,bench_tests_per_cycle,0.3762
+ciu_top_eco,bench_tests_per_cycle_whole_run,0.3656
+ciu_top_eco,bench_workload_end_ns,12273.1
+ciu_top_eco,bench_workload_start_ns,1639.4
+ciu_top_eco,cell_area_um2,6328.11
+ciu_top_eco,core_area_um2,174590
+ciu_top_eco,die_area_um2,176862
+ciu_top_eco,excepted_endpoints,492
+ciu_top_eco,exceptions,10
+ciu_top_eco,hold_slack_ns,0.003981
+ciu_top_eco,max_delays_ns,1.25
+ciu_top_eco,period_ns,1.25
+ciu_top_eco,power_mw,81.903
+ciu_top_eco,setup_slack_ns,0.06588
+ciu_top_eco,synth_cells,17161
+ciu_top_eco,timed_endpoints,38664
+ciu_top_eco,wire_length_um,700016
