@@ -124,3 +124,19 @@ test failed on both:
 
 Survivors 99 and 104 are the tile's clock gate enables that release 1.0
 listed.
+
+Checks of the ECO seen failing
+------------------------------
+
+Each check that the ECO added was run once on a bad input and failed:
+
+- the comparison of abstracts, on a copy of the ECO'd abstract with the pin
+  ``ahb_haddr[0]`` moved by 36 nm: ``abstract: FAIL pin ahb_haddr[0]
+  differs``, exit 1;
+- the fingerprint of the released top, on a copy of ``eco/released_top.sha256``
+  with one digit changed: ``build/ciu_top/final/ciu_top.def: FAILED``, exit 1;
+- the reading of the changed-points comparison, on copies of its report with
+  another reason and with two points undecided: ``eqcheck ended with
+  NOT-EQUIVALENT (budget-exhausted)`` and ``2 points undecided``, exit 1 each;
+- the reset-overlap probe and the new white-box cases, on broken copies of
+  ``ciu_regs.sv`` (design review, R15 and R16).
