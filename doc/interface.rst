@@ -149,28 +149,28 @@ Offset   Name          Access  Reset value   Reset by
 0x028    COUNTER_HIGH  RO      0x00000000    ahb_hresetn
 =======  ============  ======  ============  ===========
 
-===========  =====  ======  =====  ======================================================
-Register     Bits   Access  Reset  Meaning
-===========  =====  ======  =====  ======================================================
-ID           31:0   RO      fixed  identification, 0x43495501
-TILE_ENABLE  11:0   RW      0xFFF  bit t allows tile t to receive records
-TILE_ENABLE  31:12  RO      0      read as 0, written values are ignored
-STATUS       11:0   RO      0xFFF  bit t is tile t's ``enable`` pin, through a two-stage
-                                   synchroniser
-STATUS       15:12  RO      0      read as 0
-STATUS       16     RO      0      compute reset indication, through a two-stage
-                                   synchroniser
-STATUS       31:17  RO      0      read as 0
-TESTS        31:0   RO      0      test records taken, bits 31:0 of the count
-RECORDS      31:0   RO      0      root records taken, bits 31:0 of the count
-ROOTS        31:0   RO      0      root records of kind root taken, bits 31:0
-CLUSTERS     31:0   RO      0      root records of kind cluster taken, bits 31:0
-INVALIDS     31:0   RO      0      root records of kind invalid taken, bits 31:0
-SPLITS       31:0   RO      0      splits issued by all tiles, bits 31:0
-COUNTER_HIGH 15:0   RO      0      bits 47:32 of the count returned by the last counter
-                                   read that ended OKAY
-COUNTER_HIGH 31:16  RO      0      read as 0
-===========  =====  ======  =====  ======================================================
+============  =====  ======  =====  ======================================================
+Register      Bits   Access  Reset  Meaning
+============  =====  ======  =====  ======================================================
+ID            31:0   RO      fixed  identification, 0x43495501
+TILE_ENABLE   11:0   RW      0xFFF  bit t allows tile t to receive records
+TILE_ENABLE   31:12  RO      0      read as 0, written values are ignored
+STATUS        11:0   RO      0xFFF  bit t is tile t's ``enable`` pin, through a two-stage
+                                    synchroniser
+STATUS        15:12  RO      0      read as 0
+STATUS        16     RO      0      compute reset indication, through a two-stage
+                                    synchroniser
+STATUS        31:17  RO      0      read as 0
+TESTS         31:0   RO      0      test records taken, bits 31:0 of the count
+RECORDS       31:0   RO      0      root records taken, bits 31:0 of the count
+ROOTS         31:0   RO      0      root records of kind root taken, bits 31:0
+CLUSTERS      31:0   RO      0      root records of kind cluster taken, bits 31:0
+INVALIDS      31:0   RO      0      root records of kind invalid taken, bits 31:0
+SPLITS        31:0   RO      0      splits issued by all tiles, bits 31:0
+COUNTER_HIGH  15:0   RO      0      bits 47:32 of the count returned by the last counter
+                                    read that ended OKAY
+COUNTER_HIGH  31:16  RO      0      read as 0
+============  =====  ======  =====  ======================================================
 
 The compute reset indication is a ``clk`` register that is 1 from the first
 ``clk`` edge at which ``rst_n`` is sampled low to the first edge at which it is
@@ -191,7 +191,7 @@ its data phase, and a read in the next transfer returns the written value.
 ========================================================  ===========  ========
 Transfer                                                  Wait states  Response
 ========================================================  ===========  ========
-read of ID, TILE_ENABLE, STATUS or COUNTER_HIGH          0            OKAY
+read of ID, TILE_ENABLE, STATUS or COUNTER_HIGH           0            OKAY
 write of TILE_ENABLE                                      0            OKAY
 counter read, compute domain out of reset                 1 to 16      OKAY
 counter read while ``STATUS`` bit 16 is 1                 0            ERROR

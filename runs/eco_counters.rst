@@ -38,6 +38,9 @@ Figure                      Release 1.0     Release 1.1 (ECO)
 ==========================  ==============  ==============================
 setup slack, SS             +62.6 ps        +65.9 ps
 hold slack, FF              +1.7 ps         +4.0 ps
+static drop, top's share    1.73%           1.74%
+power at TT, with tiles     81.8 mW         81.9 mW
+mutants, all and control    97% and 90%     93% and 90%
 top's own cell area         6,214.9 um^2    6,328.1 um^2 (layout flow)
 cells added                                 989 (goal at most 1,100)
 cells removed                               83 (at most 150)
