@@ -375,11 +375,12 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # the same checks on the ECO'd top of release 1.1, with the patched sources and the patched synthesized
-# netlist, and its floorplan held to the same targets
+# netlist, its floorplan held to the same targets and its abstract to release 1.0's
 own-checks-eco: eco-final eco-sources $(TOP_ECO)/patched/ciu_top.v
 	@status=0; $(MAKE) --no-print-directory own-checks CHECK_TOP=$(TOP_ECO) CHECK_SOURCES=$(ECO_SRC) CHECKS=build/own_checks_eco \
 	  TOP_SYNTH=$(TOP_ECO)/patched/ciu_top.v || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; exit $$status
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory $(TOP_ECO)/views/pins_equal || status=1; exit $$status
 
 eco-check-floorplan: $(TOP_ECO)/final/ciu_top.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP_ECO),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)

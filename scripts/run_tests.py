@@ -8,25 +8,25 @@ import threading
 import time
 from pathlib import Path
 
-# The benches and mutants of the two tops take longest, so each has a lane and five jobs. The third lane
-# runs the tile's (five jobs) and then the flows, whose sessions take six threads, and the ECO's patch.
+# The benches and mutants of the two tops take longest, so each has a lane and six jobs. The third lane
+# runs the tile's (three jobs) and then the flows, whose sessions take six threads, and the ECO's patch.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
-         ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "5",
+         ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
           "--out", "build/signoff/ci_top"]),
     ],
     [
         ("ECO sources", ["make", "eco-sources"]),
         ("ECO top: lock, design, bench, coverage, mutants",
-         ["signoff", "run", "signoff/ciu_top_eco.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "5",
+         ["signoff", "run", "signoff/ciu_top_eco.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
           "--out", "build/signoff/ci_top_eco"]),
     ],
     [
         ("model unit checks", ["python3", "model/test_model.py"]),
         ("generated cases up to date", ["make", "check-cases"]),
         ("tile: lock, design, bench, coverage, mutants",
-         ["signoff", "run", "signoff/ciu_tile.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "5",
+         ["signoff", "run", "signoff/ciu_tile.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "3",
           "--out", "build/signoff/ci_tile"]),
         ("tile flow through placement, equivalence, floorplan", ["make", "ci"]),
         ("tile early sign-off", ["make", "tile-early"]),
