@@ -455,7 +455,7 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 # the routed tile and the project's own checks on both tops; twelve jobs leave three of the machine's
 # fifteen cores to the rest
 SIGNOFF_JOBS ?= 12
-signoff: tile top eco-final eco-sources
+signoff: tile top eco-final eco-patch eco-sources
 	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
 	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top
 	$(MAKE) --no-print-directory check-released-top

@@ -63,10 +63,13 @@ Sign-off's lines for the ECO'd top (``signoff run signoff/ciu_top_eco.toml
     PASS  mutants      2 of 2 items passed
     figures: cells_added=989 cells_removed=83 cells_resized=0 cells_moved=0 nets_rerouted=1495
 
-The stage ran in about half a minute of wall time on six threads, the final
-views and the merged GDS in about another half minute, against about three
-minutes for the top's flow from synthesis (run record "Clean sign-off and
-release 1.1" gives the times of the clean run).
+In the clean run of release 1.1 (run record "Clean sign-off and release
+1.1"), on six threads, the ECO took 74 s from the synthesis of the patched RTL
+to the merged GDS: 3 s of synthesis, 34 s of the changed-points comparison,
+9 s to write the patch, 10 s for the stage itself, 5 s for the final views and
+13 s for the GDS. A full rebuild of the top from its synthesis to its GDS took
+163 s in the same run, and the ECO leaves every cell that the rebuild would
+have placed where release 1.0 signed it off.
 
 What failed on the way
 ----------------------
