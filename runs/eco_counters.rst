@@ -64,12 +64,12 @@ Sign-off's lines for the ECO'd top (``signoff run signoff/ciu_top_eco.toml
     figures: cells_added=989 cells_removed=83 cells_resized=0 cells_moved=0 nets_rerouted=1495
 
 In the clean run of release 1.1 (run record "Clean sign-off and release
-1.1"), on six threads, the ECO took 74 s from the synthesis of the patched RTL
-to the merged GDS: 3 s of synthesis, 34 s of the changed-points comparison,
-9 s to write the patch, 10 s for the stage itself, 5 s for the final views and
+1.1"), on six threads, the ECO took 72 s from the synthesis of the patched RTL
+to the merged GDS: 4 s of synthesis, 35 s of the changed-points comparison,
+8 s to write the patch, 8 s for the stage itself, 4 s for the final views and
 13 s for the GDS. A full rebuild of the top from its synthesis to its GDS took
-163 s in the same run, and the ECO leaves every cell that the rebuild would
-have placed where release 1.0 signed it off.
+156 s in the same run, and the ECO leaves every cell that such a rebuild would
+place where release 1.0 signed it off.
 
 What failed on the way
 ----------------------

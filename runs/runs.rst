@@ -42,6 +42,9 @@ ECO, one 48-bit adder                    route   +12.4     0         +6.5      0
 ECO, 48-bit adder, high word held        route   -32.7     -94.1     +6.5      0         0     6,319    eco_counters
 ECO, carry select                        route   +48.8     0         +5.2      0         0     6,328    eco_counters
 ECO, whole sign-off                      final   +65.9     0         +4.0      0         0     6,328    eco_counters
+tile, clean make signoff, 12f6b41        final   +51.9     0         +9.9      0         0     6,530    signoff_clean_1_1
+top 1.0, clean make signoff, 12f6b41     final   +62.6     0         +1.7      0         0     6,215    signoff_clean_1_1
+ECO, clean make signoff, 12f6b41         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_1
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
