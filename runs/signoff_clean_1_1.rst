@@ -19,6 +19,16 @@ to its GDS and patched netlist 74 s. Sign-off took 12.5 minutes for the tile,
 25.7 for the 1.0 top and 25.0 for the ECO'd top, and the own checks of both
 tops the remaining 8 minutes. For its last 42 minutes the landing checks of a
 second clone ran beside it at the lowest priority, which slowed both.
+``make handoff`` then took 3.1 minutes and built every view from the ECO'd top,
+its abstract checked and its three timing models held to the routed block.
+The release runs took 22.6 minutes for the tile and 34.9 minutes for the
+ECO'd top, side by side, and both ended with SIGNOFF PASS and ``release`` set in
+their reports:
+
+::
+
+    SIGNOFF PASS ciu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ciu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 
 ::
@@ -74,3 +84,9 @@ The 1.0 top rebuilt from an empty folder has the final DEF of release 1.0
 (``sha256sum -c eco/released_top.sha256`` printed ``OK``), and the ECO'd top's
 sign-off held it to that start with its [frozen] table. ``signoff/pending``
 was empty. After this run only the README and the run records changed.
+
+The landing checks, ``.ci/run`` with an empty HOME on a clean clone of commit
+c3e319a with the machine otherwise idle, passed 11 of 11 in 872 s (14.5
+minutes): the two tops' benches and mutants took 824 s and 868 s in their own
+lanes. The run beside ``make signoff`` above, on commit 12f6b41, had also
+passed 11 of 11, in 40 minutes.
