@@ -1089,3 +1089,112 @@ nets rerouted             1,600    the nets of the new cells (about 850), the 1.
 
 The limits of release 1.0, the outline and the throughput included, hold
 unchanged.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is the block of release 1.1 closed at a compute clock of
+1.111 ns at SS. Function, RTL, outlines, tile rows, spine, clock entry and the
+top's pins are those of release 1.1, so that a chip can take either grade with
+one abstract. The fabric clock, the shift mode and the clock uncertainty
+(38 ps setup, 8 ps hold) do not change, and the 800 MHz grade stays as
+released. The grade's levels are ``ciu_tile_900`` and ``ciu_top_900``. Their
+modules keep the names ``ciu_tile`` and ``ciu_top``.
+
+The constraints and the flow take the grade from the variable ``GRADE``, which
+is 800 unless it is set to 900. The grade builds in folders of its own and
+changes no setting of the 800 MHz builds.
+
+Budgets
+~~~~~~~
+
+The tile's port budgets fall from 700 ps to 650 ps. The 800 MHz tile, timed at
+1.111 ns, needs at most 268 ps inside from an input pin (``beat_valid`` to the
+pin register's clock gate) and 191 ps to an output pin, so both fit the 423 ps
+that a 650 ps budget leaves. The top keeps 461 ps for the spine, and the
+spine's worst path into a tile, measured flat on the 1.1 layout, had 196 ps to
+spare at 1.25 ns, or 57 ps at 1.111 ns.
+
+=====================================  ============  =========================
+Path                                   Top's share   Tile's share
+=====================================  ============  =========================
+top register to tile input register    461 ps        1,111 - 650 - 38 = 423 ps
+tile output register to top register   461 ps        423 ps
+=====================================  ============  =========================
+
+The traversal-unit interface keeps its share of the cycle, rounded up. The
+compute reset and the scan inputs come with it, as at 800 MHz.
+
+==================================  =====  ===========  =========================
+Ports                               Clock  External     Inside
+==================================  =====  ===========  =========================
+``rec_*``, ``root_ready``,          clk    500 ps       1,111 - 500 - 38 = 573 ps
+``rst_n``, ``scan_in`` inputs
+``root_*``, ``rec_ready`` outputs   clk    450 ps       1,111 - 450 - 38 = 623 ps
+AHB-Lite inputs and outputs         hclk   unchanged    unchanged
+==================================  =====  ===========  =========================
+
+Each crossing between ``clk`` and ``hclk`` is bounded to one compute period,
+1,111 ps. The port budgets count from the mean clock arrival at the registers,
+so they assume no insertion delay. They assume that the registers on port paths
+lie within sign-off's port skew of the mean, as at 800 MHz. The insertion
+delay of a tile register, from the top's ``clk`` pin, stays within 595 ps at SS
+and the skew over every register within 100 ps, and the flat timing check holds
+both.
+
+The static drop is shared as 0.75% in the tile and 2.25% at the top. The
+800 MHz grade measured 0.27% and 1.74%, which grow with the clock to about
+0.30% and 1.96% (estimates).
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed 800 MHz tile of release 1.1, timed at 1.111 ns with its extracted
+parasitics at SS, misses setup by 97.2 ps at 149 endpoints (TNS -8,619 ps).
+The split loop is not the worst of them.
+
+=============================================  =========  ==========
+Endpoints (register group)                     Failing    Worst
+=============================================  =========  ==========
+alignment gaps (``u_align.gap``)               80         -97.2 ps
+split sums (``u_split.sum_coef``)              16         -91.1 ps
+alignment shifts and lane sums                 16         -81.3 ps
+MAC accumulators and their carries             9          -72.7 ps
+split operands (``op_triple``,                 21         -61.1 ps
+``op_half_pair``)
+other                                          7          -14.8 ps
+=============================================  =========  ==========
+
+The worst path runs from the record buffer's ``head_high`` to the alignment
+gaps: 90 ps from a clock pin behind a 45-register leaf, a 30-gate compare of
+AO and OA cells (mostly SLVT already), then six LVT full adders (``FAx1``)
+in a ripple, about 220 ps, and the capture clock arrives 36 ps before the
+launch clock. The split sums come from the stack's ``level`` registers through
+the loop's adders, and the MAC accumulators through their 26-bit adds. The
+1.1 netlist was synthesized for 1.25 ns, so synthesis at 1.111 ns is the first
+remedy: it met 1.111 ns in its own estimate with 3% more cells (30,874
+against 30,043).
+
+The routed 1.1 top, timed at 1.111 ns with the grade's port budgets, misses
+setup by 25.4 ps at 8 endpoints: the carry into the high words of two 48-bit
+counters (``u_split_count``, ``u_return``), 23 to 25 ps short, and the compute
+reset into the root return's ``remaining`` count, 16 ps short.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps for the grade's period with LVT cells first, then RVT and
+SLVT, and its flip-flops are LVT. Repair may take any of the three. LVT has no
+cap. SLVT is capped at 25% of the cells at each level, and the project's Vt
+check reads the synthesized and routed netlists of both levels against it.
+The 800 MHz grade used 4.6% SLVT in the tile and 13.1% at the top, so the cap
+leaves room. Where repair pushes a level's SLVT share over 20%, the flow's
+first remedy is sizing and useful skew on the failing group, not more SLVT.
+
+Power
+~~~~~
+
+With the workload at TT, the 900 MHz grade must stay at or below 98 mW:
+release 1.1's 81.9 mW scaled by the clock (92.1 mW) and about 6% for faster
+cells. Energy per test is reported for both grades, from each sign-off's
+workload energy and the workload's test count.
