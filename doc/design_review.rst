@@ -265,6 +265,94 @@ below are its findings and what became of them.
      - low
      - The interface description gives 12.2 hours at eight splits a cycle.
      - None needed (a figure).
+   * - R21
+     - 900 MHz grade. The tile's floorplan stops when the synthesized cells
+       with 15% growth fill more than 61% of the fixed core. The 1.1 tile
+       filled 59.7%, and synthesis at 1.111 ns adds 2.8% of cells, so the
+       grade could stop at the floorplan with the RTL and outline both fixed.
+     - high
+     - The grade's floorplan accepts up to 65% after growth, since its
+       utilization is what its closure gives. The floorplan check reports
+       the grade's figure instead of holding it to 60%.
+     - The grade's floorplan stage (60.4% after growth) and the floorplan
+       check of the grade's tile.
+   * - R22
+     - The grade's tile port table gave the top 461 ps (1,111 - 650), so its
+       rows summed to 922 ps, not 1,111. By the 800 MHz rule the top's share
+       is the tile's external delay, 650 ps. The spine's spare time at
+       1.111 ns was also 0.3 ps off.
+     - medium
+     - Corrected in the specification (section 900 MHz grade), which also
+       states that flat slack, not the budget, judges the interface.
+     - Flat timing check of the grade, every path across a tile's edge.
+   * - R23
+     - A synthesis estimate that meets 1.111 ns leaves out the 5% derates
+       and the clock skew of the routed tile, which were about 90 ps on the
+       worst 1.1 path (estimate), so it does not show closure.
+     - medium
+     - None in synthesis. The grade is judged at each stage of its own flow
+       and by sign-off's extracted slack.
+     - Grade's tile flow stage table and sign-off (run record "900 MHz
+       grade").
+   * - R24
+     - The plan did not say how the grade's top is built. Run as the 1.1
+       ECO, which locks every 1.0 cell and repairs only slew and hold, the
+       counter carries (23 to 25 ps short) and the compute reset into
+       ``remaining`` (16 ps short) could not be repaired.
+     - medium
+     - The grade's top is a full flow from the synthesis of the 1.1 RTL at
+       1.111 ns, with setup and hold repair at every stage, in a build
+       folder of its own. The ECO is not used for the grade.
+     - Grade's top sign-off (setup at SS on every endpoint) and its
+       equivalence check against the 1.1 RTL.
+   * - R25
+     - Useful skew on the alignment gaps, the worst 1.1 group at 1.111 ns,
+       would move the miss to the shifts and lane sums that they feed
+       (already 81 ps short), cut hold on paths into the group, and is
+       bounded on port registers.
+     - medium
+     - No useful skew was needed: synthesis at the grade's period closed
+       every group (specification, section 900 MHz grade).
+     - Grade's tile sign-off.
+   * - R26
+     - The drop estimate scaled only by the clock (1.96% at the top). Current
+       follows power, so at the 98 mW goal the top's drop is about 2.08%,
+       0.17 points under its 2.25% share.
+     - low
+     - Estimates corrected in the specification.
+     - Grade's sign-off drop at both levels.
+   * - R27
+     - The power goal of 98 mW equals its own estimate (97.7 mW), so the
+       goal has no margin on paper.
+     - low
+     - None on paper. The goal is the specification's, and sign-off measures
+       the workload's power at TT.
+     - Grade's top sign-off power and the run record's energy per test.
+   * - R28
+     - The clock insertion estimate used the first floorplan's 110 x 73 um
+       tiles. With the built tiles the path is about 898 um, not 766, and the
+       margin to 595 ps falls to 36 to 126 ps (estimates).
+     - low
+     - None on paper. The flat timing check measures insertion and skew over
+       every register at SS, TT and FF for both grades.
+     - Flat timing check of the grade.
+   * - R29
+     - The grade's budgets for the compute reset and scan ports were given
+       only as "as at 800 MHz", and ``scan_out`` had none in the
+       specification.
+     - low
+     - The specification states them: reset and scan inputs take the
+       interface's input budget, scan outputs keep 300 ps at a tile and
+       100 ps at the top.
+     - Grade's sign-off port budgets in both modes.
+   * - R30
+     - A hold buffer put on the beat bus's stem ahead of its fan-out would add
+       its SS delay to the far tile's setup, which has about 57 ps at
+       1.111 ns.
+     - low
+     - Hold repair at the top runs on the routed tree with setup checked at
+       SS, and the flat check reads every path across a tile's edge.
+     - Flat timing check of the grade (setup at SS, hold at FF).
 
 The review found no fault in the carry at 800 MHz (about ten gate levels for a
 48-bit increment), the new registers' place in the clock trees, or the scan
@@ -272,3 +360,9 @@ chains. The ECO's first layout nevertheless missed the carry by 33 ps at SS,
 because synthesis built the 48-bit increment as a long chain, and the carry
 select of the specification replaced it (run record "Release 1.1 counter
 ECO").
+
+The 900 MHz grade's plan was reviewed in the same way, from the requirements,
+the specification and the grade's plan alone (R21 to R30). The review found no
+fault in the inside budgets of 423, 573 and 623 ps, the rounding of the
+interface budgets, the crossing bound of one compute period, the hold of the
+scan hops through the lockup latches or the room under the SLVT cap.

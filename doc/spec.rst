@@ -1111,19 +1111,25 @@ Budgets
 The tile's port budgets fall from 700 ps to 650 ps. The 800 MHz tile, timed at
 1.111 ns, needs at most 268 ps inside from an input pin (``beat_valid`` to the
 pin register's clock gate) and 191 ps to an output pin, so both fit the 423 ps
-that a 650 ps budget leaves. The top keeps 461 ps for the spine, and the
-spine's worst path into a tile, measured flat on the 1.1 layout, had 196 ps to
-spare at 1.25 ns, or 57 ps at 1.111 ns.
+that a 650 ps budget leaves.
 
 =====================================  ============  =========================
 Path                                   Top's share   Tile's share
 =====================================  ============  =========================
-top register to tile input register    461 ps        1,111 - 650 - 38 = 423 ps
-tile output register to top register   461 ps        423 ps
+top register to tile input register    650 ps        1,111 - 650 - 38 = 423 ps
+tile output register to top register   650 ps        423 ps
 =====================================  ============  =========================
 
+As at 800 MHz, the budgets bind only the tile's own sign-off, and the interface
+is judged by flat slack on every path across a tile's edge. The spine's worst
+path into a tile had 195.7 ps to spare on the 1.1 layout at 1.25 ns, which
+leaves 56.7 ps at 1.111 ns if its delays stay.
+
 The traversal-unit interface keeps its share of the cycle, rounded up. The
-compute reset and the scan inputs come with it, as at 800 MHz.
+compute reset and the scan inputs take its input budget, as at 800 MHz, where
+they had 560 ps. The chains end on lockup latches that open at the falling edge,
+so the scan outputs keep their budgets of both grades: 300 ps at a tile's
+``scan_out`` and 100 ps at the top's, in every mode.
 
 ==================================  =====  ===========  =========================
 Ports                               Clock  External     Inside
@@ -1143,8 +1149,9 @@ and the skew over every register within 100 ps, and the flat timing check holds
 both.
 
 The static drop is shared as 0.75% in the tile and 2.25% at the top. The
-800 MHz grade measured 0.27% and 1.74%, which grow with the clock to about
-0.30% and 1.96% (estimates).
+800 MHz grade measured 0.27% and 1.74%. Current follows power at a fixed
+supply, so at the power goal below (98 / 81.9 of release 1.1's) they become
+about 0.32% and 2.08% (estimates), which leaves the top 0.17 points.
 
 What limits the grade
 ~~~~~~~~~~~~~~~~~~~~~
