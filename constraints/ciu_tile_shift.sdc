@@ -1,3 +1,6 @@
+# speed grade, 800 MHz unless the flow or sign-off sets GRADE to 900
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+
 # compute clock, scan shift at 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
@@ -25,13 +28,15 @@ if {![info exists ::timing_view]} {
 set_load 3 [all_outputs]
 
 # port budgets, from the mean clock arrival at the registers
+# the 900 MHz grade leaves the tile 423 ps inside
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set budget [dict get {800 700 900 650} $grade]
 foreach inputs [list $beat_inputs $root_inputs $control_inputs $scan_inputs] {
-  set_input_delay {*}$outside -max 700 $inputs
+  set_input_delay {*}$outside -max $budget $inputs
   set_input_delay {*}$outside -min 0 $inputs
 }
-set_output_delay {*}$outside -max 700 $root_outputs
+set_output_delay {*}$outside -max $budget $root_outputs
 set_output_delay {*}$outside -min 0 $root_outputs
 # the chains end on lockup latches that open at the falling edge, so scan_out keeps half a period less outside
 set_output_delay {*}$outside -max 300 $scan_outputs

@@ -1,3 +1,6 @@
+# speed grade, 800 MHz unless the flow or sign-off sets GRADE to 900
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+
 # compute clock, scan shift at 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
@@ -11,8 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # crossings
 # clk and hclk are asynchronous and meet only at synchronisers and the counter handshake, whose data
 # is held until the acknowledge returns: each crossing is bounded to one compute period, without hold
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set crossing [dict get {800 1250 900 1111} $grade]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -42,9 +46,12 @@ source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-set_input_delay {*}$compute -max 560 $record_inputs
+# the traversal unit keeps its share of the cycle in the 900 MHz grade
+set record_input_budget [dict get {800 560 900 500} $grade]
+set record_output_budget [dict get {800 500 900 450} $grade]
+set_input_delay {*}$compute -max $record_input_budget $record_inputs
 set_input_delay {*}$compute -min 0 $record_inputs
-set_output_delay {*}$compute -max 500 $record_outputs
+set_output_delay {*}$compute -max $record_output_budget $record_outputs
 set_output_delay {*}$compute -min 0 $record_outputs
 
 set_input_delay {*}$fabric -max 1100 $ahb_inputs
@@ -55,7 +62,7 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # the tester settles scan_en long before it pulses the clocks, so it takes no outside delay
 set_input_delay {*}$compute -max 0 $scan_enable
 set_input_delay {*}$compute -min 0 $scan_enable
-set_input_delay {*}$compute -max 560 $scan_inputs
+set_input_delay {*}$compute -max $record_input_budget $scan_inputs
 set_input_delay {*}$compute -min 0 $scan_inputs
 # the chains end on lockup latches that open at the falling edge, and only the tester reads scan_out,
 # so the scan outputs keep all but 100 ps of the period

@@ -50,13 +50,18 @@ set aspect [expr {$die_width / $die_height}]
 expect {abs($aspect - [dict get $target aspect]) <= [dict get $target aspect_tolerance]} {aspect [format %.3f $aspect], target [dict get $target aspect]}
 
 # utilization: the core is sized for the target after the growth of clock tree and repair
+# A faster grade keeps the outline and takes the utilization that its closure gives, which is reported only.
 if {[dict exists $target utilization]} {
-  expect {$utilization == [dict get $target utilization]} {utilization setting $utilization, target [dict get $target utilization]}
   set placed [expr {[cell_area] / ([um [$core dx]] * [um [$core dy]])}]
-  set low [expr {[dict get $target utilization] / $growth - 0.03}]
-  set high [expr {[dict get $target utilization] + 0.01}]
-  expect {$placed >= $low && $placed <= $high} {placed utilization [format %.3f $placed] outside [format %.3f $low] to [format %.3f $high]}
-  puts [format "utilization %.1f%% placed, sized for %.0f%% after %.0f%% growth" [expr {100 * $placed}] [expr {100 * $utilization}] [expr {100 * ($growth - 1)}]]
+  if {$grade == 800} {
+    expect {$utilization == [dict get $target utilization]} {utilization setting $utilization, target [dict get $target utilization]}
+    set low [expr {[dict get $target utilization] / $growth - 0.03}]
+    set high [expr {[dict get $target utilization] + 0.01}]
+    expect {$placed >= $low && $placed <= $high} {placed utilization [format %.3f $placed] outside [format %.3f $low] to [format %.3f $high]}
+    puts [format "utilization %.1f%% placed, sized for %.0f%% after %.0f%% growth" [expr {100 * $placed}] [expr {100 * $utilization}] [expr {100 * ($growth - 1)}]]
+  } else {
+    puts [format "utilization %.1f%% placed in the %d MHz grade, not held" [expr {100 * $placed}] $grade]
+  }
 }
 
 # pin sides

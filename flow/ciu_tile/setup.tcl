@@ -1,6 +1,10 @@
 set block ciu_tile
 set sdc constraints/ciu_tile_func.sdc
 
+# speed grade
+# the constraints read GRADE too, and a grade's own settings by stage follow the defaults below
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+
 # floorplan
 # the outline is fixed since the RTL froze: 2,370 sites by 316 rows, 130.14 x 87.48 um with the margin
 set utilization 0.60
@@ -35,3 +39,8 @@ read_libraries $corners
 # cells
 # the weakest cells and the scan cells stay out of repair; clock gates may be sized
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
+
+# the grade's own settings
+if {$grade != 800} {
+  source flow/ciu_tile/grade_$grade.tcl
+}

@@ -51,6 +51,11 @@ set out [open $build_dir/reports/6_clock_eco.tree w]
 puts $out [join $tree_lines \n]
 close $out
 
+# hold on extracted wires, where the grade asks for it
+if {$eco_hold_margin ne ""} {
+  repair_hold -hold_margin $eco_hold_margin
+}
+
 # placement and routes of the changed cells
 foreach inst [$block_db getInsts] {
   if {[regexp {^clock_(tap|registers|gates)} [$inst getName]]} {

@@ -24,8 +24,8 @@ report_stage 4_groute_unrepaired
 # margins (ps) leave room for the coupling and pin access that only detailed routing brings
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 20
-repair_hold -hold_margin 10
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_hold -hold_margin $groute_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/4_groute_incremental.congestion
 

@@ -1,6 +1,10 @@
 set block ciu_top
 set sdc constraints/ciu_top_func.sdc
 
+# speed grade
+# the constraints read GRADE too, and a grade's own settings by stage follow the defaults below
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 800}]
+
 # floorplan
 # the outline is fixed since the RTL froze, and the tile rows must fit it
 set die_width 844.128
@@ -14,11 +18,18 @@ set margin 1.08
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# repair margins at global route (ps)
+set groute_setup_margin 20
+set groute_hold_margin 10
+
+# hold margin of the clock ECO's repair on extracted wires (ps), none if empty
+set eco_hold_margin ""
+
 if {![info exists corners]} {
   set corners {ss ff}
 }
 read_libraries $corners
-set tile_views build/ciu_tile/views
+set tile_views [dict get {800 build/ciu_tile 900 build/ciu_tile_900} $grade]/views
 read_lef $tile_views/ciu_tile.lef
 foreach corner $corners {
   read_liberty -corner $corner $tile_views/ciu_tile_[string toupper $corner].lib
@@ -43,4 +54,9 @@ proc keep_trunk_layers {} {
       set_net_routing -layers M6-M7 [get_nets [$net getName]]
     }
   }
+}
+
+# the grade's own settings
+if {$grade != 800} {
+  source flow/ciu_top/grade_$grade.tcl
 }
