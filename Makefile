@@ -6,11 +6,15 @@ include tools/tools.mk
 
 TILE := build/ciu_tile
 TOP := build/ciu_top
+BUMPS := signoff/ciu_top_bumps.toml
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call design_files,designs/ciu_tile.json)
 # the top takes the tile as a hardened block, by its views
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
+# a speed grade's own settings, none for the 800 MHz grade
+TILE_GRADE := $(wildcard flow/ciu_tile/grade_$(GRADE).tcl)
+TOP_GRADE := $(wildcard flow/ciu_top/grade_$(GRADE).tcl)
 
 .PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture top-views tile-sdc top-sdc ci clean-tile clean-top FORCE
 
@@ -42,23 +46,23 @@ $(eval $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) constraints/ciu_tile_func.s
 $(TILE)/synth/ciu_tile.v: $(TILE)/stamps/synth
 	$(call synthesize,ciu_tile,$(TILE)/synth,constraints/ciu_tile_func.sdc,$(TILE_RTL))
 
-$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/floorplan.tcl,))
+$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/floorplan.tcl,))
 $(TILE)/1_floorplan.odb: $(TILE)/synth/ciu_tile.v $(TILE)/stamps/floorplan
 	$(call layout,flow/ciu_tile/floorplan.tcl,$(TILE),floorplan)
 
-$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/place.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/place.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/2_place.odb: $(TILE)/1_floorplan.odb $(TILE)/stamps/place
 	$(call layout,flow/ciu_tile/place.tcl,$(TILE),place)
 
-$(eval $(call stamp,$(TILE)/stamps/clock,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/clock.tcl constraints/ciu_tile_func.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/clock,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/clock.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/3_clock.odb: $(TILE)/2_place.odb $(TILE)/stamps/clock
 	$(call layout,flow/ciu_tile/clock.tcl,$(TILE),clock)
 
-$(eval $(call stamp,$(TILE)/stamps/groute,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/groute.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/groute,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/groute.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/4_groute.odb: $(TILE)/3_clock.odb $(TILE)/stamps/groute
 	$(call layout,flow/ciu_tile/groute.tcl,$(TILE),groute)
 
-$(eval $(call stamp,$(TILE)/stamps/route,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/route.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/route,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/route.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/5_route.odb: $(TILE)/4_groute.odb $(TILE)/stamps/route
 	$(call layout,flow/ciu_tile/route.tcl,$(TILE),route)
 
@@ -67,13 +71,13 @@ $(TILE)/5_route.odb: $(TILE)/4_groute.odb $(TILE)/stamps/route
 TILE_ECO ?= 0
 TILE_SIGNOFF ?= build/signoff/ciu_tile
 tile-eco: $(TILE)/5_eco.odb
-$(eval $(call stamp,$(TILE)/stamps/eco,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/eco.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,$(TILE_SIGNOFF)))
+$(eval $(call stamp,$(TILE)/stamps/eco,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/eco.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,$(TILE_SIGNOFF)))
 $(TILE)/5_eco.odb: $(TILE)/5_route.odb $(TILE)/stamps/eco
 	$(call layout,flow/ciu_tile/eco.tcl,$(TILE),eco,SIGNOFF_DIR=$(TILE_SIGNOFF))
 
 # final views from the routed database: DEF, ODB, netlist, parasitics and GDS
 TILE_ROUTED := $(if $(filter 1,$(TILE_ECO)),5_eco,5_route)
-$(eval $(call stamp,$(TILE)/stamps/final,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/final.tcl flow/bitslice.tcl,$(TILE_ROUTED)))
+$(eval $(call stamp,$(TILE)/stamps/final,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/final.tcl flow/bitslice.tcl,$(TILE_ROUTED)))
 $(TILE)/final/ciu_tile.odb: $(TILE)/$(TILE_ROUTED).odb $(TILE)/stamps/final
 	$(call layout,flow/ciu_tile/final.tcl,$(TILE),final,ROUTED=$(TILE_ROUTED))
 
@@ -87,7 +91,7 @@ $(TILE)/final/ciu_tile.gds: $(TILE)/final/ciu_tile.odb flow/stream_gds.py
 $(TILE)/reports/6_final_%.summary: $(TILE)/final/ciu_tile.odb flow/ciu_tile/timing.tcl constraints/ciu_tile_%.sdc
 	$(call layout,flow/ciu_tile/timing.tcl,$(TILE),timing_$*,MODE=$* STAGE=6_final)
 
-$(eval $(call stamp,$(TILE)/stamps/views,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/ciu_tile/views.tcl constraints/ciu_tile_func.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/views,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/views.tcl constraints/ciu_tile_func.sdc,))
 $(TILE)/views/ciu_tile_%.lib: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/views
 	$(call layout,flow/ciu_tile/views.tcl,$(TILE),views_$*,VIEW_CORNER=$(shell echo $* | tr A-Z a-z))
 $(TILE)/views/ciu_tile.lef: $(TILE)/views/ciu_tile_SS.lib
@@ -160,40 +164,40 @@ top-clock: $(TOP)/3_clock.odb
 top-groute: $(TOP)/4_groute.odb
 top-route: $(TOP)/5_route.odb
 top-clock-eco: $(TOP)/6_clock_eco.odb
-top-final: $(TOP)/final/ciu_top.odb $(TOP)/final/ciu_top.gds signoff/ciu_top_bumps.toml
+top-final: $(TOP)/final/ciu_top.odb $(TOP)/final/ciu_top.gds $(BUMPS)
 
 $(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS)))
 $(TOP)/synth/ciu_top.v: $(TOP)/stamps/synth $(TILE)/views/ciu_tile_SS.lib
 	$(call synthesize,ciu_top,$(TOP)/synth,constraints/ciu_top_func.sdc,$(TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
 
-$(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/floorplan.tcl,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/floorplan.tcl,$(THREADS)))
 $(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 	$(call layout,flow/ciu_top/floorplan.tcl,$(TOP),floorplan)
 
-$(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/place.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/place.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
 	$(call layout,flow/ciu_top/place.tcl,$(TOP),place)
 
-$(eval $(call stamp,$(TOP)/stamps/clock,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/balance.tcl flow/ciu_top/clock.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/clock,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/balance.tcl flow/ciu_top/clock.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/3_clock.odb: $(TOP)/2_place.odb $(TOP)/stamps/clock
 	$(call layout,flow/ciu_top/clock.tcl,$(TOP),clock)
 
-$(eval $(call stamp,$(TOP)/stamps/groute,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/groute.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/groute,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/groute.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/4_groute.odb: $(TOP)/3_clock.odb $(TOP)/stamps/groute
 	$(call layout,flow/ciu_top/groute.tcl,$(TOP),groute)
 
-$(eval $(call stamp,$(TOP)/stamps/route,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/route.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/route,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/route.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/5_route.odb: $(TOP)/4_groute.odb $(TOP)/stamps/route
 	$(call layout,flow/ciu_top/route.tcl,$(TOP),route)
 
 # the clock ECO balances the taps and the register roots again on the extracted trunk
-$(eval $(call stamp,$(TOP)/stamps/clock_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/balance.tcl flow/ciu_top/eco.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/clock_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/balance.tcl flow/ciu_top/eco.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/6_clock_eco.odb: $(TOP)/5_route.odb $(TOP)/stamps/clock_eco
 	$(call layout,flow/ciu_top/eco.tcl,$(TOP),clock_eco)
 
 # final views from the routed database, and the GDS with the tile's own layout in each tile's place
 TOP_ROUTED := 6_clock_eco
-$(eval $(call stamp,$(TOP)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,$(TOP_ROUTED)))
+$(eval $(call stamp,$(TOP)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/final.tcl,$(TOP_ROUTED)))
 $(TOP)/final/ciu_top.odb: $(TOP)/$(TOP_ROUTED).odb $(TOP)/stamps/final
 	$(call layout,flow/ciu_top/final.tcl,$(TOP),final,ROUTED=$(TOP_ROUTED))
 
@@ -203,7 +207,7 @@ $(TOP)/final/ciu_top.gds: $(TOP)/final/ciu_top.odb $(TILE)/final/ciu_tile.gds fl
 	  --blocks $(TILE)/final/ciu_tile.gds --out $@ > $(TOP)/logs/gds.log 2>&1 || { tail $(TOP)/logs/gds.log; exit 1; }
 
 # feed points of the supplies under the bump array, for sign-off's drop analysis
-signoff/ciu_top_bumps.toml: $(TOP)/final/ciu_top.odb flow/ciu_top/bump_sources.py
+$(BUMPS): $(TOP)/final/ciu_top.odb flow/ciu_top/bump_sources.py
 	python3 flow/ciu_top/bump_sources.py --def $(TOP)/final/ciu_top.def --out $@
 
 top-check-floorplan: $(TOP)/2_place.odb
@@ -221,7 +225,7 @@ tile-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TILE),ciu_tile))
 top-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TOP),ciu_top))
 .SECONDARY: $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile))
 
-$(eval $(call stamp,$(TILE)/stamps/sdc,$(FLOW_LIB) flow/ciu_tile/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_tile_func.sdc constraints/ciu_tile_shift.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/sdc,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_tile_func.sdc constraints/ciu_tile_shift.sdc,))
 $(TILE)/sdc/ciu_tile_%.sdc: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/sdc
 	$(call layout,flow/standalone_sdc.tcl,$(TILE),sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
 $(TILE)/sdc/ciu_tile_%.checked: $(TILE)/sdc/ciu_tile_%.sdc
@@ -231,7 +235,7 @@ $(TILE)/sdc/ciu_tile_%.checked: $(TILE)/sdc/ciu_tile_%.sdc
 # the top's standalone constraints and views, for release 1.0's top and for the ECO'd top of 1.1
 # $(call top_views,BUILD_DIR)
 define top_views
-$$(eval $$(call stamp,$(1)/stamps/sdc,$$(FLOW_LIB) flow/ciu_top/setup.tcl flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_top_func.sdc constraints/ciu_top_shift.sdc,))
+$$(eval $$(call stamp,$(1)/stamps/sdc,$$(FLOW_LIB) flow/ciu_top/setup.tcl $$(TOP_GRADE) flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_top_func.sdc constraints/ciu_top_shift.sdc,))
 $(1)/sdc/ciu_top_%.sdc: $(1)/final/ciu_top.odb $(1)/stamps/sdc $$(foreach corner,$$(VIEW_CORNERS),$$(TILE)/views/ciu_tile_$$(corner).lib)
 	$$(call layout,flow/standalone_sdc.tcl,$(1),sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*))
 $(1)/sdc/ciu_top_%.checked: $(1)/sdc/ciu_top_%.sdc
@@ -239,7 +243,7 @@ $(1)/sdc/ciu_top_%.checked: $(1)/sdc/ciu_top_%.sdc
 	touch $$@
 .SECONDARY: $$(addsuffix .sdc,$$(call standalone_sdcs,$(1),ciu_top))
 
-$$(eval $$(call stamp,$(1)/stamps/views,$$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/views.tcl flow/ciu_top/abstract.tcl flow/ciu_top/model_timing.tcl scripts/check_abstract.py,))
+$$(eval $$(call stamp,$(1)/stamps/views,$$(FLOW_LIB) flow/ciu_top/setup.tcl $$(TOP_GRADE) flow/ciu_top/views.tcl flow/ciu_top/abstract.tcl flow/ciu_top/model_timing.tcl scripts/check_abstract.py,))
 $(1)/views/ciu_top_%.lib: $(1)/final/ciu_top.odb $$(TILE)/final/ciu_tile.odb $(1)/sdc/ciu_top_func_%.checked $(1)/stamps/views
 	$$(call layout,flow/ciu_top/views.tcl,$(1),views_$$*,VIEW_CORNER=$$(call lower,$$*) TILE_DIR=$$(TILE))
 .SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/ciu_top_$$(corner).lib)
@@ -306,12 +310,12 @@ $(TOP_ECO)/patched/ciu_top.v: $(TOP_ECO)/counter.patch $(TOP)/synth/ciu_top.v fl
 
 # the ECO stage on the routed 1.0 top, then its final views and GDS as for any routed top
 eco-route: $(TOP_ECO)/7_counter_eco.odb
-$(eval $(call stamp,$(TOP_ECO)/stamps/counter_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/eco_patch.tcl flow/ciu_top/counter_eco.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP_ECO)/stamps/counter_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/eco_patch.tcl flow/ciu_top/counter_eco.tcl constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP_ECO)/7_counter_eco.odb: $(TOP)/$(TOP_ROUTED).odb $(TOP_ECO)/counter.patch $(TOP_ECO)/stamps/counter_eco
 	$(call layout,flow/ciu_top/counter_eco.tcl,$(TOP_ECO),counter_eco,RELEASED_DB=$(TOP)/$(TOP_ROUTED).odb PATCH=$(TOP_ECO)/counter.patch)
 
 eco-final: $(TOP_ECO)/final/ciu_top.odb $(TOP_ECO)/final/ciu_top.gds signoff/ciu_top_eco_frozen.toml
-$(eval $(call stamp,$(TOP_ECO)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,7_counter_eco))
+$(eval $(call stamp,$(TOP_ECO)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/final.tcl,7_counter_eco))
 $(TOP_ECO)/final/ciu_top.odb: $(TOP_ECO)/7_counter_eco.odb $(TOP_ECO)/stamps/final
 	$(call layout,flow/ciu_top/final.tcl,$(TOP_ECO),final,ROUTED=7_counter_eco)
 
@@ -452,10 +456,10 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
 # tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
-# the routed tile and the project's own checks on both tops; twelve jobs leave three of the machine's
-# fifteen cores to the rest
+# the routed tile and the project's own checks on both tops, then the 900 MHz grade's tile and top and
+# every own check on the grade; twelve jobs leave three of the machine's fifteen cores to the rest
 SIGNOFF_JOBS ?= 12
-signoff: tile top eco-final eco-patch eco-sources
+signoff: tile top eco-final eco-patch eco-sources grade-900
 	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
 	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top
 	$(MAKE) --no-print-directory check-released-top
@@ -463,6 +467,9 @@ signoff: tile top eco-final eco-patch eco-sources
 	$(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco
+	signoff run signoff/ciu_tile_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900
+	signoff run signoff/ciu_top_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900
+	$(MAKE) --no-print-directory own-checks-900
 
 # hand-off views for chip integration
 # The platform has one set of extraction rules, so one SPEF of each level serves every corner.
@@ -478,3 +485,64 @@ handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 	cp $(TILE)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ciu_tile_$(corner).lib) $(HANDOFF)/
 	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(HANDOFF_TOP),ciu_top)) $(HANDOFF)/
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-900
+
+# release 1.2: the 900 MHz grade
+# The grade runs the rules above in build folders of its own, from the sources of release 1.1, with
+# GRADE = 900 in the environment of every tool: the constraints take the grade's clock and budgets from
+# it, and the flow its settings by stage from flow/<block>/grade_900.tcl.
+TILE_900 := build/ciu_tile_900
+TOP_900 := build/ciu_top_900
+CHECKS_900 := build/own_checks_900
+GRADE_900 := GRADE=900 TILE=$(TILE_900) TOP=$(TOP_900) BUMPS=signoff/ciu_top_900_bumps.toml \
+  TILE_RTL='$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))' TOP_RTL='$(ECO_TOP_RTL)'
+HANDOFF_900 := build/handoff_900
+
+.PHONY: tile-900 tile-900-ci tile-900-early top-900 top-900-views grade-900 own-checks-900 handoff-900
+
+tile-900: eco-sources
+	$(MAKE) --no-print-directory tile $(GRADE_900)
+top-900: tile-900
+	$(MAKE) --no-print-directory top $(GRADE_900)
+grade-900: top-900
+
+# landing checks: the grade's tile through placement, proved equal to its RTL and held to its floorplan
+# targets, and its early sign-off
+tile-900-ci: eco-sources
+	$(MAKE) --no-print-directory tile-place tile-equivalence check-floorplan $(GRADE_900)
+tile-900-early: tile-900-ci
+	signoff run signoff/ciu_tile_900.toml --early $(TILE_900)/2_place.def
+
+# the grade's top keeps the outline, the tile places, the clock entry and every pin of release 1.1
+top-900-views: top-900 eco-views
+	$(MAKE) --no-print-directory top-views tile-sdc top-sdc $(GRADE_900)
+	python3 scripts/compare_abstracts.py $(TOP_900)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef
+	python3 scripts/compare_floorplans.py $(TOP_900)/final/ciu_top.def $(TOP_ECO)/final/ciu_top.def
+
+# every own check on the grade: flat timing, Vt share, scan shift, four-state reset and white-box checks
+# of the 1.1 sources, then the floorplan checks of both routed levels, the slice check of the routed
+# tile and the abstract against release 1.1's
+own-checks-900: top-900 eco-sources
+	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900) CHECK_SOURCES=$(ECO_SRC) CHECKS=$(CHECKS_900) || status=1; \
+	$(MAKE) --no-print-directory tile-check-bitslice $(GRADE_900) BITSLICE_STAGE=final/ciu_tile || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_900) || status=1; \
+	$(MAKE) --no-print-directory top-check-floorplan $(GRADE_900) || status=1; \
+	$(MAKE) --no-print-directory top-900-views || status=1; exit $$status
+
+# the grade's views for the chip, beside release 1.1's
+handoff-900: top-900-views
+	rm -rf $(HANDOFF_900) && mkdir -p $(HANDOFF_900)
+	cp $(TOP_900)/final/ciu_top.gds $(TOP_900)/final/ciu_top.v $(TOP_900)/final/ciu_top.spef $(HANDOFF_900)/
+	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_900)/
+	cp $(TOP_900)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900)/views/ciu_top_$(corner).lib) $(HANDOFF_900)/
+	cp $(TILE_900)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900)/views/ciu_tile_$(corner).lib) $(HANDOFF_900)/
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_900),ciu_top)) $(HANDOFF_900)/
+	ls -l $(HANDOFF_900)
+
+# routed pictures of the grade for the run records
+.PHONY: pictures-900
+pictures-900: runs/ciu_tile_900_route.png runs/ciu_top_900_route.png
+runs/ciu_tile_900_route.png: $(TILE_900)/final/ciu_tile.gds flow/layout_picture.py
+	python3 flow/layout_picture.py --gds $< --width 1200 --out $@
+runs/ciu_top_900_route.png: $(TOP_900)/final/ciu_top.gds flow/layout_picture.py
+	python3 flow/layout_picture.py --gds $< --width 2400 --metals 40 50 60 70 --out $@

@@ -9,7 +9,9 @@ import time
 from pathlib import Path
 
 # The benches and mutants of the two tops take longest, so each has a lane and six jobs. The third lane
-# runs the tile's (three jobs) and then the flows, whose sessions take six threads, and the ECO's patch.
+# runs the tile's (three jobs) and then the flows, whose sessions take six threads, the ECO's patch and
+# the 900 MHz grade's configurations and tile. The grade's RTL and bench are release 1.1's, which the
+# second lane already runs.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
@@ -33,6 +35,13 @@ LANES = [
         ("top flow through placement, floorplan", ["make", "top-place", "top-check-floorplan"]),
         ("top early sign-off", ["make", "top-early"]),
         ("ECO patch: synthesis, changed points, patched netlist", ["make", "eco-patch"]),
+        ("900 MHz tile: lock, design",
+         ["signoff", "run", "signoff/ciu_tile_900.toml", "--only", "lock,design", "-j", "3",
+          "--out", "build/signoff/ci_tile_900"]),
+        ("900 MHz top: lock, design",
+         ["signoff", "run", "signoff/ciu_top_900.toml", "--only", "lock,design", "-j", "3",
+          "--out", "build/signoff/ci_top_900"]),
+        ("900 MHz tile flow through placement, equivalence, floorplan, early sign-off", ["make", "tile-900-early"]),
     ],
 ]
 
