@@ -82,12 +82,14 @@ foreach line [split [string trimright $source] \n] {
     continue
   }
   if {[regexp {^(\s*)set_input_delay \{\*\}\$(\w+) -(max|min) (\S+) (.*)$} $line -> indent variable side value ports]} {
+    set value [uplevel #0 [list subst $value]]
     set arrival [dict get $arrivals $variable]
     set delay [expr {$value + [dict get $arrival [dict get {max late min early} $side]]}]
     puts $out [format "%sset_input_delay -clock %s -%s %.3f %s" $indent [dict get $arrival clock] $side $delay $ports]
     continue
   }
   if {[regexp {^(\s*)set_output_delay \{\*\}\$(\w+) -(max|min) (\S+) (.*)$} $line -> indent variable side value ports]} {
+    set value [uplevel #0 [list subst $value]]
     set arrival [dict get $arrivals $variable]
     set clock [dict get $arrival clock]
     set base [expr {$value - [dict get $arrival [dict get {max early min late} $side]]}]
@@ -114,6 +116,11 @@ foreach line [split [string trimright $source] \n] {
   }
   if {[string match {*at_mean_arrival*} $line] || [regexp {\{\*\}\$} $line]} {
     error "standalone_sdc: no numeric form for: $line"
+  }
+  # the grade is written as a number, so that the file stands without the flow's environment
+  if {[regexp {^set grade } $line]} {
+    puts $out "set grade $grade"
+    continue
   }
   # a timing view is written without the port drivers, since the chip's own cells drive the pins
   if {[regexp {^set_driving_cell } $line]} {
