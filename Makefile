@@ -15,6 +15,8 @@ FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 # a speed grade's own settings, none for the 800 MHz grade
 TILE_GRADE := $(wildcard flow/ciu_tile/grade_$(GRADE).tcl)
 TOP_GRADE := $(wildcard flow/ciu_top/grade_$(GRADE).tcl)
+# the abstract whose pins a grade's top keeps, none for the 800 MHz grade
+TOP_PINS :=
 
 .PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture top-views tile-sdc top-sdc ci clean-tile clean-top FORCE
 
@@ -170,7 +172,7 @@ $(eval $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) constraints/ciu_top_func.sdc 
 $(TOP)/synth/ciu_top.v: $(TOP)/stamps/synth $(TILE)/views/ciu_tile_SS.lib
 	$(call synthesize,ciu_top,$(TOP)/synth,constraints/ciu_top_func.sdc,$(TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
 
-$(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/floorplan.tcl,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/floorplan.tcl $(TOP_PINS),$(THREADS)))
 $(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 	$(call layout,flow/ciu_top/floorplan.tcl,$(TOP),floorplan)
 
@@ -494,7 +496,7 @@ handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 TILE_900 := build/ciu_tile_900
 TOP_900 := build/ciu_top_900
 CHECKS_900 := build/own_checks_900
-GRADE_900 := GRADE=900 TILE=$(TILE_900) TOP=$(TOP_900) BUMPS=signoff/ciu_top_900_bumps.toml \
+GRADE_900 := GRADE=900 TILE=$(TILE_900) TOP=$(TOP_900) BUMPS=signoff/ciu_top_900_bumps.toml TOP_PINS=$(TOP_ECO)/views/ciu_top.lef \
   TILE_RTL='$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))' TOP_RTL='$(ECO_TOP_RTL)'
 HANDOFF_900 := build/handoff_900
 
@@ -502,7 +504,7 @@ HANDOFF_900 := build/handoff_900
 
 tile-900: eco-sources
 	$(MAKE) --no-print-directory tile $(GRADE_900)
-top-900: tile-900
+top-900: tile-900 $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory top $(GRADE_900)
 grade-900: top-900
 

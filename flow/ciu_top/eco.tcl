@@ -51,7 +51,10 @@ set out [open $build_dir/reports/6_clock_eco.tree w]
 puts $out [join $tree_lines \n]
 close $out
 
-# hold on extracted wires, where the grade asks for it
+# setup and hold on extracted wires, where the grade asks for them
+if {$eco_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 if {$eco_hold_margin ne ""} {
   repair_hold -hold_margin $eco_hold_margin
 }

@@ -122,4 +122,34 @@ set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" 
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" 3 [expr {$die_height - 1}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 
+# a grade that keeps a released top's pins takes each signal pin's shape from that top's abstract
+if {$pin_reference ne ""} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set in [open $pin_reference]
+  set abstract [read $in]
+  close $in
+  set moved 0
+  foreach {match name body} [regexp -all -inline -line {^  PIN (\S+)\n((?:.*\n)*?)  END \1$} $abstract] {
+    if {![regexp {USE SIGNAL} $body] && ![regexp {USE CLOCK} $body]} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pin_reference is not a port"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach {line layer} [regexp -all -inline {LAYER (\S+) ;} $body] {}
+    foreach {line x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body] {
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+    $bpin setPlacementStatus FIRM
+    incr moved
+  }
+  puts "pins: $moved signal pins placed as in $pin_reference"
+}
+
 save_stage 1_floorplan

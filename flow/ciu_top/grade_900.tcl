@@ -1,4 +1,16 @@
+# floorplan
+# the grade's top keeps release 1.1's pins, so that a chip takes either grade with one abstract
+set pin_reference build/ciu_top_eco/views/ciu_top.lef
+
+# global route
+# the setup repair takes LVT and RVT cells only: with SLVT it raised the share from 9% to 24% while the
+# worst paths, the spine's wires to the far tiles, gained little from it
+set groute_repair_dont_use {*_ASAP7_75t_SL}
+
 # clock ECO
-# the FIFO entries of the traversal unit's inputs are clocked 53 ps after the registers that their port
-# budget counts from, and their hold fell by 12 to 19 ps between global and detailed route
+# Setup is repaired again on extracted wires, with SLVT allowed, where the compute reset into the root
+# return's count and the scan hops between tiles kept 10 to 23 ps. The FIFO entries of the traversal
+# unit's inputs are clocked 53 ps after the registers that their port budget counts from, and their hold
+# fell by 12 to 19 ps between global and detailed route.
+set eco_setup_margin 30
 set eco_hold_margin 8

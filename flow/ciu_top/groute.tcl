@@ -24,6 +24,9 @@ report_stage 4_groute_unrepaired
 # margins (ps) leave room for the coupling and pin access that only detailed routing brings
 global_route -start_incremental
 repair_design
+if {$groute_repair_dont_use ne ""} {
+  set_dont_use $groute_repair_dont_use
+}
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_hold -hold_margin $groute_hold_margin
 detailed_placement

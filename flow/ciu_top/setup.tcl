@@ -14,15 +14,20 @@ set spine 32.0
 set channel 4.0
 set margin 1.08
 
+# pins: placed by the floorplan, or as in a released top's abstract where a grade names one
+set pin_reference ""
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# repair margins at global route (ps)
+# repair at global route: margins (ps), and cells that its setup repair leaves out
 set groute_setup_margin 20
 set groute_hold_margin 10
+set groute_repair_dont_use ""
 
-# hold margin of the clock ECO's repair on extracted wires (ps), none if empty
+# margins of the clock ECO's repair on extracted wires (ps), no repair if empty
+set eco_setup_margin ""
 set eco_hold_margin ""
 
 if {![info exists corners]} {
