@@ -118,6 +118,10 @@ foreach line [split [string trimright $source] \n] {
     error "standalone_sdc: no numeric form for: $line"
   }
   # the grade is written as a number, so that the file stands without the flow's environment
+  if {[regexp {^# speed grade} $line]} {
+    puts $out "# speed grade"
+    continue
+  }
   if {[regexp {^set grade } $line]} {
     puts $out "set grade $grade"
     continue
