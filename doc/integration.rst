@@ -275,3 +275,47 @@ the new views.
   takes 142.8 us.
 - Software reads a counter and then ``COUNTER_HIGH`` for the 48-bit value
   (interface document, section High word).
+
+900 MHz grade
+-------------
+
+Release 1.2 adds a 900 MHz grade of the same block: the RTL and function of
+release 1.1, closed with a compute clock of 1.111 ns at SS. Its abstract is
+release 1.1's: ``make handoff`` holds the grade's abstract to the 1.1
+abstract in outline and every pin, with its layer and shape, and the grade's
+die, rows, tile places and clock entry buffers to the routed 1.1 top. A chip
+floorplanned for one grade therefore takes the other. ``make handoff``
+collects the grade's views in ``build/handoff_900``, with the same files as
+for release 1.1.
+
+Only timing and power differ. The traversal-unit budgets apply to ``rst_n``,
+``rec_*``, ``root_ready`` and ``scan_in[0]`` to ``scan_in[10]`` (inputs) and to
+``rec_ready`` and ``root_*`` (outputs).
+
+====================================  ======================  ======================
+Figure                                800 MHz (release 1.1)   900 MHz (release 1.2)
+====================================  ======================  ======================
+``clk`` period in ``func``            1.25 ns                 1.111 ns
+traversal-unit input delay            560 ps                  500 ps
+traversal-unit output delay           500 ps                  450 ps
+``clk`` to ``hclk`` crossing bound    1,250 ps                1,111 ps
+``hclk``, AHB-Lite and scan outputs   unchanged               unchanged
+mean ``clk`` arrival, own registers   486.8 ps SS, 341.7 FF   494.6 ps SS, 346.5 FF
+flat insertion, latest register       516.4 ps SS             523.7 ps SS
+flat skew over every register         58.0 ps SS              50.0 ps SS
+power at TT, workload                 81.9 mW                 95.9 mW
+energy a test, workload               285 pJ                  297 pJ
+static drop at the top                1.74%                   2.02%
+====================================  ======================  ======================
+
+The arrivals come from the hand-off constraints of each grade, the insertion
+and skew from the project's flat timing check, and power, energy and drop
+from each grade's sign-off (run record "900 MHz grade"). The energy is the
+workload's energy over its 4,000 tests. The grade's timing models and
+constraints are written from its own routed layout and hold the 900 MHz
+period and budgets as numbers. The models are within 3.7 ps of the routed
+block at every port and corner.
+
+The tiles of the two grades are not interchangeable: each grade's top was
+closed with its own tile, whose views are in the grade's folder. Scan, resets,
+registers and throughput in cycles are as for release 1.1.

@@ -45,6 +45,19 @@ ECO, whole sign-off                      final   +65.9     0         +4.0      0
 tile, clean make signoff, 12f6b41        final   +51.9     0         +9.9      0         0     6,530    signoff_clean_1_1
 top 1.0, clean make signoff, 12f6b41     final   +62.6     0         +1.7      0         0     6,215    signoff_clean_1_1
 ECO, clean make signoff, 12f6b41         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_1
+tile 900, 1.1 layout at 1.111 ns         final   -97.2     -8,619    +9.9      0         0     6,530    grade_900
+tile 900, synthesis at 1.111 ns          place   +63.4     0         +1.9      0.099     n/a   5,887    grade_900
+tile 900, synthesis at 1.111 ns          clock   +37.4     0         +2.2      0.099     n/a   6,137    grade_900
+tile 900, synthesis at 1.111 ns          groute  +27.4     0         +16.0     1         n/a   6,599    grade_900
+tile 900, synthesis at 1.111 ns          route   +32.3     0         +12.4     1         0     6,599    grade_900
+tile 900, whole sign-off                 final   +47.5     0         +10.2     1         0     6,599    grade_900
+top 900 T1, 800 MHz settings             route   +33.2     0         -1.7      n/r       0     6,537    grade_900
+top 900 T2, groute hold margin 20        route   +29.3     0         -2.0      n/r       0     6,792    grade_900
+top 900 T3, hold repair in clock ECO     final   +36.1     0         +7.0      n/r       0     6,703    grade_900
+top 900 T4, release 1.1's pins           route   +13.5     0         +12.2     n/r       0     6,639    grade_900
+top 900 T5, no SLVT in groute repair     route   +16.5     0         +11.8     n/r       0     6,683    grade_900
+top 900 T6, setup repair in clock ECO    route   +30.6     0         +11.6     69        0     6,683    grade_900
+top 900 T6, whole sign-off               final   +29.4     0         +10.2     69        0     6,683    grade_900
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -92,6 +105,17 @@ Records
    The top's abstract and timing models and the standalone constraints of both levels: how each is
    made and checked, the arrivals that the budgets assume, and the model's arcs against sign-off.
 
+``eco_counters.rst``
+   Release 1.1's counter ECO on the routed 1.0 top: the stage, its figures against the goals and what
+   failed on the way.
+
+``signoff_clean_1_1.rst``
+   ``make signoff`` of release 1.1 from a clean checkout, with the hand-off and release runs.
+
+``grade_900.rst``
+   The 900 MHz grade: the 1.1 layout timed at 1.111 ns, the tile's flow at the grade's period, and the
+   top's six runs to its pins, hold and SLVT share.
+
 Pictures
 --------
 
@@ -104,3 +128,5 @@ purple the spine's beat registers; the twelve tiles are hatched.
 ``ciu_top_route.png`` is written by ``make top-picture`` from the top's final GDS with the tiles' own
 layout in place (M4 red, M5 green, M6 blue, M7 orange); the spine runs along the middle and the west
 block at the left edge.
+``ciu_tile_900_route.png`` and ``ciu_top_900_route.png`` are the 900 MHz grade's, written by
+``make pictures-900`` in the same way.
