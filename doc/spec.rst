@@ -1197,6 +1197,10 @@ check reads the synthesized and routed netlists of both levels against it.
 The 800 MHz grade used 4.6% SLVT in the tile and 13.1% at the top, so the cap
 leaves room. Where repair pushes a level's SLVT share over 20%, the flow's
 first remedy is sizing and useful skew on the failing group, not more SLVT.
+At the grade's top, global routing's setup repair takes LVT and RVT cells
+only, since with SLVT it raised the share to 24% on paths that its wires
+limit, and the clock ECO repairs the last paths on extracted wires with all
+three.
 
 Power
 ~~~~~
