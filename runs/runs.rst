@@ -58,6 +58,11 @@ top 900 T4, release 1.1's pins           route   +13.5     0         +12.2     n
 top 900 T5, no SLVT in groute repair     route   +16.5     0         +11.8     n/r       0     6,683    grade_900
 top 900 T6, setup repair in clock ECO    route   +30.6     0         +11.6     69        0     6,683    grade_900
 top 900 T6, whole sign-off               final   +29.4     0         +10.2     69        0     6,683    grade_900
+tile, clean make signoff, 4ccd7c7        final   +51.9     0         +9.9      0         0     6,530    signoff_clean_1_2
+top 1.0, clean make signoff, 4ccd7c7     final   +62.6     0         +1.7      0         0     6,215    signoff_clean_1_2
+ECO, clean make signoff, 4ccd7c7         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_2
+tile 900, clean make signoff, 4ccd7c7    final   +47.5     0         +10.2     1         0     6,599    signoff_clean_1_2
+top 900, clean make signoff, 4ccd7c7     final   +29.4     0         +10.2     69        0     6,683    signoff_clean_1_2
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -111,6 +116,10 @@ Records
 
 ``signoff_clean_1_1.rst``
    ``make signoff`` of release 1.1 from a clean checkout, with the hand-off and release runs.
+
+``signoff_clean_1_2.rst``
+   ``make signoff`` of release 1.2 from a clean checkout: every level of both grades, with the time of
+   each step.
 
 ``grade_900.rst``
    The 900 MHz grade: the 1.1 layout timed at 1.111 ns, the tile's flow at the grade's period, and the
