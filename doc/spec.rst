@@ -1209,3 +1209,156 @@ With the workload at TT, the 900 MHz grade must stay at or below 98 mW:
 release 1.1's 81.9 mW scaled by the clock (92.1 mW) and about 6% for faster
 cells. Energy per test is reported for both grades, from each sign-off's
 workload energy and the workload's test count.
+
+Spare cells
+-----------
+
+The 900 MHz grade is the base of the next tape-out, so both of its levels
+carry spare cells for a change in metal only. They stand in islands placed
+after global placement, beside the logic that they can serve, and take no part
+in the function. The 800 MHz grade keeps its released layouts, which have no
+spares.
+
+Changes served
+~~~~~~~~~~~~~~
+
+An island is sized for the changes that a metal-only fix most often needs at
+each level. Each change is counted in cells of the island's kinds.
+
+=====  =========================================  ========================  =====
+Level  Change                                     Gates                     Flops
+=====  =========================================  ========================  =====
+top    new register bit with its read path        write decode (NAND2,      1
+                                                  INV), read term (AO22
+                                                  into the read OR)
+top    changed dispatch or return FIFO threshold  compare (XNOR2 and        0
+                                                  NAND2 or NOR2), 2 to 3
+top    counter enable                             AOI21 or NAND2 and        0
+                                                  INV, 1 to 2
+tile   control or split-and-test state term       AOI or OAI and INV,       0
+                                                  1 to 3
+tile   state term with a new flop                 2 to 3                    1
+=====  =========================================  ========================  =====
+
+An island therefore holds two flops and fifteen gates, so that two such
+changes, or one two-bit field, fit in one island. NAND2 and NOR2 give any
+two-level term, the complex gates save a level on a decode or a read term,
+the XNOR2 serves compares, and the BUFx4 drives a long leg.
+
+==================================  ======  ====================================
+Cell                                Count   Use
+==================================  ======  ====================================
+``SDFHx1_ASAP7_75t_L``              2       flop of a field or state bit
+``NAND2x1_ASAP7_75t_R``             3       decode and terms
+``NOR2x1_ASAP7_75t_R``              3       decode and terms
+``AOI22x1``, ``OAI22x1``,           1 each  read terms, two-level terms in one
+``AO22x1`` (RVT)                            level
+``AOI21x1``, ``OAI21x1`` (RVT)      1 each  enables and qualified terms
+``XNOR2x1_ASAP7_75t_R``             1       compares
+``INVx2_ASAP7_75t_R``               2       polarity
+``BUFx4_ASAP7_75t_R``               1       drive of the longest leg
+``TIELOx1_ASAP7_75t_R``             4       tie-offs, 12 inputs each at most
+==================================  ======  ====================================
+
+The 17 spares have 43 inputs, so four tie cells serve them. An island is 21
+cells, 9.4 um long in one row.
+
+Distance
+~~~~~~~~
+
+A change runs a net from the existing logic to an island and back to a
+register. The wire of that detour may take 100 ps at SS. With two spare
+levels (about 50 ps) the changed path then needs 150 ps of setup slack. In
+the release 1.2 layouts, timed at SS with sign-off's parasitics, the tile's
+control and state registers have at least 184 ps (``count_used`` of the result
+FIFOs; the stack's ``level`` has 228 ps and the split loop's control 449 ps or
+more). The top's register block on ``hclk`` has over 500 ps on every
+register but the synchronisers' first stages, the counters 100 to 141 ps and
+the dispatch and return FIFO control 85 to 195 ps.
+
+The outgoing leg is driven by an existing gate, taken as a x1 gate
+(6.39 ps/fF at SS), and the return leg by the island's BUFx4 (1.61 ps/fF). A
+wire has 0.173 fF/um and 32.3 ohm/um on the signal layers. Over a distance D
+in um, each way, with the 5% late derate:
+
+    delay = 1.05 (1.105 D + 0.279 D + 2 x 0.00279 D^2) ps
+
+which is 97.7 ps at 55 um and 101.9 ps at 57 um. Every register of a level
+must therefore lie within 55 um, measured along x and y, of the centre of a
+complete island. The top's counters and FIFO control below 150 ps have islands
+nearer than that, since the west block is 40 um wide: at 41 um the detour takes
+69 ps, which serves a term with 119 ps or more. The return unit's
+``remaining`` count (32 ps), its output ``valid`` and ``current_tile``
+(85 ps) and the tests counter (100 ps) can take a spare level only with a
+sizing change beside it.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Islands follow the logic. In the tile, twelve stand on a grid of four columns
+by three rows (32 by 29 um pitch), which keeps every point of the core within
+31 um of one, and four more stand in the split-and-test area, two beside its
+control columns and two in its loop, where a state-term change is most likely.
+At the top, the register block has one island at the west block's south end,
+four more stand up the west block (38 to 42 um apart) beside the record input,
+dispatch and return logic, and eleven stand along the spine at a 72 um pitch,
+the last one 45 um from the spine's east end. The spine's islands keep to the
+rows at y = 100 um, south of the clock trunk's rows (103.4 to 106.7 um).
+
+=====  =======  =====  ==================  ==============
+Level  Islands  Cells  Share of the level  Places
+=====  =======  =====  ==================  ==============
+tile   16       336    1.09% of 30,874     4 x 3 grid and
+                                           split-and-test
+top    16       336    1.97% of 17,089     west block and
+                                           spine
+=====  =======  =====  ==================  ==============
+
+The shares are of the synthesized cells of release 1.2. The places are listed
+in each level's plan of spare islands, which the placement stage and the
+spare check both read.
+
+Tie-offs and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is on a tie-low cell of its own island, never floating,
+and every output is left open. A spare flop is tied like the rest, its clock
+pin too. On the clock tree it would take a sink that the tree builder must
+balance, toggle every cycle in twelve tiles and need the protection below,
+which the tree builder does not accept on a sink. A change that uses it moves
+its clock pin to the nearest leaf net of the tree, which adds one clock pin to
+that leaf. The design's flops have no reset pin, so a spare flop takes its
+reset through a spare gate at its D input. Spare flops are scan flops, outside
+every chain with scan enable and scan input tied low. A change may stitch one
+into the nearest chain in metal, or leave it out and list its untested faults.
+
+The placement stage creates the islands after scan stitching, so the stitcher
+never sees them, and holds them in place while the logic is legalized around
+them. Each spare and tie net is marked do-not-touch in the database, so that
+no later repair sizes, buffers or removes it. No spare is a sink of the clock,
+so the tree builder never reaches one.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change starts from the grade's final database, whose DEF and GDS hashes are
+committed, and touches the routing layers and their vias only (M2 to M7 at the
+top, M2 to M6 in the tile, with V1 where a pin is reached). Cells, fill, M1
+and the M8 and M9 grid stay as they are.
+
+1. The changed RTL is synthesized and compared with the base's netlist by
+   changed points, as in the release 1.1 ECO.
+2. Each new gate of the patch is mapped onto a spare of its function at the
+   nearest island with one free: an AND or OR as NAND2 or NOR2 with an INV,
+   a mux as AO22 with an INV on its select, a compare as XNOR2.
+3. The spare's inputs are taken off their tie net and joined to the patch's
+   nets, and its output drives the changed load.
+4. Only the changed nets are routed, with the rest held: incremental global
+   route, the changed nets' wires removed, detailed route. Where other wires
+   must keep their masks, the held nets are given as special nets in a scratch
+   session read from the DEF, and the changed nets' wiring is joined into the
+   patched DEF.
+5. Sign-off judges the result with a ``[frozen]`` table whose start is the
+   base's final DEF, with ``keep = ["base_layers", "pins", "pin_order",
+   "outline"]`` and ``layers`` naming M1, M8 and M9, so that no cell, fill or
+   pin moves and no base layer changes.
