@@ -366,3 +366,106 @@ the specification and the grade's plan alone (R21 to R30). The review found no
 fault in the inside budgets of 423, 573 and 623 ps, the rounding of the
 interface budgets, the crossing bound of one compute period, the hold of the
 scan hops through the lockup latches or the room under the SLVT cap.
+
+The spare cells and the hold repair of the 900 MHz grade were reviewed from
+the requirements, the specification and the two plans of spare islands alone,
+with the placed layouts of release 1.2 for register places. The reviewer
+worked four changes through the plan: a new register field with its read path,
+a changed FIFO threshold, a tile state term with and without a flop, and a
+flop at the spine's east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R31
+     - The distance rule counted wire only, with two spare levels at 50 ps.
+       From the NLDM tables a gate and the BUFx4 take 64 ps at a clean slew,
+       and at 55 um the x1 driver's 158 ps slew makes the detour 215 ps, not
+       148 ps. Counters with 100 to 141 ps and the lower FIFO control would
+       not fit, nor would counter bits 27 to 35 um from their island.
+     - high
+     - The reach is now taken from the NLDM tables, gates and slews included
+       (``scripts/spare_reach.py``): 33 um in the tile from its 184 ps
+       control slack, 55 um at the top for the register block and new flops.
+       The specification lists the top's terms that no metal-only change can
+       serve.
+     - Specification, Spare cells, Reach; the spare check holds each level's
+       distance.
+   * - R32
+     - A spare flop's clock taken from the nearest leaf lands on the wrong
+       gate: beside the register block island the nearest sinks are on the
+       read-data and snapshot gates, so a new ``TILE_ENABLE`` bit would never
+       take a write. In the tile the nearest leaf is often a data gate's.
+     - high
+     - The clock comes from a leaf of the same gate as the patch's
+       synthesized registers. The specification names the tile's root-gate
+       leaves (within 5 um of the split islands) and the east end's source.
+     - Specification, Tie-offs and protection.
+   * - R33
+     - Nothing judged the wires of the last hold repair. Its new buffers are
+       timed on estimated wires, whose lack is far above the 5 to 6 ps margin.
+     - high
+     - The tile's hold stage and the top's clock ECO extract again after
+       routing and fail, keeping no database, on any hold miss.
+     - Flow stages ``5_hold`` and ``6_clock_eco``; sign-off hold at FF.
+   * - R34
+     - One BUFx4 an island, yet two changes were said to fit: the second
+       change's long leg on an x1 spare takes 145 ps at 55 um against 98 ps.
+     - medium
+     - Two BUFx4 in every island.
+     - Spare plans; spare check of contents.
+   * - R35
+     - A register at a new offset needs a pending flop, the error decode and
+       a read code besides the field: two flops and about ten gates. A field
+       into the compute clock needs two more flops for its synchroniser.
+     - medium
+     - Separate rows in the table of changes; the register block has two
+       islands.
+     - Specification, Changes served; spare plan of the top.
+   * - R36
+     - The top's worst register was 54.82 um from its island against 55 um;
+       with the 3 um place tolerance eleven ``g_status`` flops would pass the
+       limit, and the spine islands stood only south of the trunk.
+     - medium
+     - Spine islands alternate between the south and north halves at a 60 um
+       pitch, which leaves the farthest register well inside the limit.
+     - Spare check's largest distance on the routed top.
+   * - R37
+     - The two easternmost islands served no top register (80 and 152 um from
+       the last one), and a flop there had no stated clock.
+     - medium
+     - The spine's islands end 72 um east of the last register; the
+       specification gives the east-end flop's clock source.
+     - Specification, Tie-offs and protection.
+   * - R38
+     - Moving a clock pin onto a leaf after hold closure shifts the leaf's
+       other sinks, about 8 ps at FF for 54 um on a BUFx4 leaf, more than the
+       6 ps tile margin.
+     - medium
+     - The change's sign-off times every sink of the leaf, as the
+       specification now says.
+     - Sign-off of the metal-only change.
+   * - R39
+     - The hold derivation gave no lack for the top's tile models against
+       flat timing, nor the modes and the order of repairs.
+     - low
+     - The specification states both modes, setup before hold, and that
+       hold across the tiles' edges is judged by flat timing.
+     - Flat timing check at FF in both modes.
+   * - R40
+     - The spine's worst path into a tile is 195.4 ps in one section and
+       195.7 ps in another.
+     - low
+     - None: the first is the 1.0 top at 1.25 ns and the second the 1.1 top,
+       two layouts.
+     - None.
+
+The review found no fault in the tie count, the island's length, the shares,
+the tile's coverage (29.8 um at worst), the islands' clearance of the clock
+trunk, the unconditional scan-input hold arcs or the rounding of the margins.

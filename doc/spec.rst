@@ -1210,6 +1210,58 @@ release 1.1's 81.9 mW scaled by the clock (92.1 mW) and about 6% for faster
 cells. Energy per test is reported for both grades, from each sign-off's
 workload energy and the workload's test count.
 
+Scan enable in repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow leaves ``scan_en`` free at every stage, so that its repairs see the
+hold of the shift paths. At the grade's top it leaves the setup of paths from
+``scan_en`` out of repair. Sign-off holds ``scan_en`` at 0 in the functional
+mode and times it at the 10 ns shift period in the shift mode, where it has
+over 4 ns to spare. Timed at 1.111 ns, its 800 um tree to the far tiles missed
+by up to 664 ps after global routing's buffering, and the setup repair, which
+works from the worst end, stopped there and left real paths unrepaired. The
+constraints that sign-off reads do not change.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired where it is needed. The constraints already hold 8 ps of
+hold uncertainty and a 5% early derate, so a repair's margin covers only what
+its own timer lacks against sign-off's extracted timing at FF. That lack was
+measured on the release 1.2 layouts: each register's data pin was timed with
+the estimates of every repair step and with sign-off's parasitics at FF alone,
+on the same netlist and clock tree, and the table gives how much the step's
+slack exceeds sign-off's on the pins within 40 ps of a hold miss (15,624 in
+the tile, 8,294 at the top).
+
+======================  ============================  ==========  ==========
+Step                    Timer                         Tile lack   Top lack
+                                                      (99.9%,     (99.9%,
+                                                      largest)    largest)
+======================  ============================  ==========  ==========
+clock tree              placement estimate            8.9, 29.4   12.8, 16.1
+global route            global routing estimate       6.7, 24.2   14.3, 23.4
+after detailed route    extraction with the flow's    3.9, 5.1    4.4, 4.7
+                        rules
+======================  ============================  ==========  ==========
+
+The estimates miss by up to 29 ps on a few long scan and beat wires, so no
+margin at those steps would make their repair the last one. The last repair is
+therefore made on extracted wires after detailed routing, with a margin of the
+largest lack rounded up: 6 ps in the tile, in a hold stage after detailed
+route, and 5 ps at the top, in its clock ECO. The repairs before it fix only
+the misses that their own timer sees. At global route that margin is set just
+below zero (-0.1 ps), since at zero the repair also pads pins that meet hold
+narrowly. Release 1.2 repaired with 16 ps at the tile's global route and
+10 ps and 8 ps at the top's global route and clock ECO.
+
+The last repair times its own new buffers on estimated wires, so once they are
+routed the stage extracts again and fails, keeping no database, if any hold
+misses at either corner. Every repair times both modes at once, with scan
+enable left free, and repairs setup before hold. The table's lack is that of
+each level timed alone; across the tiles' edges the flat timing check judges
+hold from both netlists and their parasitics.
+
 Spare cells
 -----------
 
@@ -1228,11 +1280,17 @@ each level. Each change is counted in cells of the island's kinds.
 =====  =========================================  ========================  =====
 Level  Change                                     Gates                     Flops
 =====  =========================================  ========================  =====
-top    new register bit with its read path        write decode (NAND2,      1
-                                                  INV), read term (AO22
-                                                  into the read OR)
-top    changed dispatch or return FIFO threshold  compare (XNOR2 and        0
-                                                  NAND2 or NOR2), 2 to 3
+top    bit of ``TILE_ENABLE`` or another field    write enable and reset    1
+       at an existing offset, with its read       term at D (NAND2, INV),
+       term                                       read term (OAI21 or
+                                                  AO22), 3 to 4
+top    register at a new offset                   address and error         2
+                                                  decode, read select and
+                                                  read term, about 10
+top    field that reaches the compute clock       as above                  +2
+top    changed dispatch or return FIFO threshold  one INV a changed         0
+                                                  constant bit, or XNOR2
+                                                  and NAND2, 1 to 3
 top    counter enable                             AOI21 or NAND2 and        0
                                                   INV, 1 to 2
 tile   control or split-and-test state term       AOI or OAI and INV,       0
@@ -1240,57 +1298,70 @@ tile   control or split-and-test state term       AOI or OAI and INV,       0
 tile   state term with a new flop                 2 to 3                    1
 =====  =========================================  ========================  =====
 
-An island therefore holds two flops and fifteen gates, so that two such
-changes, or one two-bit field, fit in one island. NAND2 and NOR2 give any
-two-level term, the complex gates save a level on a decode or a read term,
-the XNOR2 serves compares, and the BUFx4 drives a long leg.
+An island holds two flops and fourteen gates, so that two small changes, or a
+register at a new offset, fit in one island. A field that reaches the compute
+clock needs its synchroniser's two flops too, so the register block has two
+islands. NAND2 and NOR2 give any two-level term, the complex gates save a
+level on a decode or a read term, the XNOR2 serves compares, and each of the
+two BUFx4 drives the long leg of one change.
 
 ==================================  ======  ====================================
 Cell                                Count   Use
 ==================================  ======  ====================================
 ``SDFHx1_ASAP7_75t_L``              2       flop of a field or state bit
-``NAND2x1_ASAP7_75t_R``             3       decode and terms
-``NOR2x1_ASAP7_75t_R``              3       decode and terms
+``NAND2x1_ASAP7_75t_R``             2       decode and terms
+``NOR2x1_ASAP7_75t_R``              2       decode and terms
 ``AOI22x1``, ``OAI22x1``,           1 each  read terms, two-level terms in one
 ``AO22x1`` (RVT)                            level
 ``AOI21x1``, ``OAI21x1`` (RVT)      1 each  enables and qualified terms
 ``XNOR2x1_ASAP7_75t_R``             1       compares
 ``INVx2_ASAP7_75t_R``               2       polarity
-``BUFx4_ASAP7_75t_R``               1       drive of the longest leg
+``BUFx4_ASAP7_75t_R``               2       drive of a long leg
 ``TIELOx1_ASAP7_75t_R``             4       tie-offs, 12 inputs each at most
 ==================================  ======  ====================================
 
-The 17 spares have 43 inputs, so four tie cells serve them. An island is 21
-cells, 9.4 um long in one row.
+The 16 spares have 40 inputs, so four tie cells serve them. An island is 20
+cells, about 9 um long in one row.
 
-Distance
-~~~~~~~~
+Reach
+~~~~~
 
-A change runs a net from the existing logic to an island and back to a
-register. The wire of that detour may take 100 ps at SS. With two spare
-levels (about 50 ps) the changed path then needs 150 ps of setup slack. In
-the release 1.2 layouts, timed at SS with sign-off's parasitics, the tile's
-control and state registers have at least 184 ps (``count_used`` of the result
-FIFOs; the stack's ``level`` has 228 ps and the split loop's control 449 ps or
-more). The top's register block on ``hclk`` has over 500 ps on every
-register but the synchronisers' first stages, the counters 100 to 141 ps and
-the dispatch and return FIFO control 85 to 195 ps.
+A change takes a net from its driver out to an island, through one or two
+spare gates, and back to a register, with the island's BUFx4 driving the way
+back. The delay that this adds at SS is taken from the kit's NLDM tables with
+the signal wires' 0.173 fF/um and 32.3 ohm/um and the 5% late derate
+(``scripts/spare_reach.py``, driver taken as a x1 inverter). Even beside the
+island the gate and the buffer add about 81 ps.
 
-The outgoing leg is driven by an existing gate, taken as a x1 gate
-(6.39 ps/fF at SS), and the return leg by the island's BUFx4 (1.61 ps/fF). A
-wire has 0.173 fF/um and 32.3 ohm/um on the signal layers. Over a distance D
-in um, each way, with the 5% late derate:
+==========  ===================  ===================
+Distance    One spare gate       Two spare gates
+==========  ===================  ===================
+0 um        80.8 ps              98.8 ps
+20 um       130.8 ps             143.9 ps
+30 um       155.5 ps             167.2 ps
+40 um       180.7 ps             190.7 ps
+55 um       219.7 ps             227.5 ps
+==========  ===================  ===================
 
-    delay = 1.05 (1.105 D + 0.279 D + 2 x 0.00279 D^2) ps
+A change fits where the path's setup slack covers that delay with 20 ps to
+spare for the change's own extraction. In the release 1.2 layouts, timed at
+SS with sign-off's parasitics, the tile's control and state registers have at
+least 184 ps (``count_used`` of the result FIFOs; the stack's ``level`` has
+228 ps and the split loop's control 449 ps or more). A one-gate change within
+164 ps reaches 33 um, so every tile register must lie within 33 um, measured
+along x and y, of the centre of a complete island.
 
-which is 97.7 ps at 55 um and 101.9 ps at 57 um. Every register of a level
-must therefore lie within 55 um, measured along x and y, of the centre of a
-complete island. The top's counters and FIFO control below 150 ps have islands
-nearer than that, since the west block is 40 um wide: at 41 um the detour takes
-69 ps, which serves a term with 119 ps or more. The return unit's
-``remaining`` count (32 ps), its output ``valid`` and ``current_tile``
-(85 ps) and the tests counter (100 ps) can take a spare level only with a
-sizing change beside it.
+At the top, the register block on ``hclk`` has over 500 ps on every register
+but the synchronisers' first stages, and a new flop starts a path with the
+whole cycle. Both take a one-gate change at 55 um (220 ps), so every top
+register must lie within 55 um of an island. The dispatch and return FIFO
+control (85 to 195 ps) and the counters (100 to 141 ps) are tighter. Their
+terms with 150 ps or more fit within 27 um of an island, which in the
+release 1.3 layout holds for 459 of their 760 registers (the median is 25 um,
+the farthest 45 um). Below that (the return unit's ``remaining`` count at
+32 ps, its output ``valid`` and ``current_tile`` at 85 ps, the tests counter
+at 100 ps and the return counters' pointers at 113 to 116 ps) no change in
+metal alone fits, since sizing a cell is a change in the base layers.
 
 Count and places
 ~~~~~~~~~~~~~~~~
@@ -1299,18 +1370,22 @@ Islands follow the logic. In the tile, twelve stand on a grid of four columns
 by three rows (32 by 29 um pitch), which keeps every point of the core within
 31 um of one, and four more stand in the split-and-test area, two beside its
 control columns and two in its loop, where a state-term change is most likely.
-At the top, the register block has one island at the west block's south end,
-four more stand up the west block (38 to 42 um apart) beside the record input,
-dispatch and return logic, and eleven stand along the spine at a 72 um pitch,
-the last one 45 um from the spine's east end. The spine's islands keep to the
-rows at y = 100 um, south of the clock trunk's rows (103.4 to 106.7 um).
+At the top, the register block has two islands at the west block's south end,
+three more stand up the west block (50 um apart) beside the record input,
+dispatch and return logic, and twelve stand along the spine: one at its west
+end, one at each of the six clock taps and one at the mouth of each of the
+five channels between tiles, where placement puts the tile-facing registers
+that do not fit the spine. They stand alternately in its south half
+(y = 97 um) and its north half (y = 113 um), clear of the clock trunk's rows
+(103.4 to 106.7 um), about 67 um apart. The last one, at the sixth tap, takes
+a flop added at the spine's east end.
 
 =====  =======  =====  ==================  ==============
 Level  Islands  Cells  Share of the level  Places
 =====  =======  =====  ==================  ==============
-tile   16       336    1.09% of 30,874     4 x 3 grid and
+tile   16       320    1.04% of 30,874     4 x 3 grid and
                                            split-and-test
-top    16       336    1.97% of 17,089     west block and
+top    17       340    1.99% of 17,089     west block and
                                            spine
 =====  =======  =====  ==================  ==============
 
@@ -1325,18 +1400,32 @@ Every input of a spare is on a tie-low cell of its own island, never floating,
 and every output is left open. A spare flop is tied like the rest, its clock
 pin too. On the clock tree it would take a sink that the tree builder must
 balance, toggle every cycle in twelve tiles and need the protection below,
-which the tree builder does not accept on a sink. A change that uses it moves
-its clock pin to the nearest leaf net of the tree, which adds one clock pin to
-that leaf. The design's flops have no reset pin, so a spare flop takes its
-reset through a spare gate at its D input. Spare flops are scan flops, outside
-every chain with scan enable and scan input tied low. A change may stitch one
-into the nearest chain in metal, or leave it out and list its untested faults.
+which the tree builder does not accept on a sink.
+
+A change that uses a spare flop joins its clock pin to a leaf net of the same
+clock gate as the registers of its synthesized patch, never simply the
+nearest leaf: the register block's nearest leaves belong to the read-data and
+snapshot gates, and in the tile the nearest leaf of an island in the split
+area is often a data gate's. The tile's control registers (``busy``,
+``count_used``, the stack ``level``) sit on the root gate's leaves, within
+5 um of the split-and-test islands. A flop at the spine's east end takes a
+leaf of column 5's register tree (``clock_registers_4``), 134 um away, or
+the change adds a leaf buffer in metal from a spare BUFx4. A new clock leg
+adds load to its leaf and shifts that leaf's other sinks (about 8 ps at FF
+for 54 um on a BUFx4 leaf), so the change's sign-off times every sink of the
+leaf.
+
+The design's flops have no reset pin, so a spare flop takes its reset through
+a spare gate at its D input. Spare flops are scan flops, outside every chain
+with scan enable and scan input tied low. A change may stitch one into the
+nearest chain in metal, or leave it out and list its untested faults.
 
 The placement stage creates the islands after scan stitching, so the stitcher
 never sees them, and holds them in place while the logic is legalized around
 them. Each spare and tie net is marked do-not-touch in the database, so that
 no later repair sizes, buffers or removes it. No spare is a sink of the clock,
-so the tree builder never reaches one.
+so the tree builder never reaches one. The flow's constraint check accepts
+the spare flops' clock pins as the only unclocked register pins.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -1352,7 +1441,8 @@ and the M8 and M9 grid stay as they are.
    nearest island with one free: an AND or OR as NAND2 or NOR2 with an INV,
    a mux as AO22 with an INV on its select, a compare as XNOR2.
 3. The spare's inputs are taken off their tie net and joined to the patch's
-   nets, and its output drives the changed load.
+   nets, and its output drives the changed load. A flop's clock is joined as
+   above.
 4. Only the changed nets are routed, with the rest held: incremental global
    route, the changed nets' wires removed, detailed route. Where other wires
    must keep their masks, the held nets are given as special nets in a scratch
