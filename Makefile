@@ -15,10 +15,13 @@ FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 # a speed grade's own settings, none for the 800 MHz grade
 TILE_GRADE := $(wildcard flow/ciu_tile/grade_$(GRADE).tcl)
 TOP_GRADE := $(wildcard flow/ciu_top/grade_$(GRADE).tcl)
+# a speed grade's plans of spare islands, none for the 800 MHz grade
+TILE_SPARES := $(wildcard flow/ciu_tile/spares_$(GRADE).json)
+TOP_SPARES := $(wildcard flow/ciu_top/spares_$(GRADE).json)
 # the abstract whose pins a grade's top keeps, none for the 800 MHz grade
 TOP_PINS :=
 
-.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture top-views tile-sdc top-sdc ci clean-tile clean-top FORCE
+.PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-hold tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture top-views tile-sdc top-sdc ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -52,7 +55,7 @@ $(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl
 $(TILE)/1_floorplan.odb: $(TILE)/synth/ciu_tile.v $(TILE)/stamps/floorplan
 	$(call layout,flow/ciu_tile/floorplan.tcl,$(TILE),floorplan)
 
-$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/place.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/place.tcl flow/bitslice.tcl flow/spares.tcl $(TILE_SPARES) constraints/ciu_tile_func.sdc,))
 $(TILE)/2_place.odb: $(TILE)/1_floorplan.odb $(TILE)/stamps/place
 	$(call layout,flow/ciu_tile/place.tcl,$(TILE),place)
 
@@ -77,8 +80,15 @@ $(eval $(call stamp,$(TILE)/stamps/eco,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TIL
 $(TILE)/5_eco.odb: $(TILE)/5_route.odb $(TILE)/stamps/eco
 	$(call layout,flow/ciu_tile/eco.tcl,$(TILE),eco,SIGNOFF_DIR=$(TILE_SIGNOFF))
 
+# hold repair on extracted wires after detailed route, where a grade asks for it (TILE_HOLD=1)
+TILE_HOLD ?= 0
+tile-hold: $(TILE)/5_hold.odb
+$(eval $(call stamp,$(TILE)/stamps/hold,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/hold.tcl flow/bitslice.tcl constraints/ciu_tile_func.sdc,))
+$(TILE)/5_hold.odb: $(TILE)/5_route.odb $(TILE)/stamps/hold
+	$(call layout,flow/ciu_tile/hold.tcl,$(TILE),hold)
+
 # final views from the routed database: DEF, ODB, netlist, parasitics and GDS
-TILE_ROUTED := $(if $(filter 1,$(TILE_ECO)),5_eco,5_route)
+TILE_ROUTED := $(if $(filter 1,$(TILE_ECO)),5_eco,$(if $(filter 1,$(TILE_HOLD)),5_hold,5_route))
 $(eval $(call stamp,$(TILE)/stamps/final,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/final.tcl flow/bitslice.tcl,$(TILE_ROUTED)))
 $(TILE)/final/ciu_tile.odb: $(TILE)/$(TILE_ROUTED).odb $(TILE)/stamps/final
 	$(call layout,flow/ciu_tile/final.tcl,$(TILE),final,ROUTED=$(TILE_ROUTED))
@@ -176,7 +186,7 @@ $(eval $(call stamp,$(TOP)/stamps/floorplan,$(FLOW_LIB) flow/ciu_top/setup.tcl $
 $(TOP)/1_floorplan.odb: $(TOP)/synth/ciu_top.v $(TOP)/stamps/floorplan $(TILE)/views/ciu_tile.lef $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 	$(call layout,flow/ciu_top/floorplan.tcl,$(TOP),floorplan)
 
-$(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/place.tcl constraints/ciu_top_func.sdc,$(THREADS)))
+$(eval $(call stamp,$(TOP)/stamps/place,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/place.tcl flow/spares.tcl $(TOP_SPARES) constraints/ciu_top_func.sdc,$(THREADS)))
 $(TOP)/2_place.odb: $(TOP)/1_floorplan.odb $(TOP)/stamps/place
 	$(call layout,flow/ciu_top/place.tcl,$(TOP),place)
 
@@ -458,8 +468,9 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
 # tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
-# the routed tile and the project's own checks on both tops, then the 900 MHz grade's tile and top and
-# every own check on the grade; twelve jobs leave three of the machine's fifteen cores to the rest
+# the routed tile and the project's own checks on both tops, then the 900 MHz grade's layouts, which must
+# be the base of release 1.3, its tile and top and every own check on the grade; twelve jobs leave three
+# of the machine's fifteen cores to the rest
 SIGNOFF_JOBS ?= 12
 signoff: tile top eco-final eco-patch eco-sources grade-900
 	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
@@ -469,6 +480,7 @@ signoff: tile top eco-final eco-patch eco-sources grade-900
 	$(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-eco
+	$(MAKE) --no-print-directory check-base-900
 	signoff run signoff/ciu_tile_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900
 	signoff run signoff/ciu_top_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900
 	$(MAKE) --no-print-directory own-checks-900
@@ -496,7 +508,7 @@ handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 TILE_900 := build/ciu_tile_900
 TOP_900 := build/ciu_top_900
 CHECKS_900 := build/own_checks_900
-GRADE_900 := GRADE=900 TILE=$(TILE_900) TOP=$(TOP_900) BUMPS=signoff/ciu_top_900_bumps.toml TOP_PINS=$(TOP_ECO)/views/ciu_top.lef \
+GRADE_900 := GRADE=900 TILE=$(TILE_900) TOP=$(TOP_900) TILE_HOLD=1 BUMPS=signoff/ciu_top_900_bumps.toml TOP_PINS=$(TOP_ECO)/views/ciu_top.lef \
   TILE_RTL='$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))' TOP_RTL='$(ECO_TOP_RTL)'
 HANDOFF_900 := build/handoff_900
 
@@ -508,10 +520,44 @@ top-900: tile-900 $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory top $(GRADE_900)
 grade-900: top-900
 
-# landing checks: the grade's tile through placement, proved equal to its RTL and held to its floorplan
-# targets, and its early sign-off
+# From release 1.3 the grade's final layouts are the base of a metal-only change, so a rebuild must give
+# them byte for byte. make base-900-hashes writes eco/base_900.sha256 from a signed-off build.
+BASE_900 := $(TILE_900)/final/ciu_tile.def $(TILE_900)/final/ciu_tile.gds $(TOP_900)/final/ciu_top.def $(TOP_900)/final/ciu_top.gds
+.PHONY: check-base-900 base-900-hashes
+check-base-900:
+	sha256sum -c eco/base_900.sha256
+base-900-hashes:
+	sha256sum $(BASE_900) > eco/base_900.sha256
+
+# what each repair step's timer lacks against sign-off's hold at FF, on a level's final layout and its
+# sign-off parasitics, for example LACK_BLOCK=ciu_top LACK_BUILD=build/ciu_top_900
+# LACK_SIGNOFF=build/signoff/ciu_top_900
+LACK_OUT = build/hold_lack/$(LACK_BLOCK)
+.PHONY: hold-lack
+hold-lack:
+	@for source in signoff placement groute extract; do \
+	  $(call run_timing,scripts/hold_lack.tcl,$(LACK_OUT)/$$source.log,GRADE=900 BLOCK=$(LACK_BLOCK) SOURCE=$$source \
+	    DB=$(LACK_BUILD)/final/$(LACK_BLOCK).odb SPEF=$(LACK_SIGNOFF)/parasitics/FF.spef OUT=$(LACK_OUT)/$$source.txt \
+	    BUILD_DIR=$(LACK_OUT)) || exit 1; \
+	done
+	python3 scripts/hold_lack.py $(LACK_OUT)
+
+# spare islands against their plans: contents, ties, open outputs, places and reach
+SPARE_CHECK = python3 scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+.PHONY: check-spares-900 check-spares-tests
+check-spares-900: top-900
+	$(SPARE_CHECK) --plan flow/ciu_tile/spares_900.json --def $(TILE_900)/final/ciu_tile.def
+	$(SPARE_CHECK) --plan flow/ciu_top/spares_900.json --def $(TOP_900)/final/ciu_top.def --macro-lef $(TILE_900)/views/ciu_tile.lef
+
+# the spare check on a good layout and on bad copies of it, each of which must fail
+check-spares-tests:
+	python3 tests/spares/run_tests.py
+
+# landing checks: the grade's tile through placement with its spares, proved equal to its RTL and held to
+# its floorplan targets and spare plan, and its early sign-off
 tile-900-ci: eco-sources
 	$(MAKE) --no-print-directory tile-place tile-equivalence check-floorplan $(GRADE_900)
+	$(SPARE_CHECK) --plan flow/ciu_tile/spares_900.json --def $(TILE_900)/2_place.def
 tile-900-early: tile-900-ci
 	signoff run signoff/ciu_tile_900.toml --early $(TILE_900)/2_place.def
 
@@ -523,12 +569,13 @@ top-900-views: top-900 eco-views
 
 # every own check on the grade: flat timing, Vt share, scan shift, four-state reset and white-box checks
 # of the 1.1 sources, then the floorplan checks of both routed levels, the slice check of the routed
-# tile and the abstract against release 1.1's
+# tile, the spare check of both and the abstract against release 1.1's
 own-checks-900: top-900 eco-sources
 	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900) CHECK_SOURCES=$(ECO_SRC) CHECKS=$(CHECKS_900) || status=1; \
 	$(MAKE) --no-print-directory tile-check-bitslice $(GRADE_900) BITSLICE_STAGE=final/ciu_tile || status=1; \
 	$(MAKE) --no-print-directory check-floorplan $(GRADE_900) || status=1; \
 	$(MAKE) --no-print-directory top-check-floorplan $(GRADE_900) || status=1; \
+	$(MAKE) --no-print-directory check-spares-900 || status=1; \
 	$(MAKE) --no-print-directory top-900-views || status=1; exit $$status
 
 # the grade's views for the chip, beside release 1.1's
@@ -541,9 +588,17 @@ handoff-900: top-900-views
 	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_900),ciu_top)) $(HANDOFF_900)/
 	ls -l $(HANDOFF_900)
 
-# routed pictures of the grade for the run records
+# routed pictures of the grade, and placed ones with the spare islands first in the legend
 .PHONY: pictures-900
-pictures-900: runs/ciu_tile_900_route.png runs/ciu_top_900_route.png
+pictures-900: runs/ciu_tile_900_route.png runs/ciu_top_900_route.png runs/ciu_tile_900_spares.png runs/ciu_top_900_spares.png
+runs/ciu_tile_900_spares.png: $(TILE_900)/2_place.odb flow/picture.py
+	python3 flow/picture.py --def $(TILE_900)/2_place.def --lef $(CELL_LEFS) --out $@ \
+	  --group spares='^spare_' split='^u_split\.' results='^u_(result|root_out)\.' record='^u_rec_buffer\.' \
+	    alignment='^u_align\.' builder='^u_poly_build\.' queue='^u_poly_queue\.'
+runs/ciu_top_900_spares.png: $(TOP_900)/2_place.odb flow/picture.py
+	python3 flow/picture.py --def $(TOP_900)/2_place.def --lef $(CELL_LEFS) $(TILE_900)/views/ciu_tile.lef --out $@ \
+	  --group spares='^spare_' record='^u_rec_in\.' dispatch='^u_dispatch\.' return='^u_return\.' registers='^u_regs\.' \
+	    beat='^(u_west_beat|u_mid_beat|g_column)'
 runs/ciu_tile_900_route.png: $(TILE_900)/final/ciu_tile.gds flow/layout_picture.py
 	python3 flow/layout_picture.py --gds $< --width 1200 --out $@
 runs/ciu_top_900_route.png: $(TOP_900)/final/ciu_top.gds flow/layout_picture.py

@@ -38,9 +38,35 @@ proc check_constraints {stage} {
   set in [open $report]
   set text [string trim [read $in]]
   close $in
+  set text [drop_spare_clocks $text]
   if {$text ne ""} {
     check_failed "constraints leave gaps ($report):\n$text"
   }
+}
+
+# spare flops have their clock pins tied low, so they are the only unclocked registers that may stand
+proc drop_spare_clocks {text} {
+  set sections {}
+  foreach line [split $text \n] {
+    if {[string match " *" $line] && [llength $sections] > 0} {
+      lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+    } else {
+      lappend sections [list $line {}]
+    }
+  }
+  set kept {}
+  foreach section $sections {
+    lassign $section header lines
+    if {[string match "*unclocked register/latch pins*" $header]} {
+      set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_[^/]+/CLK$}]
+      if {[llength $lines] == 0} {
+        continue
+      }
+      set header [regsub {\d+ unclocked} $header "[llength $lines] unclocked"]
+    }
+    lappend kept $header {*}$lines
+  }
+  return [string trim [join $kept \n]]
 }
 
 proc check_supplies {} {

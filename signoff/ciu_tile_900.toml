@@ -28,7 +28,7 @@ name = "shift"
 sdc = ["constraints/ciu_tile_shift.sdc"]
 vars = { GRADE = "900" }
 
-# port budgets of the tile, 700 ps each way, which leaves the top 700 ps for the spine's wires
+# port budgets of the tile, 650 ps each way, which leaves the top 650 ps for the spine's wires
 [[timing.port]]
 name = ["beat_*", "enable", "rst_n", "root_pull", "scan_en", "scan_in*"]
 input_ns = [0.0, 0.65]

@@ -92,3 +92,9 @@ input_ns = [0.0, 0.50]
 name = ["scan_out*"]
 output_ns = [0.0, 0.1]
 
+
+# the grade's power at TT with the workload, from release 1.1's 81.9 mW scaled by the clock and about 6%
+# for faster cells
+[[goal]]
+figure = "power_mw"
+max = 98

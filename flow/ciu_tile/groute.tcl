@@ -26,7 +26,7 @@ report_stage 4_groute_unrepaired
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin $groute_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/4_groute_incremental.congestion
 

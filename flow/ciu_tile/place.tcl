@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/ciu_tile/setup.tcl
 source flow/scan.tcl
 source flow/bitslice.tcl
+source flow/spares.tcl
 
 read_db $build_dir/1_floorplan.odb
 read_sdc $sdc
@@ -19,6 +20,12 @@ global_placement -timing_driven -density 0.70
 
 # scan chains
 stitch_scan_chains {0 1 2 3 4 5 6 7} clk DLLx1_ASAP7_75t_L
+
+# spare islands, where the grade has a plan
+if {$spare_plan ne ""} {
+  place_spares $spare_plan
+  hold_spares
+}
 
 # port buffers
 # a port that meets a gate, a latch or a flop directly gets a buffer of its own, kept out of repair once

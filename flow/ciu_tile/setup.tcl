@@ -14,6 +14,13 @@ set core_margin 1.08
 set core_sites 2370
 set core_rows 316
 
+# placement: the plan of spare islands, none if empty
+set spare_plan ""
+
+# repair at global route, and after detailed route if a margin is given: hold margins (ps)
+set groute_hold_margin 16
+set route_hold_margin ""
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -6,7 +6,7 @@ source flow/ciu_top/balance.tcl
 read_db $build_dir/2_place.odb
 read_sdc $sdc
 # scan_en stays free here, so that shift paths get hold repair too
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -239,7 +239,7 @@ foreach inst [$block_db getInsts] {
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

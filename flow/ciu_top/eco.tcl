@@ -6,7 +6,7 @@ source flow/ciu_top/balance.tcl
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -107,3 +107,7 @@ for {set column 0} {$column < $columns} {incr column} {
   puts [format "clock: tap %d tiles at %.1f ps" $column [mean_arrival [column_pins $column]]]
 }
 report_stage 6_clock_eco
+if {$eco_hold_margin ne "" && [sta::worst_slack_cmd min] < 0} {
+  file delete $build_dir/6_clock_eco.odb
+  error "6_clock_eco: hold misses on the routed repair"
+}

@@ -6,7 +6,7 @@ read_db $build_dir/3_clock.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 # scan_en stays free here, so that shift paths get hold repair too
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers

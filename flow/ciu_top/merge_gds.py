@@ -62,7 +62,10 @@ def main():
     if faults:
         sys.exit(f"merge: {len(faults)} faults")
 
-    merged.write(args.out)
+    # no timestamps, so that the same layout always streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge: {args.out} with {merged.cells()} cells")
 
 

@@ -2,11 +2,12 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/ciu_top/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_db $build_dir/1_floorplan.odb
 read_sdc $sdc
 # scan_en stays free here, so that shift paths get hold repair too
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -165,6 +166,12 @@ for {set part 0} {$part < [llength $chains]} {incr part} {
 }
 global_connect
 stitch_scan_chains {11} hclk DLLx1_ASAP7_75t_L
+
+# spare islands, where the grade has a plan
+if {$spare_plan ne ""} {
+  place_spares $spare_plan
+  hold_spares
+}
 
 # port buffers
 # a port that meets a gate, a latch or a flop directly gets a buffer of its own, kept out of repair once

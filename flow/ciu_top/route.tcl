@@ -5,7 +5,7 @@ source flow/ciu_top/setup.tcl
 read_db $build_dir/4_groute.odb
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers

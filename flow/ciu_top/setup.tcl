@@ -14,6 +14,9 @@ set spine 32.0
 set channel 4.0
 set margin 1.08
 
+# placement: the plan of spare islands, none if empty
+set spare_plan ""
+
 # pins: placed by the floorplan, or as in a released top's abstract where a grade names one
 set pin_reference ""
 
@@ -29,6 +32,9 @@ set groute_repair_dont_use ""
 # margins of the clock ECO's repair on extracted wires (ps), no repair if empty
 set eco_setup_margin ""
 set eco_hold_margin ""
+
+# setup from scan enable in repair at the functional period, 0 to leave it out
+set repair_scan_enable_setup 1
 
 if {![info exists corners]} {
   set corners {ss ff}
@@ -50,6 +56,16 @@ proc repair_hold {args} {
   unset_dont_use $::hold_cells
   repair_timing -hold {*}$args
   set_dont_use $::hold_cells
+}
+
+# Scan enable is left free in the flow, so that repair sees the shift paths' hold. Where a grade asks,
+# its setup is left out of repair: sign-off holds it at 0 in the functional mode and times it at the
+# 10 ns shift period in the shift mode.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  if {!$::repair_scan_enable_setup} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # the clock trunk keeps to M6 and M7, which the database does not hold
