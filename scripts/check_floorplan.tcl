@@ -197,10 +197,16 @@ proc drives_port {net} {
   }
   return ""
 }
+# spare flops stand outside the chains, with their scan pins tied
 set scan_flops 0
+set spare_flops 0
 foreach inst [$db_block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set stitched 0
@@ -212,7 +218,7 @@ foreach chain [dict get $target chains] {
   }
 }
 expect {$stitched == $scan_flops} {chains hold $stitched of $scan_flops scan flops}
-puts "scan: [llength [dict get $target chains]] chains hold $stitched of $scan_flops scan flops"
+puts "scan: [llength [dict get $target chains]] chains hold $stitched of $scan_flops scan flops, $spare_flops spare flops outside them"
 
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f, %d macros" $die_width $die_height $aspect [llength $macros]]
 if {$failures > 0} {

@@ -41,7 +41,9 @@ LANES = [
         ("900 MHz top: lock, design",
          ["signoff", "run", "signoff/ciu_top_900.toml", "--only", "lock,design", "-j", "3",
           "--out", "build/signoff/ci_top_900"]),
-        ("900 MHz tile flow through placement, equivalence, floorplan, early sign-off", ["make", "tile-900-early"]),
+        ("spare check on bad inputs", ["make", "check-spares-tests"]),
+        ("900 MHz tile flow through placement, equivalence, floorplan, spares, early sign-off",
+         ["make", "tile-900-early"]),
     ],
 ]
 

@@ -216,11 +216,14 @@ def trace(design, bit, clocks):
 
 
 def count_scan_flops(design, name):
+    """Scan flops of a module and the modules it holds, spare flops left out: they stand outside every
+    chain with their scan pins tied."""
     count = 0
     for instance in design.modules[name].instances:
         if instance.cell in design.modules:
             count += count_scan_flops(design, instance.cell)
-        elif instance.cell in design.cells and is_scan_flop(design.cells[instance.cell]):
+        elif instance.cell in design.cells and is_scan_flop(design.cells[instance.cell]) \
+                and not instance.name.startswith("spare_"):
             count += 1
     return count
 
