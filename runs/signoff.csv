@@ -25,18 +25,18 @@ ciu_tile_900,bench_tests_per_cycle,0.3762
 ciu_tile_900,bench_tests_per_cycle_whole_run,0.3656
 ciu_tile_900,bench_workload_end_ns,10918.2
 ciu_tile_900,bench_workload_start_ns,1458.4
-ciu_tile_900,cell_area_um2,6599.26
+ciu_tile_900,cell_area_um2,6303.36
 ciu_tile_900,core_area_um2,10919.3
 ciu_tile_900,die_area_um2,11384.6
 ciu_tile_900,excepted_endpoints,0
 ciu_tile_900,exceptions,2
-ciu_tile_900,hold_slack_ns,0.010154
+ciu_tile_900,hold_slack_ns,0.005099
 ciu_tile_900,period_ns,1.111
-ciu_tile_900,power_mw,6.41474
-ciu_tile_900,setup_slack_ns,0.047534
+ciu_tile_900,power_mw,6.2499
+ciu_tile_900,setup_slack_ns,0.047609
 ciu_tile_900,synth_cells,30874
 ciu_tile_900,timed_endpoints,38440
-ciu_tile_900,wire_length_um,187754
+ciu_tile_900,wire_length_um,182756
 ciu_top,bench_cycles,10941
 ciu_top,bench_records_per_test,2.181
 ciu_top,bench_splits_per_test,20.24
@@ -64,19 +64,19 @@ ciu_top_900,bench_tests_per_cycle,0.3762
 ciu_top_900,bench_tests_per_cycle_whole_run,0.3656
 ciu_top_900,bench_workload_end_ns,10918.2
 ciu_top_900,bench_workload_start_ns,1458.4
-ciu_top_900,cell_area_um2,6682.83
+ciu_top_900,cell_area_um2,6457.42
 ciu_top_900,core_area_um2,174590
 ciu_top_900,die_area_um2,176862
 ciu_top_900,excepted_endpoints,492
 ciu_top_900,exceptions,10
-ciu_top_900,hold_slack_ns,0.010172
+ciu_top_900,hold_slack_ns,0.0051
 ciu_top_900,max_delays_ns,1.111
 ciu_top_900,period_ns,1.111
-ciu_top_900,power_mw,95.8553
-ciu_top_900,setup_slack_ns,0.029423
-ciu_top_900,synth_cells,17089
+ciu_top_900,power_mw,93.1226
+ciu_top_900,setup_slack_ns,0.022861
+ciu_top_900,synth_cells,17082
 ciu_top_900,timed_endpoints,38664
-ciu_top_900,wire_length_um,735093
+ciu_top_900,wire_length_um,711964
 ciu_top_eco,bench_cycles,10941
 ciu_top_eco,bench_records_per_test,2.181
 ciu_top_eco,bench_splits_per_test,20.24
