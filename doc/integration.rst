@@ -319,3 +319,36 @@ block at every port and corner.
 The tiles of the two grades are not interchangeable: each grade's top was
 closed with its own tile, whose views are in the grade's folder. Scan, resets,
 registers and throughput in cycles are as for release 1.1.
+
+Spare cells
+-----------
+
+From release 1.3 both levels of the 900 MHz grade carry islands of spare
+cells for a change in metal only. The 800 MHz grade has none. Each island is
+one row of 20 cells, about 9 um long: two scan flops, fourteen gates (NAND2,
+NOR2, AOI22, OAI22, AO22, AOI21, OAI21, XNOR2, INV and two BUFx4) and four
+tie-low cells that hold every spare input. Spare outputs are open and spare
+flops are outside the scan chains and the clock tree. All spare instances are
+named ``spare_<island>_<n>``, their tie cells ``spare_<island>_tie_<k>``.
+
+======  =======  =====  ==================================================
+Level   Islands  Cells  Places
+======  =======  =====  ==================================================
+tile    16       320    a 4 x 3 grid and four in the split-and-test area
+top     17       340    two in the register block, three up the west block,
+                        twelve along the spine at the channels and taps
+======  =======  =====  ==================================================
+
+The spares change nothing at the block's edge: the abstract, the timing
+models and the standalone constraints keep the form of release 1.2, and the
+abstract is still release 1.1's in outline and every pin. The spares add
+leakage only, which the grade's power figure includes.
+
+A fix is delivered as a metal-only ECO of the grade's final database, whose
+DEF and GDS hashes are committed with the release. It changes the routing
+layers and their vias only (M2 to M7 at the top, M2 to M6 in the tile), keeps
+every cell, fill cell and pin, and comes with its own sign-off that holds the
+base layers frozen. A chip team takes the new GDS and, if the change touches
+timing at the ports, new timing models and constraints; the LEF abstract does
+not change. The specification, section Spare cells, gives the procedure and
+what each island can serve.

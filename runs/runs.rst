@@ -63,6 +63,21 @@ top 1.0, clean make signoff, 4ccd7c7     final   +62.6     0         +1.7      0
 ECO, clean make signoff, 4ccd7c7         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_2
 tile 900, clean make signoff, 4ccd7c7    final   +47.5     0         +10.2     1         0     6,599    signoff_clean_1_2
 top 900, clean make signoff, 4ccd7c7     final   +29.4     0         +10.2     69        0     6,683    signoff_clean_1_2
+tile 900 H1, hold by need, no spares     route   +37.9     0         +6.0      0         0     6,265    spares_900
+tile 900 H1, hold by need, no spares     final   +48.3     0         +5.3      0         0     6,265    spares_900
+tile 900 H2, groute margin -0.1 ps       route   +37.9     0         +6.1      0         0     6,248    spares_900
+tile 900 S4, 16 islands of 20 cells      place   +47.3     0         +1.9      n/r       n/a   5,922    spares_900
+tile 900 S4, 16 islands of 20 cells      clock   +31.1     0         +2.8      n/r       n/a   6,244    spares_900
+tile 900 S4, 16 islands of 20 cells      groute  +34.4     0         +1.3      0         n/a   6,243    spares_900
+tile 900 S4, 16 islands of 20 cells      route   +39.9     0         +6.1      0         0     6,300    spares_900
+tile 900 S4, whole sign-off              final   +47.6     0         +5.1      0         0     6,303    spares_900
+top 900 A, no spares                     groute  -2.5      -2.5      +5.7      n/r       n/a   6,219    spares_900
+top 900 B, spares at 100, 1.2 margins    groute  -64.9     -379.2    +10.0     n/r       n/a   6,600    spares_900
+top 900 S1, spares at y = 100            route   -22.0     -143.6    +5.9      n/r       0     6,624    spares_900
+top 900 S2, spares alternating           groute  -136.9    -2,194    +5.4      n/r       n/a   6,593    spares_900
+top 900 S3, scan_en setup not repaired   route   +18.8     0         +5.2      n/r       0     6,401    spares_900
+top 900 S4, islands at channels, taps    groute  -2.1      -2.1      +5.2      657       n/a   6,291    spares_900
+top 900 S4, islands at channels, taps    route   +23.4     0         +5.0      657       0     6,454    spares_900
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -125,6 +140,10 @@ Records
    The 900 MHz grade: the 1.1 layout timed at 1.111 ns, the tile's flow at the grade's period, and the
    top's six runs to its pins, hold and SLVT share.
 
+``spares_900.rst``
+   Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
+   islands, the top's runs to a clean global route and the hold buffers before and after.
+
 Pictures
 --------
 
@@ -138,4 +157,5 @@ purple the spine's beat registers; the twelve tiles are hatched.
 layout in place (M4 red, M5 green, M6 blue, M7 orange); the spine runs along the middle and the west
 block at the left edge.
 ``ciu_tile_900_route.png`` and ``ciu_top_900_route.png`` are the 900 MHz grade's, written by
-``make pictures-900`` in the same way.
+``make pictures-900`` in the same way, and ``ciu_tile_900_spares.png`` and ``ciu_top_900_spares.png``
+its placed levels with the spare islands in red and the groups above in the next colours.
