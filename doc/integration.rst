@@ -293,28 +293,30 @@ Only timing and power differ. The traversal-unit budgets apply to ``rst_n``,
 ``rec_ready`` and ``root_*`` (outputs).
 
 ====================================  ======================  ======================
-Figure                                800 MHz (release 1.1)   900 MHz (release 1.2)
+Figure                                800 MHz (release 1.1)   900 MHz (release 1.3)
 ====================================  ======================  ======================
 ``clk`` period in ``func``            1.25 ns                 1.111 ns
 traversal-unit input delay            560 ps                  500 ps
 traversal-unit output delay           500 ps                  450 ps
 ``clk`` to ``hclk`` crossing bound    1,250 ps                1,111 ps
 ``hclk``, AHB-Lite and scan outputs   unchanged               unchanged
-mean ``clk`` arrival, own registers   486.8 ps SS, 341.7 FF   494.6 ps SS, 346.5 FF
-flat insertion, latest register       516.4 ps SS             523.7 ps SS
-flat skew over every register         58.0 ps SS              50.0 ps SS
-power at TT, workload                 81.9 mW                 95.9 mW
-energy a test, workload               285 pJ                  297 pJ
-static drop at the top                1.74%                   2.02%
+mean ``clk`` arrival, own registers   486.8 ps SS, 341.7 FF   488.2 ps SS, 341.2 FF
+flat insertion, latest register       516.4 ps SS             512.8 ps SS
+flat skew over every register         58.0 ps SS              48.8 ps SS
+power at TT, workload                 81.9 mW                 93.1 mW
+energy a test, workload               285 pJ                  288 pJ
+static drop at the top                1.74%                   1.99%
 ====================================  ======================  ======================
 
 The arrivals come from the hand-off constraints of each grade, the insertion
 and skew from the project's flat timing check, and power, energy and drop
-from each grade's sign-off (run record "900 MHz grade"). The energy is the
+from each grade's sign-off (run records "900 MHz grade" and "Spare cells and
+hold by need"). Release 1.2's layouts of the grade gave 494.6 ps and 346.5 ps,
+523.7 ps, 50.0 ps, 95.9 mW, 297 pJ and 2.02%. The energy is the
 workload's energy over its 4,000 tests. The grade's timing models and
 constraints are written from its own routed layout and hold the 900 MHz
-period and budgets as numbers. The models are within 3.7 ps of the routed
-block at every port and corner.
+period and budgets as numbers. The models are within 2.2 ps of the routed
+block at every port and corner (release 1.2: 3.7 ps).
 
 The tiles of the two grades are not interchangeable: each grade's top was
 closed with its own tile, whose views are in the grade's folder. Scan, resets,

@@ -124,3 +124,90 @@ top            all           8,616                  6,646
 The top's clock ECO adds more than release 1.2's 2,315, since global routing
 no longer pads ahead of it, but 1,970 fewer in all. Over the twelve tiles and
 the top, release 1.3 has 54,074 fewer hold buffers.
+
+Sign-off and own checks
+-----------------------
+
+Whole sign-off runs of S4, each recording its figures (``--record``), gave
+SIGNOFF PASS on both levels; every own check of the grade then passed
+(``make own-checks-900``)::
+
+  SIGNOFF PASS ciu_tile_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ciu_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  setup/func/SS 0.022861 ns (at least 0), u_tile3/scan_out[0] to u_tile4/scan_in[0]
+  hold/func/FF 0.0051 ns (at least 0), rec_data[447] to u_rec_in.u_fifo.g_entry[0].word[447]$_DFF_P_/D
+  power_mw 93.123 (at most 98)
+  flat: ss func clk insertion 512.8 ps (limit 595), skew 48.8 ps over 121000 registers (limit 100)
+  spares: largest register-to-island distance 29.9 um at u_poly_build.live_value[4][1]$_DFF_P_ (limit 33.0), 9528 registers
+  spares: largest register-to-island distance 50.6 um at g_status[7].u_west.q[2]$_SDFF_PP0_ (limit 55.0), 6765 registers
+  scan: 4 chains hold 6761 of 6761 scan flops, 34 spare flops outside them
+  abstract: outline and 1017 pins equal to build/ciu_top_eco/views/ciu_top.lef
+
+The worst setup path at the top is again a scan hop between tiles, which
+sign-off times at the functional period through the tile's model.
+
+===============================  ==================  ==================
+Figure (sign-off unless noted)   Release 1.2         Release 1.3
+===============================  ==================  ==================
+tile setup at SS, hold at FF     +47.5 ps, +10.2 ps  +47.6 ps, +5.1 ps
+tile placed cells                40,237              36,448
+tile cell area                   6,599.3 um^2        6,303.4 um^2
+tile utilization                 60.8%               58.1%
+tile hold buffers (flow)         7,602               3,260
+tile spares and tie cells        none                320 in 16 islands
+tile power at TT                 6.41 mW             6.25 mW
+tile SLVT share (own check)      6.2%                4.8%
+top setup at SS, hold at FF      +29.4 ps, +10.2 ps  +22.9 ps, +5.1 ps
+top synthesized cells            17,089              17,082
+top placed cells                 49,748              45,809
+top cell area                    6,682.8 um^2        6,457.4 um^2
+top hold buffers (flow)          8,616               6,646
+top spares and tie cells         none                340 in 17 islands
+top power at TT                  95.9 mW             93.1 mW
+workload energy, a test          297 pJ              288 pJ
+static drop, tile and top        0.24%, 2.02%        0.24%, 1.99%
+top SLVT share (own check)       10.8%               11.8%
+flat register setup and hold     +32.3 ps, +11.5 ps  +39.9 ps, +6.0 ps
+flat insertion and skew at SS    523.7 ps, 50.0 ps   512.8 ps, 48.8 ps
+===============================  ==================  ==================
+
+Power fell by 2.7 mW. The twelve tiles take 75.0 mW against 77.0 mW
+(12 x 6.25 and 12 x 6.41), and the top's own cells 18.1 mW against 18.9 mW:
+both lost hold buffers, which toggle with their data. The spares do not
+switch, since every input is tied, and add leakage only; the top's whole
+leakage is 0.19 mW. The workload energy, 1,153.2 nJ over 4,000 tests, gives
+288 pJ a test (release 1.1 at 800 MHz: 285 pJ).
+
+On the new layouts the hold-lack measurement gave, for the tile, a largest
+extraction lack of 4.4 ps (2.6 ps on pins within 15 ps of a miss). At the top
+it gave up to 15.8 ps, all but 56 of the 1,452 pins over 5 ps in the input
+FIFO, whose port budgets count from a reference register that the measuring
+session picks for itself: it reads -0.3 ps at ``rec_data[447]`` where sign-off
+reads +5.1 ps. Away from the FIFO, on pins within 15 ps of a miss, the lack
+is at most 1.8 ps. The cause of the session's different reference was not
+examined further, and the margins stay those of the release 1.2 measurement.
+
+Checks seen failing
+-------------------
+
+The spare check's test builds a small layout that passes and 21 bad copies of
+it, each of which must fail with its own message (``make check-spares-tests``,
+in CI)::
+
+  spare tests: pass  input left unconnected: spares: FAIL island w0 (register block): input spare_w0_2/A is unconnected
+  spare tests: pass  spare output connected: spares: FAIL island e2 (result queue): output spare_e2_4/Y is on net u_split.next[0]
+  spare tests: pass  island moved by 10 um: spares: FAIL island s1 (spine): centre (70.00, 30.00) is off its place (60, 30) by +10.00, +0.00 um, tolerance 3.0
+  spare tests: pass  register farther than the limit: spares: FAIL register u_split.state[1]$_DFF_P_ at (105.54, 2.29) is 63.2 um from the nearest complete island, limit 40.0
+  spare tests: 22 of 22 as expected
+
+On release 1.2's tile, which has no spares, the check fails with "spare check
+failed: 17 faults" (every island missing, no register distance measured). The
+hash check failed as it should on a copy of ``eco/base_900.sha256`` with one
+hash changed (``build/ciu_tile_900/final/ciu_tile.def: FAILED``, exit 1).
+
+Unchecked
+---------
+
+No metal-only change was made on the spares, so the procedure and a
+``[frozen]`` sign-off with ``base_layers`` are not exercised. The reach table
+rests on single NLDM lookups with an x1 driver, not on a timed change.
