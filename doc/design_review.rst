@@ -433,8 +433,9 @@ flop at the spine's east end.
        with the 3 um place tolerance eleven ``g_status`` flops would pass the
        limit, and the spine islands stood only south of the trunk.
      - medium
-     - Spine islands alternate between the south and north halves at a 60 um
-       pitch, which leaves the farthest register well inside the limit.
+     - Spine islands alternate between the south and north halves, one at
+       each clock tap and channel mouth. In the routed top the farthest
+       register lies 50.6 um from an island.
      - Spare check's largest distance on the routed top.
    * - R37
      - The two easternmost islands served no top register (80 and 152 um from
