@@ -78,6 +78,11 @@ top 900 S2, spares alternating           groute  -136.9    -2,194    +5.4      n
 top 900 S3, scan_en setup not repaired   route   +18.8     0         +5.2      n/r       0     6,401    spares_900
 top 900 S4, islands at channels, taps    groute  -2.1      -2.1      +5.2      657       n/a   6,291    spares_900
 top 900 S4, islands at channels, taps    route   +23.4     0         +5.0      657       0     6,454    spares_900
+tile, clean make signoff, 6752390        final   +51.9     0         +9.9      0         0     6,530    signoff_clean_1_3
+top 1.0, clean make signoff, 6752390     final   +62.6     0         +1.7      0         0     6,215    signoff_clean_1_3
+ECO, clean make signoff, 6752390         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_3
+tile 900, clean make signoff, 6752390    final   +47.6     0         +5.1      0         0     6,303    signoff_clean_1_3
+top 900, clean make signoff, 6752390     final   +22.9     0         +5.1      657       0     6,457    signoff_clean_1_3
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -139,6 +144,10 @@ Records
 ``grade_900.rst``
    The 900 MHz grade: the 1.1 layout timed at 1.111 ns, the tile's flow at the grade's period, and the
    top's six runs to its pins, hold and SLVT share.
+
+``signoff_clean_1_3.rst``
+   ``make signoff`` of release 1.3 from a clean checkout, with the grade's hashes, the spare checks
+   and the time of each step.
 
 ``spares_900.rst``
    Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
