@@ -76,4 +76,11 @@ cells over all levels                  30,864            387,445
 The landing checks on a clean clone of commit 3074c9f (which changed only the
 README, the run records and the review since 6752390), with an empty ``HOME``:
 ``.ci/run`` passed 15 of 15 checks in 1,246 s (20.8 minutes) while the clean
-sign-off ran beside it; release 1.2's ran in 14.3 minutes alone.
+sign-off ran beside it; release 1.2's ran in 14.3 minutes alone. On a clean
+clone of the commit ``Release 1.3``, alone, ``.ci/run`` passed 15 of 15 in
+886 s (14.8 minutes), and in 869 s on a second such clone.
+
+``signoff run --release`` then ran in the clean clone on the grade's two
+levels, one after the other: SIGNOFF PASS on ``ciu_tile_900`` (28 passed,
+10.6 minutes) and ``ciu_top_900`` (30 passed, 26.4 minutes), with ``release``
+set in both reports.
