@@ -172,6 +172,28 @@ COUNTER_HIGH  15:0   RO      0      bits 47:32 of the count returned by the last
 COUNTER_HIGH  31:16  RO      0      read as 0
 ============  =====  ======  =====  ======================================================
 
+Revision 0x02
+~~~~~~~~~~~~~
+
+The metal-only revision of the 900 MHz grade (level ``ciu_top_900_eco``)
+changes two registers. Every other register and transfer is as above.
+
+============  =====  ======  =====  ======================================================
+Register      Bits   Access  Reset  Meaning
+============  =====  ======  =====  ======================================================
+ID            31:0   RO      fixed  identification, 0x43495502, low byte the revision
+TILE_ENABLE   31     RW      0      ``LOCK``. A write with bit 31 = 1 sets it together
+                                    with bits 11:0, a write with 0 leaves it, and only
+                                    ``ahb_hresetn`` clears it.
+TILE_ENABLE   30:12  RO      0      read as 0, written values are ignored
+============  =====  ======  =====  ======================================================
+
+While ``LOCK`` is set, a write to ``TILE_ENABLE`` changes nothing and gets the
+ERROR response of a write to a read-only register. The write in the transfer
+right behind the one that sets ``LOCK`` is refused in the same way. Software
+that writes 0xFFFFFFFF to enable every tile locks the register in this
+revision, so it should write 0x00000FFF.
+
 The compute reset indication is a ``clk`` register that is 1 from the first
 ``clk`` edge at which ``rst_n`` is sampled low to the first edge at which it is
 sampled high. ``STATUS`` shows it two to three ``hclk`` cycles late. The
@@ -197,6 +219,7 @@ counter read, compute domain out of reset                 1 to 16      OKAY
 counter read while ``STATUS`` bit 16 is 1                 0            ERROR
 counter read waiting when ``STATUS`` bit 16 rises         up to 16     ERROR
 write to ID, STATUS, COUNTER_HIGH or a counter            0            ERROR
+write of TILE_ENABLE while LOCK is set (revision 0x02)    0            ERROR
 offset that the register table does not name              0            ERROR
 ``ahb_hsize`` other than 2                                0            ERROR
 ========================================================  ===========  ========
@@ -394,6 +417,8 @@ enable pin falling, a pull or a beat   cannot meet. The pin falls only after 16 
                                        pull, beat or order entry for the tile.
 write of ``TILE_ENABLE``, read of it   the read returns the written value
 in the next transfer
+write that sets ``LOCK``, write of     the second write gets ERROR and changes nothing
+``TILE_ENABLE`` in the next transfer   (revision 0x02)
 ``STATUS`` read, pin or reset change   order free. The read returns the old or the new value.
 counter update, snapshot edge          the snapshot takes the value before the update
 several events in one cycle            all are counted. SPLITS adds up to twelve in one cycle.
@@ -439,4 +464,7 @@ Release  Change at the ports and registers
          not a register (ERROR).
 1.1      the six counters are 48 bits wide, and ``COUNTER_HIGH`` at 0x028
          returns bits 47:32 of the last counter read. Nothing else changes.
+1.4      revision 0x02 of the 900 MHz grade, in metal only: ``TILE_ENABLE``
+         bit 31 is ``LOCK``, and ``ID`` reads 0x43495502. The released
+         levels are unchanged.
 ======== ==================================================================

@@ -1450,5 +1450,162 @@ and the M8 and M9 grid stay as they are.
    patched DEF.
 5. Sign-off judges the result with a ``[frozen]`` table whose start is the
    base's final DEF, with ``keep = ["base_layers", "pins", "pin_order",
-   "outline"]`` and ``layers`` naming M1, M8 and M9, so that no cell, fill or
-   pin moves and no base layer changes.
+   "outline"]`` and ``layers`` naming every layer that the change may not
+   touch, so that no cell, fill or pin moves and no base layer changes.
+   Section Metal-only revision gives the layers of revision 0x02.
+
+Metal-only revision
+-------------------
+
+Revision 0x02 of the 900 MHz grade adds a lock to ``TILE_ENABLE`` and the
+revision to ``ID``, in metal and vias only, on the grade's committed base. It
+is the level ``ciu_top_900_eco``. The tiles, the top's pins and abstract, and
+every cell, place and fill cell of ``ciu_top_900`` stay as they are. The
+released levels keep ``ID`` 0x43495501 and have no lock.
+
+Registers of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ====  ============  ==============================================
+Offset   Name             Type  Reset         Fields
+=======  ===============  ====  ============  ==============================================
+0x000    ID               RO    0x43495502    identification, low byte the metal revision
+0x004    TILE_ENABLE      RW    0x00000FFF    bit t enables tile t, bit 31 ``LOCK``; bits
+                                              30:12 read 0
+=======  ===============  ====  ============  ==============================================
+
+``LOCK`` reads as the lock's state. A write with ``HWDATA[31]`` = 1 sets it
+together with bits 11:0 of the same transfer, and a write with 0 leaves it.
+Only ``ahb_hresetn`` clears it. While it is set, a write to ``TILE_ENABLE``
+changes nothing and ends with the two-cycle ERROR of a write to a read-only
+register. The write in the transfer right behind the one that sets the lock is
+refused too, since the address phase of the second is the data phase of the
+first. Every other transfer behaves as in release 1.1, and ``LOCK`` lives in
+the fabric domain alone, so no crossing is added.
+
+=====================================================  ===========  ========
+Transfer in revision 0x02                              Wait states  Response
+=====================================================  ===========  ========
+write of ``TILE_ENABLE``, ``LOCK`` clear               0            OKAY
+write of ``TILE_ENABLE``, ``LOCK`` set or being set    0            ERROR
+by the transfer before
+=====================================================  ===========  ========
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The base's register block decides each transfer in its address phase into
+four registers (``write_pending``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``error_tail``) and reads ``ID`` and ``TILE_ENABLE`` through a read mux. The
+change keeps that logic and adds terms at the registers' D inputs and at the
+read data's port buffers, so no base gate changes function. Let W be the
+base's next state of ``write_pending``, which is 1 for exactly the writes that
+the released rules accept, and let
+
+    locked = LOCK or (``write_pending`` and ``HWDATA[31]``).
+
+A write that W accepts while locked becomes a refused one: ``write_pending``
+takes W and not locked, ``ahb_hreadyout`` takes its base value and not
+(W and locked), and ``ahb_hresp`` and ``error_tail`` take their base values or
+(W and locked). A refused write never opens the ``TILE_ENABLE`` clock gate, so
+``LOCK`` and bits 11:0 keep their values. ``LOCK`` itself is a flop on that
+gate, which opens only in reset and for an accepted write, so its D input is
+``HWDATA[31]`` and not in reset. The read data changes in three bits: bit 31
+adds ``LOCK`` while ``TILE_ENABLE`` is read, and bits 1:0 of ``ID`` flip,
+since the base's bit 0 is 1 and bit 1 is 0 there. An XNOR2 with the base's
+``ID`` select does each flip.
+
+The synthesized revision differs from the base's synthesized netlist at the
+four D inputs and at ``ahb_hrdata[0]`` and ``ahb_hrdata[1]``. Bit 31 is behind
+the new register, which the comparison cannot pair, and three bits of the
+return unit's ``remaining`` count come out of the two syntheses in different
+but equivalent logic. The change record lists all of them, and the ECO stage
+stops where the comparison finds another.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+The change takes 16 of the register block's 32 spares: 14 of the east island
+(x = 26.5 to 35.0 um, y = 30.0 um), which stands 9 um north of the changed
+registers, and 2 of the west island (x = 7.5 to 16.0 um). The distance is that
+to the farthest pin that the spare is joined with. Every changed path is in
+the ``hclk`` domain, whose registers have at least 500 ps of setup slack at SS
+in the base, and the reach table's two-gate delay at 40 um is 190.7 ps, so the
+mapping is not limited by setup. It is placed to keep the new wires short and
+the port's new load on one island.
+
+===========================  ================  ==========================================  ========
+Spare                        Cell              Function                                    Distance
+===========================  ================  ==========================================  ========
+``spare_registers_east_0``   SDFHx1 (LVT)      ``LOCK`` register                           18.9 um
+``spare_registers_east_12``  INVx2             ``LOCK`` from the flop's QN                 7.6 um
+``spare_registers_east_14``  BUFx4             ``HWDATA[31]`` port buffer                  60.7 um
+``spare_registers_east_13``  INVx2             ``HWDATA[31]`` inverted                     4.3 um
+``spare_registers_east_4``   NOR2x1            ``LOCK`` next state                         9.6 um
+``spare_registers_east_10``  OAI21x1           locked                                      20.1 um
+``spare_registers_east_2``   NAND2x1 (as INV)  W inverted                                  16.5 um
+``spare_registers_east_5``   NOR2x1            ``write_pending`` next state                17.4 um
+``spare_registers_east_7``   OAI22x1 (as INV)  base ``ahb_hreadyout`` next state inverted  9.3 um
+``spare_registers_east_9``   AOI21x1           ``ahb_hreadyout`` next state                19.5 um
+``spare_registers_east_8``   AO22x1            ``ahb_hresp`` next state                    19.0 um
+``spare_registers_west_8``   AO22x1            ``error_tail`` next state                   31.0 um
+``spare_registers_east_11``  XNOR2x1           ``ahb_hrdata[0]``                           19.0 um
+``spare_registers_west_11``  XNOR2x1           ``ahb_hrdata[1]`` inverted                  23.6 um
+``spare_registers_east_6``   AOI22x1           ``ahb_hrdata[31]`` inverted                 4.4 um
+``spare_registers_east_3``   NAND2x1 (as INV)  ``ahb_hrdata[31]``                          35.5 um
+===========================  ================  ==========================================  ========
+
+A gate whose inputs are all on one net serves as an inverter. The longest
+chain added to a path is four gates, from the ``HWDATA[31]`` pin through the
+buffer, the inverter, the locked term and the ``write_pending`` term. That path
+starts at the input budget of 1,100 ps, and its base slack of about 1,200 ps
+at SS (``ahb_hwrite`` to ``write_pending``) covers the reach table's 227.5 ps
+for two gates at 55 um with room for two more. The change leaves the east
+island with one flop and one BUFx4, and the west island with 14 of its 16
+spares.
+
+Clock, reset and scan of the lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``LOCK`` flop's clock pin joins ``clknet_0__07702_``, the leaf driven by
+the ``TILE_ENABLE`` clock gate's buffer, whose twelve sinks are the
+``TILE_ENABLE`` registers (design review R32). The new leg adds one flop pin
+and about 10 um of wire to the leaf, which delays its other sinks by under
+1 ps at FF. Their hold at FF comes from ``HWDATA`` inputs with about 10 ps of
+slack and from scan hops with about 20 ps, so every sink of the leaf is timed
+again at sign-off (R38), and the run record lists them before and after.
+
+The design's flops have no reset pin, so ``ahb_hresetn`` enters at D: the NOR2
+of ``HWDATA[31]`` inverted and the base's inverted fabric reset gives
+``HWDATA[31]`` and not in reset. The gate opens in reset, so the first
+``hclk`` edge with ``ahb_hresetn`` low clears ``LOCK``.
+
+The flop is stitched into chain 11, the ``hclk`` chain, between
+``TILE_ENABLE`` bit 0 and bit 2, whose hop it takes over: bit 0's QN drives the
+flop's scan input, and the flop's QN drives bit 2's. Scan enable comes from the
+buffer that serves bits 0 to 4. All three flops are on the same leaf, so each
+hop's hold in shift mode is the flop's clock-to-output less a skew of under
+1 ps, about 20 ps at FF, and its setup has most of the 10 ns shift period.
+Chain 11 grows from 100 to 101 flops, and its polarity turns, since each flop
+inverts. The tester's chain description changes accordingly.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change joins 36 nets: 16 new nets from the spares' outputs, 12 base nets
+that gain or lose a pin (the four D nets, three read data nets, the ``ID`` and
+``TILE_ENABLE`` selects, the inverted fabric reset, ``write_pending``'s QN
+and bit 0's QN), the ``TILE_ENABLE`` leaf, the scan enable buffer's net, the
+``HWDATA[31]`` input, and four tie nets whose spares leave them. The goal of
+100 rerouted nets leaves room for the router to cross these without touching
+others, which the held wires prevent in any case.
+
+Each changed net is routed again from scratch, on M2 to M4 with V1 to the
+cells' M1 pins, while every other net is held as special wiring. The one
+exception is ``HWDATA[31]``, whose pin lies on M5 at the south edge, so that
+net alone may use M5 and V4. The masks that may change are therefore V1, M2,
+V2, M3, V3, M4, V4 and M5 (M1 only where a V1 via's landing is not inside the
+cell's pin). M1 wires, V5 to V9 and M6 to M9 stay as they are, and the
+``[frozen]`` table names them. Cells, their places and the fill cells are the
+base layers, held by ``base_layers``, and the pins by ``pins`` and
+``pin_order``.
