@@ -20,3 +20,17 @@ run_timing = { mkdir -p $(dir $(2)); \
     laypnr -exit -no_init -threads $(CHECK_THREADS) -log $(2) $(1) > /dev/null 2>&1; status=$$?; \
   grep -E '^(flat|reference):|^Error|^\[ERROR' $(2); \
   if [ $$status -ne 0 ]; then echo "timing session failed with status $$status, log $(2)"; false; fi; }
+
+# mutants of the metal-only revision's register change
+
+# the bench's simulator for scripts that run it many times, each adding the files and plusargs
+BENCH_SIMULATOR = timeout $(CHECK_TIME_LIMIT) poppy sim --top ciu_tb -nospecify --threads $(CHECK_THREADS) --seed 1
+
+METAL_SRC ?= build/eco_metal/src
+METAL_MUTANTS_OUT ?= build/metal_mutants
+
+.PHONY: metal-mutants
+metal-mutants:
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' python3 scripts/metal_mutants.py --sources $(METAL_SRC) \
+	  --design designs/ciu_top_900.json --cells $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  --out $(METAL_MUTANTS_OUT)
