@@ -197,12 +197,13 @@ proc drives_port {net} {
   }
   return ""
 }
-# spare flops stand outside the chains, with their scan pins tied
+# unused spare flops stand outside the chains, with their scan pins on their island's tie net
 set scan_flops 0
 set spare_flops 0
 foreach inst [$db_block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    if {[string match spare_* [$inst getName]]} {
+    set enable [[$inst findITerm SE] getNet]
+    if {[string match spare_* [$inst getName]] && $enable ne "NULL" && [string match *_tie_* [$enable getName]]} {
       incr spare_flops
     } else {
       incr scan_flops
@@ -218,7 +219,7 @@ foreach chain [dict get $target chains] {
   }
 }
 expect {$stitched == $scan_flops} {chains hold $stitched of $scan_flops scan flops}
-puts "scan: [llength [dict get $target chains]] chains hold $stitched of $scan_flops scan flops, $spare_flops spare flops outside them"
+puts "scan: [llength [dict get $target chains]] chains hold $stitched of $scan_flops scan flops, $spare_flops unused spare flops outside them"
 
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f, %d macros" $die_width $die_height $aspect [llength $macros]]
 if {$failures > 0} {

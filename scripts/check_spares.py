@@ -5,7 +5,7 @@ import argparse
 import json
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 ESCAPE = re.compile(r"\\(.)")
@@ -344,6 +344,33 @@ def read_plan(path, macros):
     return plan, tie, islands
 
 
+def read_change(path):
+    with open(path) as source:
+        record = json.load(source)
+    if not isinstance(record, dict) or not isinstance(record.get("gates"), list):
+        raise ReadError(f"the change record {path} has no list of gates")
+    gates = {}
+    for gate in record["gates"]:
+        if not isinstance(gate, dict):
+            raise ReadError(f"gate {gate} of the change record is not a JSON object")
+        spare, cell, pins = gate.get("spare"), gate.get("cell"), gate.get("pins")
+        if not (isinstance(spare, str) and isinstance(cell, str) and isinstance(pins, dict)):
+            raise ReadError(f"gate {spare} of the change record lacks a spare name, a cell or a pin map")
+        if not all(isinstance(pin, str) and isinstance(net, str) for pin, net in pins.items()):
+            raise ReadError(f"gate {spare} of the change record has pins or nets that are not names")
+        if spare in gates:
+            raise ReadError(f"spare {spare} is listed twice in the change record")
+        gates[spare] = gate
+    return gates
+
+
+def counts(masters, order):
+    tally = Counter(masters)
+    if not tally:
+        return "none"
+    return ", ".join(f"{tally[master]} {master}" for master in order if tally[master])
+
+
 def extent(component, macro, units):
     width, height = macro.size
     if component.orientation in ROTATED:
@@ -357,7 +384,7 @@ def centre(component, macro, units):
     return (left + right) / 2, (bottom + top) / 2
 
 
-def check(plan, tie, islands, layout, macros, faults):
+def check(plan, tie, islands, layout, macros, faults, change=None):
     fanout = plan["island"]["tie_fanout"]
     tolerance = float(plan["place_tolerance_um"])
     limit = float(plan["max_distance_um"])
@@ -387,7 +414,14 @@ def check(plan, tie, islands, layout, macros, faults):
         else:
             fault("contents", f"{name} ({components[name].master}) is named as a spare but is not in the plan")
 
-    spare_count = tie_count = tied = connected = 0
+    if change is not None:
+        for spare, gate in change.items():
+            if spare not in owner:
+                fault("change", f"{spare} ({gate['cell']}) in the change is no spare of the plan")
+            elif spare not in components:
+                fault("change", f"{spare} ({gate['cell']}) in the change is not in the layout")
+
+    spare_count = tie_count = tied = connected = unloaded = 0
     for island in islands.values():
         present = [cell for cell in island.cells if cell in components]
         if not present and not island.ties:
@@ -432,7 +466,11 @@ def check(plan, tie, islands, layout, macros, faults):
             net = layout.pin_net.get((cell, output))
             expected = f"spare_{island.name}_tie_{number}_net"
             if net is None:
-                fault("inputs", f"{island.label()}: tie cell {cell} output {output} is on no net")
+                # a change can take every load of a tie cell, and the router may then drop its net
+                if change is not None:
+                    unloaded += 1
+                else:
+                    fault("inputs", f"{island.label()}: tie cell {cell} output {output} is on no net")
                 continue
             if net != expected:
                 fault("inputs", f"{island.label()}: tie cell {cell} drives net {net}, not {expected}")
@@ -440,6 +478,8 @@ def check(plan, tie, islands, layout, macros, faults):
             drivers[net] = (cell, output)
         for net, driver in drivers.items():
             loads = [pin for pin in layout.net_pins[net] if pin != driver]
+            if not loads:
+                unloaded += 1
             if len(loads) > fanout:
                 fault("fanout", f"{island.label()}: tie net {net} has {len(loads)} loads, "
                                 f"more than the fanout of {fanout}")
@@ -455,6 +495,9 @@ def check(plan, tie, islands, layout, macros, faults):
         for cell in present:
             macro = macros.get(components[cell].master)
             if macro is None:
+                continue
+            if change is not None and cell in change:
+                check_gate(island, cell, change[cell], macro, layout, macros, fault)
                 continue
             register = REGISTER.match(macro.name) is not None
             scan = clock = None
@@ -568,7 +611,54 @@ def check(plan, tie, islands, layout, macros, faults):
                        f"(limit {limit:.1f}), {registers} registers")
     else:
         summary.append(f"spares: register distances not measured, {registers} registers")
+
+    if change is not None:
+        order = list(dict.fromkeys(next(iter(islands.values())).masters.values()))
+        used_total = []
+        left_total = []
+        used_islands = 0
+        lines = []
+        for island in islands.values():
+            present = [cell for cell in island.cells if cell in components]
+            used = [components[cell].master for cell in present if cell in change]
+            left = [components[cell].master for cell in present if cell not in change]
+            used_total += used
+            left_total += left
+            if used:
+                used_islands += 1
+                lines.append(f"spares: {island.name} uses {counts(used, order)}")
+            lines.append(f"spares: {island.name} leaves {counts(left, order)}")
+        summary.append(f"spares: the change uses {len(used_total)} spares in {used_islands} of {len(islands)} "
+                       f"islands and leaves {len(left_total)}, {unloaded} of {tie_count} tie cells without loads")
+        summary.extend(lines)
+        summary.append(f"spares: used in all islands {counts(used_total, order)}")
+        summary.append(f"spares: left in all islands {counts(left_total, order)}")
     return summary
+
+
+def check_gate(island, cell, gate, macro, layout, macros, fault):
+    """A spare the change connects: its master and every signal pin on exactly the recorded net."""
+    if gate["cell"] != macro.name:
+        fault("change", f"{island.label()}: {cell} is {macro.name}, the change names {gate['cell']}")
+        return
+    signals = sorted(pin for pin, (_, use) in macro.pins.items() if use not in SUPPLY)
+    for pin in sorted(set(gate["pins"]) - set(signals)):
+        fault("change", f"{island.label()}: the change names {cell}/{pin}, which is no signal pin of {macro.name}")
+    for pin in signals:
+        expected = gate["pins"].get(pin)
+        net = layout.pin_net.get((cell, pin))
+        if expected is None:
+            fault("change", f"{island.label()}: {cell}/{pin} is on {f'net {net}' if net else 'no net'}, "
+                            f"and the change does not list it")
+        elif net != expected:
+            fault("change", f"{island.label()}: {cell}/{pin} is on {f'net {net}' if net else 'no net'}, "
+                            f"the change names {expected}")
+        elif macro.pins[pin][0] == "OUTPUT":
+            for instance, other in layout.net_pins[net]:
+                other_macro = macros.get(layout.components[instance].master) if instance in layout.components else None
+                if (instance, other) != (cell, pin) and other_macro and other in other_macro.outputs():
+                    fault("change", f"{island.label()}: net {net} of {cell}/{pin} is also driven by "
+                                    f"{instance}/{other}")
 
 
 def main():
@@ -577,6 +667,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and standard-cell LEFs")
     parser.add_argument("--macro-lef", nargs="+", default=[], help="abstracts of hardened blocks in the layout")
+    parser.add_argument("--change", help="record of a metal-only change that connects spares, JSON")
     args = parser.parse_args()
 
     faults = []
@@ -587,11 +678,12 @@ def main():
             read_lef(path, macros)
         plan, tie, islands = read_plan(args.plan, macros)
         layout = read_def(args.layout, macros)
+        change = read_change(args.change) if args.change else None
     except (OSError, ReadError, ValueError) as error:
         faults.append(("parse", f"cannot read the inputs: {error}"))
     else:
         faults.extend(("parse", problem) for problem in layout.problems)
-        summary = check(plan, tie, islands, layout, macros, faults)
+        summary = check(plan, tie, islands, layout, macros, faults, change)
 
     shown = defaultdict(int)
     for kind, text in faults:

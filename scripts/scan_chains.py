@@ -215,15 +215,21 @@ def trace(design, bit, clocks):
             raise NetlistError("the chain loops")
 
 
+def unused_spare(instance):
+    """A spare flop that no change has used keeps its scan enable on its island's tie net."""
+    enable = instance.connections.get("SE") or [""]
+    return instance.name.startswith("spare_") and "_tie_" in enable[0]
+
+
 def count_scan_flops(design, name):
-    """Scan flops of a module and the modules it holds, spare flops left out: they stand outside every
-    chain with their scan pins tied."""
+    """Scan flops of a module and the modules it holds, unused spare flops left out: they stand outside
+    every chain with their scan pins tied."""
     count = 0
     for instance in design.modules[name].instances:
         if instance.cell in design.modules:
             count += count_scan_flops(design, instance.cell)
         elif instance.cell in design.cells and is_scan_flop(design.cells[instance.cell]) \
-                and not instance.name.startswith("spare_"):
+                and not unused_spare(instance):
             count += 1
     return count
 

@@ -289,9 +289,72 @@ CASES = [
 ]
 
 
-def run(plan_path, def_path):
+def apply_change(layout, record):
+    for gate in record["gates"]:
+        for pin, net in gate["pins"].items():
+            try:
+                layout.disconnect(gate["spare"], pin)
+            except KeyError:
+                pass
+            layout.connect(net, gate["spare"], pin)
+
+
+def drop_gate(record, spare):
+    record["gates"] = [gate for gate in record["gates"] if gate["spare"] != spare]
+
+
+def gate(record, spare):
+    return next(entry for entry in record["gates"] if entry["spare"] == spare)
+
+
+# each entry: title, whether the check must pass, edits of the record the layout is built from, of the
+# built layout and of the record given to the check ("none" runs the check without a record)
+CHANGE_CASES = [
+    ("good layout with the change", True, None, None, None,
+     [r"the change uses 4 spares in 2 of 3 islands and leaves 17, 1 of 9 tie cells without loads",
+      r"spares: w0 uses 2 SDFHx1_ASAP7_75t_L, 1 NAND2x1_ASAP7_75t_R\n",
+      r"spares: e2 leaves 2 SDFHx1_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_R, 2 NOR2x1_ASAP7_75t_R\n",
+      r"spares: s1 leaves 2 SDFHx1_ASAP7_75t_L, 2 NAND2x1_ASAP7_75t_R, 2 NOR2x1_ASAP7_75t_R, 1 INVx1_ASAP7_75t_R"]),
+    ("good layout with the emptied tie net dropped", True, None,
+     lambda layout: layout.nets.pop("spare_w0_tie_0_net"), None,
+     [r"1 of 9 tie cells without loads"]),
+    ("unchanged layout with an empty record", True, lambda record: record.update(gates=[]), None,
+     lambda record: record.update(gates=[]), [r"the change uses 0 spares in 0 of 3 islands and leaves 21"]),
+    ("unlisted spare connected", False, None,
+     lambda layout: reroute_input(layout, "spare_w0_3", "A", "u_split.next[0]"), None,
+     [r"input spare_w0_3/A is on net u_split\.next\[0\], not a tie net of the island"]),
+    ("listed spare left tied", False, lambda record: drop_gate(record, "spare_e2_6"), None, None,
+     [r"spare_e2_6/A is on net spare_e2_tie_2_net, the change names eco_lock_n",
+      r"spare_e2_6/Y is on no net, the change names eco_lock"]),
+    ("listed pin on the wrong net", False, None,
+     lambda layout: reroute_input(layout, "spare_w0_2", "B", "u_split.next[0]"), None,
+     [r"spare_w0_2/B is on net u_split\.next\[0\], the change names enable"]),
+    ("pin missing from the record", False, None, None, lambda record: gate(record, "spare_w0_2")["pins"].pop("B"),
+     [r"spare_w0_2/B is on net enable, and the change does not list it"]),
+    ("record with another master", False, None, None,
+     lambda record: gate(record, "spare_e2_6").update(cell="INVx2_ASAP7_75t_R"),
+     [r"spare_e2_6 is INVx1_ASAP7_75t_R, the change names INVx2_ASAP7_75t_R"]),
+    ("record naming no spare of the plan", False, None, None,
+     lambda record: record["gates"].append({"spare": "spare_s1_9", "cell": "INVx1_ASAP7_75t_R",
+                                            "pins": {"A": "enable", "Y": "eco_spare"}}),
+     [r"spare_s1_9 \(INVx1_ASAP7_75t_R\) in the change is no spare of the plan"]),
+    ("spare output against another driver", False, None,
+     lambda layout: reroute_input(layout, "u_drive", "Y", "eco_lock"), None,
+     [r"net eco_lock of spare_e2_6/Y is also driven by u_drive/Y"]),
+    ("emptied tie cell removed", False, None, lambda layout: layout.remove("spare_w0_tie_0"), None,
+     [r"island w0 \(register block\): tie cells are numbered \[1, 2\], not 0 to 1"]),
+    ("changed layout without the record", False, None, None, "none",
+     [r"output spare_w0_0/QN is on net eco_lock_n"]),
+    ("unreadable record", False, None, None, lambda record: record.pop("gates"),
+     [r"cannot read the inputs: the change record .* has no list of gates"]),
+]
+
+
+def run(plan_path, def_path, change_path=None):
     command = [sys.executable, str(CHECK), "--plan", str(plan_path), "--def", str(def_path),
                "--lef"] + [str(path) for path in LEFS]
+    if change_path:
+        command += ["--change", str(change_path)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -338,7 +401,35 @@ def main():
                 print(f"spare tests: FAIL {title}, exit {status}, missing {absent}\n{output}")
                 misses += 1
 
-    print(f"spare tests: {len(CASES) + 1 - misses} of {len(CASES) + 1} as expected")
+        record = json.loads((HERE / "change.json").read_text())
+        for title, passes, build_edit, layout_edit, record_edit, patterns in CHANGE_CASES:
+            built = copy.deepcopy(record)
+            if build_edit:
+                build_edit(built)
+            layout = copy.deepcopy(good)
+            apply_change(layout, built)
+            if layout_edit:
+                layout_edit(layout)
+            layout.write(folder / "changed.def", cells)
+            change_path = None
+            if record_edit != "none":
+                given = copy.deepcopy(record)
+                if record_edit:
+                    record_edit(given)
+                change_path = folder / "change.json"
+                change_path.write_text(json.dumps(given))
+            status, output = run(HERE / "plan.json", folder / "changed.def", change_path)
+            absent = [pattern for pattern in patterns if not re.search(pattern, output)]
+            verdict = "spare check passed" if passes else "spare check failed"
+            if status == (0 if passes else 1) and not absent and verdict in output:
+                shown = next((line for line in output.splitlines() if "FAIL" in line), "passed")
+                print(f"spare tests: pass  {title}: {shown}")
+            else:
+                print(f"spare tests: FAIL {title}, exit {status}, missing {absent}\n{output}")
+                misses += 1
+
+    total = len(CASES) + len(CHANGE_CASES) + 1
+    print(f"spare tests: {total - misses} of {total} as expected")
     return 1 if misses else 0
 
 
