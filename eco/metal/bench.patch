@@ -28,7 +28,7 @@
      expect_register(TILE_ENABLE_OFFSET, 32'h0000_05A5);
      wait_status(12'h5A5, 40);
  
-@@ -1890,6 +1891,422 @@
+@@ -1890,6 +1891,486 @@
      end
    endtask
  
@@ -439,6 +439,70 @@
 +    write_enable(32'h0000_0E7E, "after a fabric reset in an ERROR response");
 +    expect_tiles();
 +
++    // a fabric reset sampled at the edge that ends the data phase of a write setting LOCK wins over the write
++    first = phase_pins.size();
++    id = ahb.post(1'b1, 2'd2, 1'b1, 3'd2, TILE_ENABLE_OFFSET, 32'h8000_0555);
++    do begin
++      @(posedge hclk);
++    end while (!(ahb_hsel === 1'b1 && ahb_htrans === 2'd2 && ahb_hready === 1'b1 && ahb_hwrite === 1'b1
++                 && ahb_haddr === TILE_ENABLE_OFFSET));
++    // The reset starts at the next falling edge, so it is set here and not through the reset task, which
++    // waits for one more edge. The master leaves HWDATA alone in reset, so the data phase is driven here.
++    ahb.reset_left = FABRIC_RESET_MIN;
++    @(negedge hclk);
++    force ahb_hwdata = 32'h8000_0555;
++    ahb.wait_done(id);
++    @(negedge hclk);
++    release ahb_hwdata;
++    wait (ahb_hresetn === 1'b1);
++    @(negedge hclk);
++    if (ahb.result_resp[id] != ABORTED) begin
++      fail($sformatf("write setting LOCK cut by a fabric reset at the end of its data phase: response %0d",
++                     ahb.result_resp[id]));
++    end
++    expect_pins(first, "10 R", "write setting LOCK cut by a fabric reset at the end of its data phase");
++    model_lock = 1'b0;
++    model_enables = ALL_TILES;
++    expect_register(TILE_ENABLE_OFFSET, 32'h0000_0FFF);
++    expect_tiles();
++    write_enable(32'h8000_0321, "after a fabric reset that met a write setting LOCK");
++    expect_tiles();
++
++    // a write with bit 31 set whose address phase is in the last cycle of a fabric reset is not taken
++    ahb.reset(FABRIC_RESET_MIN);
++    wait (ahb.reset_left == 0);
++    // the master drives no transfer in reset, so the address phase is forced onto the pins
++    force ahb_hsel = 1'b1;
++    force ahb_htrans = 2'd2;
++    force ahb_hwrite = 1'b1;
++    force ahb_hsize = 3'd2;
++    force ahb_haddr = TILE_ENABLE_OFFSET;
++    force ahb_hready = 1'b1;
++    force ahb_hwdata = 32'h8000_0A5A;
++    @(posedge hclk);
++    if (ahb_hresetn !== 1'b0) begin
++      fail("write forced in the last cycle of a fabric reset: ahb_hresetn not low in its address phase");
++    end
++    @(negedge hclk);
++    release ahb_hsel;
++    release ahb_htrans;
++    release ahb_hwrite;
++    release ahb_hsize;
++    release ahb_haddr;
++    release ahb_hready;
++    @(posedge hclk);
++    if (ahb_hresetn !== 1'b1) begin
++      fail("write forced in the last cycle of a fabric reset: ahb_hresetn not high in the cycle after it");
++    end
++    @(negedge hclk);
++    release ahb_hwdata;
++    model_lock = 1'b0;
++    model_enables = ALL_TILES;
++    expect_register(TILE_ENABLE_OFFSET, 32'h0000_0FFF);
++    expect_tiles();
++    write_enable(32'h0000_0BDB, "after a fabric reset with a write in its last cycle");
++    expect_tiles();
++
 +    // random transfers against the model
 +    lock_random(40);
 +    lock_fabric_reset();
@@ -451,7 +515,7 @@
    task automatic run_test(input string name);
      case (name)
        "directed": run_directed();
-@@ -1901,6 +2318,7 @@
+@@ -1901,6 +2382,7 @@
        "reset_compute": run_reset_compute();
        "reset_fabric": run_reset_fabric();
        "reset_both": run_reset_both();
