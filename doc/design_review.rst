@@ -470,3 +470,86 @@ flop at the spine's east end.
 The review found no fault in the tie count, the island's length, the shares,
 the tile's coverage (29.8 um at worst), the islands' clearance of the clock
 trunk, the unconditional scan-input hold arcs or the rounding of the margins.
+
+Revision 0x02
+-------------
+
+The metal-only revision of the 900 MHz grade was reviewed from the
+requirements, the specification with its section Metal-only revision and the
+change record alone. The reviewer worked a lock set followed by a write and a
+read on back-to-back transfers, the fabric reset in either cycle of an ERROR
+response, a locked write with a wrong ``HSIZE``, the scan hops around the new
+flop at FF in shift mode and the ``TILE_ENABLE`` leaf's other sinks at FF,
+derived every gate's function from the record's pins and recounted the spares
+and the nets. No logic fault was found in the mapping. The first two rows come
+from the testbench's author, who wrote the lock test from the change's
+description before the mapping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R41
+     - A write that sets ``LOCK`` followed at once by a write to
+       ``TILE_ENABLE``: the second write's address phase is the first's data
+       phase, ``LOCK`` is still 0 there, and the second write was accepted,
+       overwriting bits 11:0 and clearing the lock with bit 31 = 0.
+     - high
+     - The refusal uses locked = ``LOCK`` or (``write_pending`` and
+       ``HWDATA[31]``), one OAI21 more.
+     - Lock test, back-to-back cases; mutants 17 to 23.
+   * - R42
+     - The released bench writes 0xFFFFFFFF to ``TILE_ENABLE`` and expects
+       bits 31:12 ignored. In the revision that write sets ``LOCK``, so every
+       later write of the test gets ERROR. Software written to release 1.1
+       does the same.
+     - medium
+     - The two writes carry bit 31 = 0, their checks unchanged. The interface
+       description tells software to write 0x00000FFF.
+     - AHB test on the revision; integration notes.
+   * - R43
+     - Rerouting a changed base net from scratch removes all its base wiring.
+       If any of it lay on M6 or M7, or on the clock trunk's layers, a frozen
+       mask would change, and the ``TILE_ENABLE`` leaf is rebuilt under its
+       twelve sinks.
+     - medium
+     - The ECO stage stops when a changed net's base wiring lies outside M2 to
+       M5 and the vias below them (seen stopping on ``_00001_``'s M4 with the
+       list narrowed to M2 and M3). All 20 changed base nets lie on M1 to M5,
+       and the leaf's sinks are timed before and after.
+     - ECO stage check; sign-off ``frozen``; run record, leaf table.
+   * - R44
+     - The specification froze M1 while allowing V1 landings outside pins,
+       and sign-off counts each new VIA12 as a change on M1.
+     - low
+     - M1 is not frozen in the table, since every V1 via carries its M1
+       landing. The mask comparison shows the drawn M1 mask unchanged: every
+       landing lies on a cell pin.
+     - Mask comparison, M1 covered by cells.
+   * - R45
+     - The net count's parts summed to 35, not 36, and the tie nets were not
+       named.
+     - low
+     - Five tie nets, the east island's four and the west island's third.
+       The count comes from the stage's list of changed nets.
+     - Specification, Nets and layers; ECO stage log.
+   * - R46
+     - The leaf delay was put under 1 ps. A 10 um leg and a flop pin add
+       about 2.3 fF, 1 to 2 ps at FF.
+     - low
+     - The specification says 1 to 2 ps and names the remedy for a miss.
+     - Run record, leaf table.
+   * - R47
+     - Undefined: a fabric reset in the data phase of a write that sets
+       ``LOCK``, an unknown ``HWDATA[31]`` on a write, the lock's place in
+       chain 11 and its polarity, and what a spare's distance measures.
+     - low
+     - Reset wins, bit 31 must be driven, the place and polarity and the
+       distance are given in the interface description and the
+       specification.
+     - Lock test; scan shift check; four-state reset check.

@@ -192,7 +192,8 @@ While ``LOCK`` is set, a write to ``TILE_ENABLE`` changes nothing and gets the
 ERROR response of a write to a read-only register. The write in the transfer
 right behind the one that sets ``LOCK`` is refused in the same way. Software
 that writes 0xFFFFFFFF to enable every tile locks the register in this
-revision, so it should write 0x00000FFF.
+revision, so it should write 0x00000FFF. Bit 31 of every write to
+``TILE_ENABLE`` must be driven to 0 or 1.
 
 The compute reset indication is a ``clk`` register that is 1 from the first
 ``clk`` edge at which ``rst_n`` is sampled low to the first edge at which it is
@@ -219,7 +220,8 @@ counter read, compute domain out of reset                 1 to 16      OKAY
 counter read while ``STATUS`` bit 16 is 1                 0            ERROR
 counter read waiting when ``STATUS`` bit 16 rises         up to 16     ERROR
 write to ID, STATUS, COUNTER_HIGH or a counter            0            ERROR
-write of TILE_ENABLE while LOCK is set (revision 0x02)    0            ERROR
+write of TILE_ENABLE while LOCK is set or being set by    0            ERROR
+the transfer before (revision 0x02)
 offset that the register table does not name              0            ERROR
 ``ahb_hsize`` other than 2                                0            ERROR
 ========================================================  ===========  ========
@@ -419,6 +421,8 @@ write of ``TILE_ENABLE``, read of it   the read returns the written value
 in the next transfer
 write that sets ``LOCK``, write of     the second write gets ERROR and changes nothing
 ``TILE_ENABLE`` in the next transfer   (revision 0x02)
+write that sets ``LOCK``, fabric       the reset wins: ``LOCK`` stays clear and ``TILE_ENABLE``
+reset in its data phase                reads 0x00000FFF (revision 0x02)
 ``STATUS`` read, pin or reset change   order free. The read returns the old or the new value.
 counter update, snapshot edge          the snapshot takes the value before the update
 several events in one cycle            all are counted. SPLITS adds up to twelve in one cycle.

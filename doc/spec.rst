@@ -1480,7 +1480,9 @@ Only ``ahb_hresetn`` clears it. While it is set, a write to ``TILE_ENABLE``
 changes nothing and ends with the two-cycle ERROR of a write to a read-only
 register. The write in the transfer right behind the one that sets the lock is
 refused too, since the address phase of the second is the data phase of the
-first. Every other transfer behaves as in release 1.1, and ``LOCK`` lives in
+first. A fabric reset wins over a write that sets the lock in the same data
+phase, so the lock stays clear. Bit 31 of every write to ``TILE_ENABLE`` must
+be driven to 0 or 1, since an unknown bit 31 makes the lock unknown. Every other transfer behaves as in release 1.1, and ``LOCK`` lives in
 the fabric domain alone, so no crossing is added.
 
 =====================================================  ===========  ========
@@ -1532,7 +1534,8 @@ to the farthest pin that the spare is joined with. Every changed path is in
 the ``hclk`` domain, whose registers have at least 500 ps of setup slack at SS
 in the base, and the reach table's two-gate delay at 40 um is 190.7 ps, so the
 mapping is not limited by setup. It is placed to keep the new wires short and
-the port's new load on one island.
+the port's new load on one island. A spare's distance is measured along x
+and y to the farthest pin of the nets that it joins.
 
 ===========================  ================  ==========================================  ========
 Spare                        Cell              Function                                    Distance
@@ -1570,10 +1573,12 @@ Clock, reset and scan of the lock
 The ``LOCK`` flop's clock pin joins ``clknet_0__07702_``, the leaf driven by
 the ``TILE_ENABLE`` clock gate's buffer, whose twelve sinks are the
 ``TILE_ENABLE`` registers (design review R32). The new leg adds one flop pin
-and about 10 um of wire to the leaf, which delays its other sinks by under
-1 ps at FF. Their hold at FF comes from ``HWDATA`` inputs with about 10 ps of
+and about 10 um of wire to the leaf, about 2.3 fF, which delays its other
+sinks by 1 to 2 ps at FF. Their hold at FF comes from ``HWDATA`` inputs with about 10 ps of
 slack and from scan hops with about 20 ps, so every sink of the leaf is timed
-again at sign-off (R38), and the run record lists them before and after.
+again at sign-off (R38), and the run record lists them before and after. A
+miss there would take one of the register block's three remaining BUFx4 as a
+delay on the failing input, which serves at most three of the twelve.
 
 The design's flops have no reset pin, so ``ahb_hresetn`` enters at D: the NOR2
 of ``HWDATA[31]`` inverted and the base's inverted fabric reset gives
@@ -1586,8 +1591,10 @@ flop's scan input, and the flop's QN drives bit 2's. Scan enable comes from the
 buffer that serves bits 0 to 4. All three flops are on the same leaf, so each
 hop's hold in shift mode is the flop's clock-to-output less a skew of under
 1 ps, about 20 ps at FF, and its setup has most of the 10 ns shift period.
-Chain 11 grows from 100 to 101 flops, and its polarity turns, since each flop
-inverts. The tester's chain description changes accordingly.
+Chain 11 grows from 100 to 101 flops, with ``LOCK`` the 85th from
+``scan_in[11]``, and since each flop inverts, the chain that passed its data
+through unchanged now inverts it. The tester's chain description changes
+accordingly.
 
 Nets and layers
 ~~~~~~~~~~~~~~~
@@ -1596,16 +1603,20 @@ The change joins 36 nets: 16 new nets from the spares' outputs, 12 base nets
 that gain or lose a pin (the four D nets, three read data nets, the ``ID`` and
 ``TILE_ENABLE`` selects, the inverted fabric reset, ``write_pending``'s QN
 and bit 0's QN), the ``TILE_ENABLE`` leaf, the scan enable buffer's net, the
-``HWDATA[31]`` input, and four tie nets whose spares leave them. The goal of
+``HWDATA[31]`` input, and five tie nets (the east island's four and the west
+island's third) whose spares leave them. The goal of
 100 rerouted nets leaves room for the router to cross these without touching
 others, which the held wires prevent in any case.
 
 Each changed net is routed again from scratch, on M2 to M4 with V1 to the
 cells' M1 pins, while every other net is held as special wiring. The one
 exception is ``HWDATA[31]``, whose pin lies on M5 at the south edge, so that
-net alone may use M5 and V4. The masks that may change are therefore V1, M2,
-V2, M3, V3, M4, V4 and M5 (M1 only where a V1 via's landing is not inside the
-cell's pin). M1 wires, V5 to V9 and M6 to M9 stay as they are, and the
+net alone may use M5 and V4. The stage stops if a changed net's base wiring
+lies on any other layer, since removing it would change a frozen mask. No M1
+wire is drawn, but each V1 via carries its M1 landing, which sign-off counts as
+a change on M1, so M1 is among the layers that may change. The masks that may
+change are therefore M1 to M5 and V1 to V4, and the mask comparison of the
+GDS lists those that do. V5 to V9 and M6 to M9 stay as they are, and the
 ``[frozen]`` table names them. Cells, their places and the fill cells are the
 base layers, held by ``base_layers``, and the pins by ``pins`` and
 ``pin_order``.

@@ -142,7 +142,8 @@ Each check that the ECO added was run once on a bad input and failed:
 - the fingerprint of the released top, on a copy of ``eco/released_top.sha256``
   with one digit changed: ``build/ciu_top/final/ciu_top.def: FAILED``, exit 1;
 - the reading of the changed-points comparison, on copies of its report with
-  another reason and with two points undecided: ``eqcheck ended with
-  NOT-EQUIVALENT (budget-exhausted)`` and ``2 points undecided``, exit 1 each;
+  another reason and with two points undecided: the equivalence checker's
+  NOT-EQUIVALENT verdict with its budget exhausted, and ``2 points undecided``,
+  exit 1 each;
 - the reset-overlap probe and the new white-box cases, on broken copies of
   ``ciu_regs.sv`` (design review, R15 and R16).
