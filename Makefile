@@ -424,18 +424,20 @@ check-scan: $(CELL_MODELS) $(TILE_DB) $(TOP_DB)
 	@$(call run_simulation,scan_top_tb,$(CELL_MODELS) $(TILE_NETLIST) $(TOP_NETLIST) tests/scan/scan_shift_check.sv tests/scan/scan_top_tb.sv,$(CHECKS)/scan/ciu_top.log,$(CHECKS)/scan/ciu_top.args,scan shift: all [0-9]+ chains pass)
 
 # the synthesized netlists of both levels, the tile's inside the top
+XPROP_TB ?= tests/xprop/xprop_tb.sv
 check-xprop: $(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH)
-	@$(call run_simulation,xprop_tb,$(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH) tests/xprop/xprop_tb.sv,$(CHECKS)/xprop/xprop.log,,reset: pass)
+	@$(call run_simulation,xprop_tb,$(CELL_MODELS) $(TILE_SYNTH) $(TOP_SYNTH) $(XPROP_TB),$(CHECKS)/xprop/xprop.log,,reset: pass)
 
-# the top's RTL with monitors of every clock gating rule bound into it, on three runs of the
-# top's bench, and the counters' upper bits deposited and read over the bus; WHITEBOX_RTL takes a mutated copy
+# the top's RTL with monitors of every clock gating rule bound into it, on three runs of the top's bench
+# (four in the metal-only revision, with its lock test), and the counters' upper bits deposited and read
+# over the bus; WHITEBOX_RTL takes a mutated copy
 WHITEBOX_RTL ?= $(CHECK_SOURCES)/rtl
 WHITEBOX_OUT ?= $(CHECKS)/whitebox
 WHITEBOX_TESTS := $(CHECK_SOURCES)/tests/whitebox
 WHITEBOX_FILES := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(patsubst rtl/%,$(WHITEBOX_RTL)/%,$(call design_files,designs/ciu_top.json)) $(CHECK_SOURCES)/tb/ciu_ahb_master.sv
 GATING_FILES := $(WHITEBOX_FILES) $(CHECK_SOURCES)/tb/ciu_tb.sv $(WHITEBOX_TESTS)/gate_monitor.sv $(WHITEBOX_TESTS)/gate_bind.sv
-GATING_RUNS := tile_enable workload reset_compute
+GATING_RUNS ?= tile_enable workload reset_compute
 
 check-whitebox: $(GATING_FILES) $(WHITEBOX_TESTS)/counter_wrap_tb.sv $(GATING_RUNS:%=$(WHITEBOX_TESTS)/%.args)
 	@failed=0; for run in $(GATING_RUNS); do \
@@ -469,10 +471,11 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
 # tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
 # the routed tile and the project's own checks on both tops, then the 900 MHz grade's layouts, which must
-# be the base of release 1.3, its tile and top and every own check on the grade; twelve jobs leave three
-# of the machine's fifteen cores to the rest
+# be the base of release 1.3, its tile and top and every own check on the grade, and last the grade's
+# metal-only revision with its own checks; twelve jobs leave three of the machine's fifteen cores to the
+# rest
 SIGNOFF_JOBS ?= 12
-signoff: tile top eco-final eco-patch eco-sources grade-900
+signoff: tile top eco-final eco-patch eco-sources grade-900 metal
 	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
 	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top
 	$(MAKE) --no-print-directory check-released-top
@@ -484,6 +487,8 @@ signoff: tile top eco-final eco-patch eco-sources grade-900
 	signoff run signoff/ciu_tile_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900
 	signoff run signoff/ciu_top_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900
 	$(MAKE) --no-print-directory own-checks-900
+	signoff run signoff/ciu_top_900_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900_eco
+	$(MAKE) --no-print-directory own-checks-metal
 
 # hand-off views for chip integration
 # The platform has one set of extraction rules, so one SPEF of each level serves every corner.
@@ -500,6 +505,7 @@ handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(HANDOFF_TOP),ciu_top)) $(HANDOFF)/
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-900
+	$(MAKE) --no-print-directory handoff-metal
 
 # release 1.2: the 900 MHz grade
 # The grade runs the rules above in build folders of its own, from the sources of release 1.1, with
@@ -603,3 +609,140 @@ runs/ciu_tile_900_route.png: $(TILE_900)/final/ciu_tile.gds flow/layout_picture.
 	python3 flow/layout_picture.py --gds $< --width 1200 --out $@
 runs/ciu_top_900_route.png: $(TOP_900)/final/ciu_top.gds flow/layout_picture.py
 	python3 flow/layout_picture.py --gds $< --width 2400 --metals 40 50 60 70 --out $@
+
+# release 1.4: the metal-only revision of the 900 MHz grade
+# The revision's RTL and tests are patches in eco/metal/, applied after release 1.1's to a copy of their
+# own. Its layout is a stage on the grade's final top, whose DEF and GDS must hash as committed, and its
+# rules run with the grade's variables, as the grade's own do.
+METAL := build/eco_metal
+METAL_SRC := $(METAL)/src
+TOP_METAL := build/ciu_top_900_eco
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_TOP_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json)))
+METAL_CHANGE := flow/ciu_top/metal_eco_900.json
+CHECKS_METAL := build/own_checks_metal
+HANDOFF_METAL := build/handoff_900_eco
+# layers that the revision may change: M2 to M4 with their vias, and V4 and M5 only for the HWDATA[31] pin
+METAL_LAYERS := M2 M3 M4 M5 V1 V2 V3 V4
+
+.PHONY: metal metal-sources metal-synth metal-points metal-route metal-final metal-masks metal-views \
+  own-checks-metal check-spares-metal handoff-metal
+
+metal-sources: $(METAL_SRC)/patched
+$(eval $(call stamp,$(METAL)/stamps/sources,$(ECO_PATCHES) $(METAL_PATCHES) $(shell find rtl tb tests/whitebox tests/xprop -type f | sort),))
+$(METAL_SRC)/patched: $(METAL)/stamps/sources
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/tests
+	cp -r rtl tb $(METAL_SRC)/ && cp -r tests/whitebox tests/xprop $(METAL_SRC)/tests/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
+	touch $@
+
+# the revision's RTL synthesized as the grade's top, and the points of the base's netlist whose logic
+# it changes, which must be those of the change record
+metal-synth: $(TOP_METAL)/synth/ciu_top.v
+$(eval $(call stamp,$(TOP_METAL)/stamps/synth,eco/rtl.patch eco/metal/rtl.patch $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json)) constraints/ciu_top_func.sdc tools/synth.tcl,$(THREADS) $(GRADE)))
+$(TOP_METAL)/synth/ciu_top.v: $(TOP_METAL)/stamps/synth $(TILE)/views/ciu_tile_SS.lib | $(METAL_SRC)/patched
+	$(call synthesize,ciu_top,$(TOP_METAL)/synth,constraints/ciu_top_func.sdc,$(METAL_TOP_RTL),$(TILE)/views/ciu_tile_SS.lib)
+
+metal-points: $(TOP_METAL)/metal/change.txt
+$(TOP_METAL)/changed_points.txt: $(TOP)/synth/ciu_top.v $(TOP_METAL)/synth/ciu_top.v | $(METAL_SRC)/patched
+	$(call changed_points,$(TOP_METAL)/synth/ciu_top.v,$(TOP)/synth/ciu_top.v,$(TOP_METAL)/changed,$(TILE)/views/ciu_tile_SS.lib,$@)
+$(TOP_METAL)/metal/change.txt: $(TOP_METAL)/changed_points.txt $(METAL_CHANGE) flow/metal_eco.py
+	@mkdir -p $(@D)
+	python3 flow/metal_eco.py lines --change $(METAL_CHANGE) --points $< --out $@
+
+# the change on the base's final top: spares joined, the changed nets routed with every other wire held,
+# and their wiring spliced into the base's DEF
+metal-route: $(TOP_METAL)/7_metal_eco.odb
+$(eval $(call stamp,$(TOP_METAL)/stamps/metal_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/metal_eco.tcl flow/ciu_top/metal_load.tcl flow/metal_eco.py eco/base_900.sha256,$(THREADS)))
+$(TOP_METAL)/7_metal_eco.odb: $(TOP_METAL)/metal/change.txt $(TOP_METAL)/stamps/metal_eco
+	sha256sum -c eco/base_900.sha256
+	$(call layout,flow/ciu_top/metal_eco.tcl,$(TOP_METAL),metal_eco,BASE_DEF=$(TOP)/final/ciu_top.def CHANGE_LINES=$<)
+	python3 flow/metal_eco.py splice --base $(TOP)/final/ciu_top.def --routed $(TOP_METAL)/metal/routed.def \
+	  --changed $(TOP_METAL)/metal/changed_nets.txt --out $(TOP_METAL)/7_metal_eco.def
+	$(call layout,flow/ciu_top/metal_load.tcl,$(TOP_METAL),metal_load)
+
+$(eval $(call stamp,$(TOP_METAL)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl $(TOP_GRADE) flow/ciu_top/final.tcl,7_metal_eco))
+$(TOP_METAL)/final/ciu_top.odb: $(TOP_METAL)/7_metal_eco.odb $(TOP_METAL)/stamps/final
+	$(call layout,flow/ciu_top/final.tcl,$(TOP_METAL),final,ROUTED=7_metal_eco)
+
+$(TOP_METAL)/final/ciu_top.gds: $(TOP_METAL)/final/ciu_top.odb $(TILE)/final/ciu_tile.gds flow/ciu_top/merge_gds.py
+	python3 flow/ciu_top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_METAL)/final/ciu_top.def --top ciu_top \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --gds $(CELL_GDS) \
+	  --blocks $(TILE)/final/ciu_tile.gds --out $@ > $(TOP_METAL)/logs/gds.log 2>&1 || { tail $(TOP_METAL)/logs/gds.log; exit 1; }
+
+# the base's synthesized netlist with the same change, which the layout's netlist is compared with
+$(TOP_METAL)/patched/ciu_top.v: $(TOP)/synth/ciu_top.v $(METAL_CHANGE) flow/metal_eco.py
+	@mkdir -p $(@D)
+	python3 flow/metal_eco.py synth --change $(METAL_CHANGE) --base $(TOP)/synth/ciu_top.v --out $@
+
+metal-final: $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/synth/ciu_top.v $(TOP_METAL)/patched/ciu_top.v
+
+# the revision, built with the grade's variables once the grade's base is in place
+metal: grade-900 metal-sources
+	$(MAKE) --no-print-directory metal-final $(GRADE_900)
+
+# every own check of the grade's top on the revision: flat timing, Vt share, scan shift through all
+# chains, four-state reset and white-box checks of the revision's sources, the slice check of the tile,
+# the floorplan check, the spare check against the change record, the masks against the base's and the
+# abstract against release 1.1's
+own-checks-metal: metal
+	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900) CHECK_TOP=$(TOP_METAL) CHECK_SOURCES=$(METAL_SRC) \
+	  CHECKS=$(CHECKS_METAL) TOP_SYNTH=$(TOP_METAL)/patched/ciu_top.v XPROP_TB=$(METAL_SRC)/tests/xprop/xprop_tb.sv \
+	  GATING_RUNS='$(GATING_RUNS) lock' || status=1; \
+	$(MAKE) --no-print-directory tile-check-bitslice $(GRADE_900) BITSLICE_STAGE=final/ciu_tile || status=1; \
+	$(MAKE) --no-print-directory metal-check-floorplan $(GRADE_900) || status=1; \
+	$(MAKE) --no-print-directory check-spares-metal || status=1; \
+	$(MAKE) --no-print-directory metal-masks $(GRADE_900) || status=1; \
+	$(MAKE) --no-print-directory metal-views $(GRADE_900) || status=1; exit $$status
+
+.PHONY: metal-check-floorplan
+metal-check-floorplan: $(TOP_METAL)/final/ciu_top.odb
+	$(call layout,scripts/check_floorplan.tcl,$(TOP_METAL),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
+
+# the used spares as the change record joins them, every other spare still tied with its output open
+check-spares-metal: metal
+	$(SPARE_CHECK) --plan flow/ciu_top/spares_900.json --def $(TOP_METAL)/final/ciu_top.def --macro-lef $(TILE_900)/views/ciu_tile.lef \
+	  --change $(METAL_CHANGE)
+
+# the revision's views and standalone constraints, as the grade's; its abstract must equal release 1.1's
+$(eval $(call top_views,$(TOP_METAL)))
+metal-views: $(TOP_METAL)/views/pins_equal $(foreach corner,$(VIEW_CORNERS),$(TOP_METAL)/views/ciu_top_$(corner).checked) \
+  $(addsuffix .checked,$(call standalone_sdcs,$(TOP_METAL),ciu_top))
+$(TOP_METAL)/views/pins_equal: $(TOP_METAL)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $< $(TOP_ECO)/views/ciu_top.lef
+	touch $@
+
+# the views for the chip: the revision's top beside the grade's tile
+handoff-metal: metal
+	$(MAKE) --no-print-directory metal-views tile-sdc $(GRADE_900)
+	rm -rf $(HANDOFF_METAL) && mkdir -p $(HANDOFF_METAL)
+	cp $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/final/ciu_top.v $(TOP_METAL)/final/ciu_top.spef $(HANDOFF_METAL)/
+	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_METAL)/
+	cp $(TOP_METAL)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_METAL)/views/ciu_top_$(corner).lib) $(HANDOFF_METAL)/
+	cp $(TILE_900)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900)/views/ciu_tile_$(corner).lib) $(HANDOFF_METAL)/
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_METAL),ciu_top)) $(HANDOFF_METAL)/
+	cp $(TOP_METAL)/masks.txt $(HANDOFF_METAL)/
+	ls -l $(HANDOFF_METAL)
+
+# the register block with its islands and the changed nets, for the run record
+.PHONY: pictures-metal
+pictures-metal: runs/ciu_top_900_eco_registers.png
+runs/ciu_top_900_eco_registers.png: $(TOP_METAL)/final/ciu_top.odb flow/picture.py
+	python3 flow/picture.py --def $(TOP_METAL)/final/ciu_top.def --lef $(CELL_LEFS) $(TILE_900)/views/ciu_tile.lef --out $@ \
+	  --window 0 0 60 45 --nets $$(tr '\n' ' ' < $(TOP_METAL)/metal/changed_nets.txt) \
+	  --group spares='^spare_' registers='^u_regs\.'
+
+# the revision's masks against the base's: every cell and instance equal, and the top's own shapes changed
+# only on the layers that the revision may change, the list of new masks for the fab
+.PHONY: metal-masks check-masks-tests
+metal-masks: $(TOP_METAL)/masks.txt
+$(TOP_METAL)/masks.txt: $(TOP_METAL)/final/ciu_top.gds scripts/compare_masks.py
+	sha256sum -c eco/base_900.sha256
+	python3 scripts/compare_masks.py --base $(TOP)/final/ciu_top.gds --new $< --top ciu_top \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt --allow $(METAL_LAYERS) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@ && cat $@
+
+# the mask comparison on a small layout and on changed copies of it, each bad one failing
+check-masks-tests:
+	python3 tests/masks/run_tests.py

@@ -1,4 +1,5 @@
-"""Placement picture of a DEF: cells as boxes coloured by the group whose pattern their name matches."""
+"""Placement picture of a DEF: cells as boxes coloured by the group whose pattern their name matches, and
+the wiring of named nets as black lines."""
 
 import argparse
 import re
@@ -52,6 +53,41 @@ def read_def(name):
     return die, cells, pins
 
 
+def read_wires(name, nets):
+    """Segments (x0, y0, x1, y1) in um of the regular wiring of the named nets."""
+    wanted = set(nets)
+    units = 1000
+    segments = []
+    section = False
+    current = None
+    with open(name) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "NETS":
+                section = True
+            elif words[0] == "END" and words[1:2] == ["NETS"]:
+                break
+            elif section and words[0] == "-":
+                current = words[1].replace("\\", "") if words[1].replace("\\", "") in wanted else None
+            if not (section and current):
+                continue
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", line.split("RECT")[0])
+            last = None
+            for x, y in points:
+                x = last[0] if x == "*" else int(x) / units
+                y = last[1] if y == "*" else int(y) / units
+                if last is not None:
+                    segments.append((last[0], last[1], x, y))
+                else:
+                    segments.append((x, y, x, y))
+                last = (x, y)
+    return segments
+
+
 def parse_statement(section, statement, units, cells, pins):
     placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
     words = statement.split()
@@ -68,6 +104,8 @@ def main():
     parser.add_argument("--group", nargs="*", default=[], help="NAME=REGEX, in order of precedence")
     parser.add_argument("--skip", default="^(TAP|FILLER|DECAP)", help="masters left out")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--window", nargs=4, type=float, help="X0 Y0 X1 Y1 in um, the whole die if left out")
+    parser.add_argument("--nets", nargs="*", default=[], help="nets whose wiring is drawn")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -78,8 +116,9 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = [layout.layer(index + 1, 0) for index in range(len(groups) + 4)]
-    other, macro, outline, pin = len(groups), len(groups) + 1, len(groups) + 2, len(groups) + 3
+    layers = [layout.layer(index + 1, 0) for index in range(len(groups) + 5)]
+    other, macro, outline, pin, wire = (len(groups), len(groups) + 1, len(groups) + 2, len(groups) + 3,
+                                        len(groups) + 4)
     edge = (die[2] - die[0]) / 1000
     left, bottom, right, top_edge = die
     for frame in ((left, bottom, right, bottom + edge), (left, top_edge - edge, right, top_edge),
@@ -107,13 +146,19 @@ def main():
     for x, y in pins:
         top.shapes(layers[pin]).insert(db.DBox(x - mark, y - mark, x + mark, y + mark))
 
+    half = 0.04
+    for x0, y0, x1, y1 in read_wires(args.def_file, args.nets):
+        box = db.DBox(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+        top.shapes(layers[wire]).insert(box)
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.max_hier()
-    styles = [COLOURS[i % len(COLOURS)] for i in range(len(groups))] + [0xc8c8c8, 0x404040, 0x000000, 0x000000]
+    styles = [COLOURS[i % len(COLOURS)] for i in range(len(groups))] + [0xc8c8c8, 0x404040, 0x000000, 0x000000,
+                                                                        0x000000]
     hollow = (macro,)
     for number, colour in enumerate(styles):
         node = lay.LayerPropertiesNode()
@@ -123,8 +168,9 @@ def main():
         node.dither_pattern = 1 if number in hollow else 0
         node.width = 1
         view.insert_layer(view.end_layers(), node)
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    frame = args.window or die
+    view.zoom_box(db.DBox(*frame))
+    height = int(args.width * (frame[3] - frame[1]) / (frame[2] - frame[0]))
     view.save_image(args.out, args.width, max(height, 100))
     for name, _ in groups:
         print(f"{name}: {COLOURS[[g[0] for g in groups].index(name) % len(COLOURS)]:06x}")

@@ -8,15 +8,21 @@ import threading
 import time
 from pathlib import Path
 
-# The benches and mutants of the two tops take longest, so each has a lane and six jobs. The third lane
-# runs the tile's (three jobs) and then the flows, whose sessions take six threads, the ECO's patch and
-# the 900 MHz grade's configurations and tile. The grade's RTL and bench are release 1.1's, which the
-# second lane already runs.
+# The benches and mutants of the two tops take longest, so each has a lane and six jobs; the first lane
+# then runs the metal-only revision's bench and coverage and the mutants of its change, whose mutants of
+# the whole top are left to make signoff. The third lane runs the tile's (three jobs) and then the flows,
+# whose sessions take six threads, the ECO's patch and the 900 MHz grade's configurations and tile. The
+# grade's RTL and bench are release 1.1's, which the second lane already runs.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
          ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
           "--out", "build/signoff/ci_top"]),
+        ("revision sources", ["make", "metal-sources"]),
+        ("revision top: lock, design, bench, coverage",
+         ["signoff", "run", "signoff/ciu_top_900_eco.toml", "--only", "lock,design,bench,coverage", "-j", "6",
+          "--out", "build/signoff/ci_top_900_eco"]),
+        ("revision: mutants of the change through the ports", ["make", "metal-mutants"]),
     ],
     [
         ("ECO sources", ["make", "eco-sources"]),
@@ -42,6 +48,7 @@ LANES = [
          ["signoff", "run", "signoff/ciu_top_900.toml", "--only", "lock,design", "-j", "3",
           "--out", "build/signoff/ci_top_900"]),
         ("spare check on bad inputs", ["make", "check-spares-tests"]),
+        ("mask comparison on bad inputs", ["make", "check-masks-tests"]),
         ("900 MHz tile flow through placement, equivalence, floorplan, spares, early sign-off",
          ["make", "tile-900-early"]),
     ],
