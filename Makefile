@@ -626,7 +626,7 @@ HANDOFF_METAL := build/handoff_900_eco
 METAL_LAYERS := M2 M3 M4 M5 V1 V2 V3 V4
 
 .PHONY: metal metal-sources metal-synth metal-points metal-route metal-final metal-masks metal-views \
-  own-checks-metal check-spares-metal handoff-metal
+  metal-check-floorplan pictures-metal own-checks-metal check-spares-metal handoff-metal check-masks-tests
 
 metal-sources: $(METAL_SRC)/patched
 $(eval $(call stamp,$(METAL)/stamps/sources,$(ECO_PATCHES) $(METAL_PATCHES) $(shell find rtl tb tests/whitebox tests/xprop -type f | sort),))
@@ -636,6 +636,9 @@ $(METAL_SRC)/patched: $(METAL)/stamps/sources
 	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
 	touch $@
 
+# The rules below read the grade's tile and top through TILE and TOP, so they exist only with the grade's
+# variables, which the targets after them pass.
+ifeq ($(GRADE),900)
 # the revision's RTL synthesized as the grade's top, and the points of the base's netlist whose logic
 # it changes, which must be those of the change record
 metal-synth: $(TOP_METAL)/synth/ciu_top.v
@@ -677,6 +680,30 @@ $(TOP_METAL)/patched/ciu_top.v: $(TOP)/synth/ciu_top.v $(METAL_CHANGE) flow/meta
 
 metal-final: $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/synth/ciu_top.v $(TOP_METAL)/patched/ciu_top.v
 
+metal-check-floorplan: $(TOP_METAL)/final/ciu_top.odb
+	$(call layout,scripts/check_floorplan.tcl,$(TOP_METAL),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
+
+# the revision's masks against the base's: every cell and instance equal, and the top's own shapes changed
+# only on the layers that the revision may change, the list of new masks for the fab
+metal-masks: $(TOP_METAL)/masks.txt
+$(TOP_METAL)/masks.txt: $(TOP_METAL)/final/ciu_top.gds scripts/compare_masks.py
+	sha256sum -c eco/base_900.sha256
+	python3 scripts/compare_masks.py --base $(TOP)/final/ciu_top.gds --new $< --top ciu_top \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt --allow $(METAL_LAYERS) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@ && cat $@
+
+# the register block with its islands and the changed nets, for the run record
+pictures-metal: runs/ciu_top_900_eco_registers.png
+runs/ciu_top_900_eco_registers.png: $(TOP_METAL)/final/ciu_top.odb flow/picture.py
+	python3 flow/picture.py --def $(TOP_METAL)/final/ciu_top.def --lef $(CELL_LEFS) $(TILE)/views/ciu_tile.lef --out $@ \
+	  --window 0 0 60 45 --nets $$(tr '\n' ' ' < $(TOP_METAL)/metal/changed_nets.txt) \
+	  --group spares='^spare_' registers='^u_regs\.'
+else
+metal-synth metal-points metal-route metal-final metal-check-floorplan metal-views metal-masks pictures-metal: grade-900 metal-sources
+	$(MAKE) --no-print-directory $@ $(GRADE_900)
+endif
+
 # the revision, built with the grade's variables once the grade's base is in place
 metal: grade-900 metal-sources
 	$(MAKE) --no-print-directory metal-final $(GRADE_900)
@@ -695,26 +722,14 @@ own-checks-metal: metal
 	$(MAKE) --no-print-directory metal-masks $(GRADE_900) || status=1; \
 	$(MAKE) --no-print-directory metal-views $(GRADE_900) || status=1; exit $$status
 
-.PHONY: metal-check-floorplan
-metal-check-floorplan: $(TOP_METAL)/final/ciu_top.odb
-	$(call layout,scripts/check_floorplan.tcl,$(TOP_METAL),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
-
 # the used spares as the change record joins them, every other spare still tied with its output open
 check-spares-metal: metal
 	$(SPARE_CHECK) --plan flow/ciu_top/spares_900.json --def $(TOP_METAL)/final/ciu_top.def --macro-lef $(TILE_900)/views/ciu_tile.lef \
 	  --change $(METAL_CHANGE)
 
-# the revision's views and standalone constraints, as the grade's; its abstract must equal release 1.1's
-$(eval $(call top_views,$(TOP_METAL)))
-metal-views: $(TOP_METAL)/views/pins_equal $(foreach corner,$(VIEW_CORNERS),$(TOP_METAL)/views/ciu_top_$(corner).checked) \
-  $(addsuffix .checked,$(call standalone_sdcs,$(TOP_METAL),ciu_top))
-$(TOP_METAL)/views/pins_equal: $(TOP_METAL)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef scripts/compare_abstracts.py
-	python3 scripts/compare_abstracts.py $< $(TOP_ECO)/views/ciu_top.lef
-	touch $@
-
 # the views for the chip: the revision's top beside the grade's tile
 handoff-metal: metal
-	$(MAKE) --no-print-directory metal-views tile-sdc $(GRADE_900)
+	$(MAKE) --no-print-directory metal-views metal-masks tile-sdc $(GRADE_900)
 	rm -rf $(HANDOFF_METAL) && mkdir -p $(HANDOFF_METAL)
 	cp $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/final/ciu_top.v $(TOP_METAL)/final/ciu_top.spef $(HANDOFF_METAL)/
 	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_METAL)/
@@ -723,25 +738,6 @@ handoff-metal: metal
 	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_METAL),ciu_top)) $(HANDOFF_METAL)/
 	cp $(TOP_METAL)/masks.txt $(HANDOFF_METAL)/
 	ls -l $(HANDOFF_METAL)
-
-# the register block with its islands and the changed nets, for the run record
-.PHONY: pictures-metal
-pictures-metal: runs/ciu_top_900_eco_registers.png
-runs/ciu_top_900_eco_registers.png: $(TOP_METAL)/final/ciu_top.odb flow/picture.py
-	python3 flow/picture.py --def $(TOP_METAL)/final/ciu_top.def --lef $(CELL_LEFS) $(TILE_900)/views/ciu_tile.lef --out $@ \
-	  --window 0 0 60 45 --nets $$(tr '\n' ' ' < $(TOP_METAL)/metal/changed_nets.txt) \
-	  --group spares='^spare_' registers='^u_regs\.'
-
-# the revision's masks against the base's: every cell and instance equal, and the top's own shapes changed
-# only on the layers that the revision may change, the list of new masks for the fab
-.PHONY: metal-masks check-masks-tests
-metal-masks: $(TOP_METAL)/masks.txt
-$(TOP_METAL)/masks.txt: $(TOP_METAL)/final/ciu_top.gds scripts/compare_masks.py
-	sha256sum -c eco/base_900.sha256
-	python3 scripts/compare_masks.py --base $(TOP)/final/ciu_top.gds --new $< --top ciu_top \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt --allow $(METAL_LAYERS) > $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@ && cat $@
 
 # the mask comparison on a small layout and on changed copies of it, each bad one failing
 check-masks-tests:

@@ -77,6 +77,26 @@ ciu_top_900,setup_slack_ns,0.022861
 ciu_top_900,synth_cells,17082
 ciu_top_900,timed_endpoints,38664
 ciu_top_900,wire_length_um,711964
+ciu_top_900_eco,bench_cycles,10941
+ciu_top_900_eco,bench_records_per_test,2.181
+ciu_top_900_eco,bench_splits_per_test,20.24
+ciu_top_900_eco,bench_tests_per_cycle,0.3762
+ciu_top_900_eco,bench_tests_per_cycle_whole_run,0.3656
+ciu_top_900_eco,bench_workload_end_ns,10918.2
+ciu_top_900_eco,bench_workload_start_ns,1458.4
+ciu_top_900_eco,cell_area_um2,6457.42
+ciu_top_900_eco,core_area_um2,174590
+ciu_top_900_eco,die_area_um2,176862
+ciu_top_900_eco,excepted_endpoints,492
+ciu_top_900_eco,exceptions,10
+ciu_top_900_eco,hold_slack_ns,0.0051
+ciu_top_900_eco,max_delays_ns,1.111
+ciu_top_900_eco,period_ns,1.111
+ciu_top_900_eco,power_mw,93.1233
+ciu_top_900_eco,setup_slack_ns,0.022861
+ciu_top_900_eco,synth_cells,17098
+ciu_top_900_eco,timed_endpoints,38668
+ciu_top_900_eco,wire_length_um,712329
 ciu_top_eco,bench_cycles,10941
 ciu_top_eco,bench_records_per_test,2.181
 ciu_top_eco,bench_splits_per_test,20.24
