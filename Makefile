@@ -683,6 +683,15 @@ metal-final: $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/synth/ciu_top.v $(TOP_M
 metal-check-floorplan: $(TOP_METAL)/final/ciu_top.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP_METAL),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
 
+# the revision's views and standalone constraints, as the grade's; its abstract must equal release 1.1's
+$(eval $(call top_views,$(TOP_METAL)))
+metal-views: $(TOP_METAL)/views/pins_equal $(foreach corner,$(VIEW_CORNERS),$(TOP_METAL)/views/ciu_top_$(corner).checked) \
+  $(addsuffix .checked,$(call standalone_sdcs,$(TOP_METAL),ciu_top))
+# release 1.1's abstract is built before, from the top level, since its rules take the 800 MHz levels
+$(TOP_METAL)/views/pins_equal: $(TOP_METAL)/views/ciu_top.lef scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $< $(TOP_ECO)/views/ciu_top.lef
+	touch $@
+
 # the revision's masks against the base's: every cell and instance equal, and the top's own shapes changed
 # only on the layers that the revision may change, the list of new masks for the fab
 metal-masks: $(TOP_METAL)/masks.txt
@@ -700,7 +709,7 @@ runs/ciu_top_900_eco_registers.png: $(TOP_METAL)/final/ciu_top.odb flow/picture.
 	  --window 0 0 60 45 --nets $$(tr '\n' ' ' < $(TOP_METAL)/metal/changed_nets.txt) \
 	  --group spares='^spare_' registers='^u_regs\.'
 else
-metal-synth metal-points metal-route metal-final metal-check-floorplan metal-views metal-masks pictures-metal: grade-900 metal-sources
+metal-synth metal-points metal-route metal-final metal-check-floorplan metal-views metal-masks pictures-metal: grade-900 metal-sources eco-views
 	$(MAKE) --no-print-directory $@ $(GRADE_900)
 endif
 
@@ -712,7 +721,7 @@ metal: grade-900 metal-sources
 # chains, four-state reset and white-box checks of the revision's sources, the slice check of the tile,
 # the floorplan check, the spare check against the change record, the masks against the base's and the
 # abstract against release 1.1's
-own-checks-metal: metal
+own-checks-metal: metal eco-views
 	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900) CHECK_TOP=$(TOP_METAL) CHECK_SOURCES=$(METAL_SRC) \
 	  CHECKS=$(CHECKS_METAL) TOP_SYNTH=$(TOP_METAL)/patched/ciu_top.v XPROP_TB=$(METAL_SRC)/tests/xprop/xprop_tb.sv \
 	  GATING_RUNS='$(GATING_RUNS) lock' || status=1; \
@@ -728,7 +737,7 @@ check-spares-metal: metal
 	  --change $(METAL_CHANGE)
 
 # the views for the chip: the revision's top beside the grade's tile
-handoff-metal: metal
+handoff-metal: metal eco-views
 	$(MAKE) --no-print-directory metal-views metal-masks tile-sdc $(GRADE_900)
 	rm -rf $(HANDOFF_METAL) && mkdir -p $(HANDOFF_METAL)
 	cp $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/final/ciu_top.v $(TOP_METAL)/final/ciu_top.spef $(HANDOFF_METAL)/
