@@ -354,3 +354,39 @@ base layers frozen. A chip team takes the new GDS and, if the change touches
 timing at the ports, new timing models and constraints; the LEF abstract does
 not change. The specification, section Spare cells, gives the procedure and
 what each island can serve.
+
+Revision 0x02
+-------------
+
+Release 1.4 adds ``ciu_top_900_eco``, revision 0x02 of the 900 MHz grade's
+top, made in metal and vias only on the committed base of release 1.3. The
+tile, the abstract (release 1.1's outline and 1,017 pins), every cell, place
+and fill cell and the power grid are those of ``ciu_top_900``.
+
+For software, ``ID`` reads 0x43495502, whose low byte is the revision, and
+``TILE_ENABLE`` bit 31 is ``LOCK`` (interface description, section Revision
+0x02). A write with bit 31 = 1 locks the register together with its enables,
+and only ``ahb_hresetn`` unlocks it. Drivers written for the released levels,
+which may write 0xFFFFFFFF to enable every tile, must write 0x00000FFF, and
+every write must drive bit 31 to 0 or 1.
+
+The fab makes eight masks again: V1, M2, V2, M3, V3, M4, V4 and M5. M1 and
+every layer from V5 up are those of release 1.3, and so are the tile's GDS and
+every cell below the top. ``make handoff`` writes the mask comparison into
+``build/handoff_900_eco/masks.txt`` with the revision's GDS, netlist, SPEF,
+abstract, timing models and standalone constraints. The models and
+constraints are written from the revision's own layout. The paths that the
+change touches are on ``hclk``: ``ahb_hrdata[0]``, ``[1]`` and ``[31]``,
+``ahb_hwdata[31]`` and the AHB-Lite inputs into the four changed registers,
+each with more than 600 ps of setup slack at SS (run record "Revision 0x02
+in metal").
+
+The ``LOCK`` flop is the 85th of scan chain 11's 101 flops from
+``scan_in[11]``, between ``TILE_ENABLE`` bits 0 and 2, and the chain now
+inverts the data it shifts. The tester's description of chain 11 changes
+with it.
+
+The change used 16 spares of the register block's two islands: the east
+island keeps one flop and one BUFx4, the west island 14 of its 16. The other
+15 islands are untouched, 256 spares in all. A further change to the register
+block would draw mainly on the west island, 20 um from the registers.

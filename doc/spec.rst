@@ -1483,7 +1483,9 @@ refused too, since the address phase of the second is the data phase of the
 first. A fabric reset wins over a write that sets the lock in the same data
 phase, so the lock stays clear. Bit 31 of every write to ``TILE_ENABLE`` must
 be driven to 0 or 1, since an unknown bit 31 makes the lock unknown. Every other transfer behaves as in release 1.1, and ``LOCK`` lives in
-the fabric domain alone, so no crossing is added.
+the fabric domain alone, so no crossing is added. The reference model computes the
+arithmetic only and holds no registers, so the change has no model patch. The
+testbench's own register expectations carry it.
 
 =====================================================  ===========  ========
 Transfer in revision 0x02                              Wait states  Response

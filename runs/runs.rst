@@ -83,6 +83,11 @@ top 1.0, clean make signoff, 6752390     final   +62.6     0         +1.7      0
 ECO, clean make signoff, 6752390         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_3
 tile 900, clean make signoff, 6752390    final   +47.6     0         +5.1      0         0     6,303    signoff_clean_1_3
 top 900, clean make signoff, 6752390     final   +22.9     0         +5.1      657       0     6,457    signoff_clean_1_3
+rev 0x02 L1, M5 open to changed nets     route   n/r       n/r       n/r       n/r       0     6,457    metal_revision
+rev 0x02 L2, M5 for HWDATA[31] only      route   n/r       n/r       n/r       n/r       0     6,457    metal_revision
+rev 0x02 L3, sign-off 1, equiv, frozen   final   n/r       n/r       n/r       n/r       n/r   6,457    metal_revision
+rev 0x02 L3, sign-off 2, no record       final   +22.9     0         +5.1      n/r       0     6,457    metal_revision
+rev 0x02 L3, whole sign-off              final   +22.9     0         +5.1      n/r       0     6,457    metal_revision
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -149,6 +154,10 @@ Records
    ``make signoff`` of release 1.3 from a clean checkout, with the grade's hashes, the spare checks
    and the time of each step.
 
+``metal_revision.rst``
+   Revision 0x02 in metal: the changed points, the ECO stage on the hashed base, the routing and
+   sign-off attempts, the figures before and after, the ``TILE_ENABLE`` leaf and the masks.
+
 ``spares_900.rst``
    Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
    islands, the top's runs to a clean global route and the hold buffers before and after.
@@ -168,3 +177,6 @@ block at the left edge.
 ``ciu_tile_900_route.png`` and ``ciu_top_900_route.png`` are the 900 MHz grade's, written by
 ``make pictures-900`` in the same way, and ``ciu_tile_900_spares.png`` and ``ciu_top_900_spares.png``
 its placed levels with the spare islands in red and the groups above in the next colours.
+``ciu_top_900_eco_registers.png`` is written by ``make pictures-metal`` from the revision's final DEF:
+the register block with its two spare islands in red, the register block's cells in green and the
+revision's changed nets in black.
