@@ -1563,9 +1563,9 @@ Spare                        Cell              Function                         
 A gate whose inputs are all on one net serves as an inverter. The longest
 chain added to a path is four gates, from the ``HWDATA[31]`` pin through the
 buffer, the inverter, the locked term and the ``write_pending`` term. That path
-starts at the input budget of 1,100 ps, and its base slack of about 1,200 ps
-at SS (``ahb_hwrite`` to ``write_pending``) covers the reach table's 227.5 ps
-for two gates at 55 um with room for two more. The change leaves the east
+starts at the input budget of 1,100 ps, and its base slack of 796 ps at SS
+(``write_pending``'s D input, on sign-off's parasitics) covers the reach
+table's 227.5 ps for two gates at 55 um with room for two more. The change leaves the east
 island with one flop and one BUFx4, and the west island with 14 of its 16
 spares.
 

@@ -182,7 +182,7 @@ own-checks-metal``): flat timing in both modes at SS, TT and FF, insertion and
 skew over every register, the SLVT share, scan shift through all 12 chains
 (chain 11 with 101 flops), the four-state reset with ``ID`` 0x43495502 and
 ``LOCK`` read as 0, the white-box gating monitors on four bench runs with the
-lock test's 42 locked writes judged, the counter and reset-overlap checks, the
+lock test's 41 locked writes judged, the counter and reset-overlap checks, the
 slice check of the tile, the floorplan check (6,762 of 6,762 scan flops in the
 chains, 33 spare flops outside them), the spare check against the change
 record, the mask comparison and the abstract against release 1.1's. Their

@@ -88,6 +88,12 @@ rev 0x02 L2, M5 for HWDATA[31] only      route   n/r       n/r       n/r       n
 rev 0x02 L3, sign-off 1, equiv, frozen   final   n/r       n/r       n/r       n/r       n/r   6,457    metal_revision
 rev 0x02 L3, sign-off 2, no record       final   +22.9     0         +5.1      n/r       0     6,457    metal_revision
 rev 0x02 L3, whole sign-off              final   +22.9     0         +5.1      n/r       0     6,457    metal_revision
+tile, clean make signoff, 55ca7ee        final   +51.9     0         +9.9      0         0     6,530    signoff_clean_1_4
+top 1.0, clean make signoff, 55ca7ee     final   +62.6     0         +1.7      0         0     6,215    signoff_clean_1_4
+ECO, clean make signoff, 55ca7ee         final   +65.9     0         +4.0      0         0     6,328    signoff_clean_1_4
+tile 900, clean make signoff, 55ca7ee    final   +47.6     0         +5.1      0         0     6,303    signoff_clean_1_4
+top 900, clean make signoff, 55ca7ee     final   +22.9     0         +5.1      657       0     6,457    signoff_clean_1_4
+rev 0x02, clean make signoff, 55ca7ee    final   +22.9     0         +5.1      n/r       0     6,457    signoff_clean_1_4
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -157,6 +163,10 @@ Records
 ``metal_revision.rst``
    Revision 0x02 in metal: the changed points, the ECO stage on the hashed base, the routing and
    sign-off attempts, the figures before and after, the ``TILE_ENABLE`` leaf and the masks.
+
+``signoff_clean_1_4.rst``
+   ``make signoff`` of release 1.4 from a clean checkout, with the revision's sign-off and own checks
+   and the time of each step.
 
 ``spares_900.rst``
    Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
