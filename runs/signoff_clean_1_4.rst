@@ -86,3 +86,9 @@ The landing checks on a clean clone of commit 55ca7ee, with an empty
 ``HOME``: ``.ci/run`` passed 19 of 19 checks in 1,025 s (17.1 minutes) while
 the clean sign-off ran beside it. The revision's bench and coverage took
 85 s and its change mutants 32 s of the first lane.
+
+On a clean clone of commit 072f621, which changed only the run records and
+the specification's slack figure since 55ca7ee, ``.ci/run`` passed 19 of 19
+in 1,510 s (25.2 minutes) while ``signoff run --release`` ran in the clean
+clone on ``ciu_top_900_eco``: SIGNOFF PASS, 31 passed, in 37.8 minutes, with
+``release`` set in its report.
