@@ -26,11 +26,14 @@ run_timing = { mkdir -p $(dir $(2)); \
 # the bench's simulator for scripts that run it many times, each adding the files and plusargs
 BENCH_SIMULATOR = timeout $(CHECK_TIME_LIMIT) poppy sim --top ciu_tb -nospecify --threads $(CHECK_THREADS) --seed 1
 
+# $(call register_mutants,SOURCES,OUT[,ID])
+register_mutants = BENCH_SIMULATOR='$(BENCH_SIMULATOR)' python3 scripts/metal_mutants.py --sources $(1) \
+  --design designs/ciu_top_900.json --cells $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  --out $(2) $(if $(3),--id $(3))
+
 METAL_SRC ?= build/eco_metal/src
 METAL_MUTANTS_OUT ?= build/metal_mutants
 
 .PHONY: metal-mutants
 metal-mutants:
-	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' python3 scripts/metal_mutants.py --sources $(METAL_SRC) \
-	  --design designs/ciu_top_900.json --cells $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  --out $(METAL_MUTANTS_OUT)
+	$(call register_mutants,$(METAL_SRC),$(METAL_MUTANTS_OUT))
