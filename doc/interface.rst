@@ -202,6 +202,19 @@ synchronisers behind ``STATUS`` restart from the reset values at a fabric
 reset, so a read of ``STATUS`` in the first two ``hclk`` cycles after
 ``ahb_hresetn`` rises can return 0x00000FFF in place of the current state.
 
+Revision B
+~~~~~~~~~~
+
+Revision B of the 900 MHz grade's top (level ``ciu_top_900b``) has the
+registers and transfers of revision 0x02, ``LOCK`` included, with one
+difference.
+
+============  =====  ======  =====  ======================================================
+Register      Bits   Access  Reset  Meaning
+============  =====  ======  =====  ======================================================
+ID            31:0   RO      fixed  identification, 0x43495503, low byte the revision
+============  =====  ======  =====  ======================================================
+
 Transfers
 ---------
 

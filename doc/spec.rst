@@ -679,8 +679,11 @@ pins of its two tiles. Beside it, on the same branch, root buffers feed the
 spine registers of its column, and on the west branch the registers of the
 west block. Each root is delayed by buffers until its registers take the clock
 with the tile registers, whose insertion the tile's slow view gives. The trunk
-and the H-tree are built by script on M6 and M7 at double spacing and three
-times the least width, since the kit's rules forbid an even multiple.
+and the H-tree are built by script on M6 and M7 under a non-default rule. In
+release 1.3 and before the rule asks for three times the least width and
+double spacing, which the router does not draw, so their wires are 32 nm
+wide. Revision B draws them at 160 nm (section Revision B of the 900 MHz
+grade's top, Trunk rule).
 
 Inside a tile the clock passes exactly one level of clock gates. The registered
 ``enable`` is combined into the enable of each register group's gate rather
@@ -1622,3 +1625,287 @@ GDS lists those that do. V5 to V9 and M6 to M9 stay as they are, and the
 ``[frozen]`` table names them. Cells, their places and the fill cells are the
 base layers, held by ``base_layers``, and the pins by ``pins`` and
 ``pin_order``.
+
+Revision B of the 900 MHz grade's top
+-------------------------------------
+
+Revision B (level ``ciu_top_900b``) is a full-layer step of the grade's top.
+It is laid out anew from its RTL on the grade's tile of release 1.3, whose DEF
+and GDS keep their hashes, and it keeps the grade's limits, clocks, modes,
+outline, tile places, clock entry, pins and abstract. Three things change
+against release 1.3's top.
+
+================================  ==========================================
+Change                            Reason
+================================  ==========================================
+revision 0x02's ``LOCK`` in the   the next tape-out carries the function of
+RTL, ``ID`` 0x43495503            the metal-only revision in all layers
+clock trunk and H-tree drawn at   release 1.3 assigns the rule but draws
+their non-default rule            every trunk wire at the least width
+spare islands planned again       release 1.3's islands hold 351 of the
+                                  827 FIFO control and counter
+                                  registers within their reach
+================================  ==========================================
+
+The function is that of section Metal-only revision. ``TILE_ENABLE`` bit 31 is
+``LOCK``, set by a write with bit 31 high, cleared only by ``ahb_hresetn``,
+and a locked write, or the write right behind the one that sets ``LOCK``, gets
+the ERROR response and changes nothing. Only ``ID`` differs, so that software
+tells the two apart. The interface description gives the registers (section
+Revision B). No released level, bench or ``ID`` changes. The RTL, bench,
+four-state and white-box changes are patches applied after those of revision
+0x02, which change the ``ID`` alone.
+
+Trunk rule
+~~~~~~~~~~
+
+The compute clock crosses about 750 um of trunk and H-tree on M6 and M7
+before the taps (section Clock insertion). At the least width of 32 nm, M6
+has about 10.3 ohm/um with sign-off's extraction (1,070 ohm on the 104 um
+first segment of release 1.3's trunk), so each segment of about 100 um between
+repeaters adds about 10 ps of wire delay at SS, and eight segments lie between
+the entry and the farthest tap. The trunk's wires also run for hundreds of
+microns beside signal wires of the spine at the least spacing, where a
+neighbour's switching moves the clock's edge at every sink of the array.
+
+The plan's rule, three times the least width, is not a width of these layers.
+The kit's width table for M6 and M7 allows 32, 160, 288, 416 and 544 nm only,
+and the router keeps a wide rule there at the least width, since a wide wire
+also needs bar vias as wide as the metal. Release 1.3 and revision 0x02
+therefore carry the rule in their DEF with every M6 and M7 trunk wire written
+as TAPER at 32 nm. Revision B takes the least wide width of the table.
+
+=====  ======  =======  ==========================================
+Layer  Width   Spacing  Vias
+=====  ======  =======  ==========================================
+M6     160 nm  72 nm    V5 bar 24 x 160 nm under it, V6 bar to M7
+M7     160 nm  72 nm    V6 bar 160 x 32 nm, as wide as the M7 wire
+M2-M5  least   least    library vias, pin stacks only
+=====  ======  =======  ==========================================
+
+The spacing is the kit's spacing for wires wider than 33 nm, which is more
+than double the least spacing (64 nm). At five times the width the wire's
+resistance falls to about 2.1 ohm/um and its delay to about 3 ps a segment
+(estimate, about 55 ps less insertion at SS to the farthest tap), for about a
+third more capacitance, and the wider spacing halves the coupling to its
+neighbours. Release 1.3's insertion of 512.8 ps at SS left 82 ps to the limit
+of 595 ps.
+
+The flow draws the wires itself before global routing. Each trunk and H-tree
+net gets one M6 track along the spine, 0.7 um or more above the trunk
+buffers' row, and nets whose spans overlap take tracks at least five apart.
+Each pin climbs a stack of least-width wires and library vias from its M1
+strip to a free M5 track, which meets the net's M6 track through a bar via.
+The entry's net runs east on M6 beside the entry buffer, north on M7 beside
+the first trunk buffer and east on the spine's track, with bar vias at both
+corners. Every wire keeps 100 nm from the supply grid's straps and vias and
+80 nm on M4 and M5. The drawn wires are held as special wiring through global
+and detailed routing, so that the router routes the rest around them, and
+become the nets' own routed wiring at the rule before the routed database is
+saved, extracted or written to DEF. The clock ECO draws them again after it
+resizes or moves taps.
+
+A project check measures every M6 and M7 wire of the rule's nets on the final
+DEF, its width and its distance to every other net's shape on the layer, and
+fails where one is under the rule.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Revision B keeps the island of section Spare cells, whose two scan flops,
+fourteen gates and four tie-low cells stand in one row about 9 um long. The
+two islands of the register block and the twelve of the spine keep their
+release 1.3 places. The west block gets fifteen islands in place of three, so
+that every FIFO control and counter register with 150 ps of setup slack or
+more lies within the reach of a change through a spare, wherever placement
+puts it in the block.
+
+=================  =======  =====  ==================================
+Part               Islands  Cells  Places
+=================  =======  =====  ==================================
+register block     2        40     as in release 1.3
+west block         15       300    two columns, 24 um pitch
+spine              12       240    as in release 1.3
+top                29       580    3.40% of 17,039 synthesized cells
+=================  =======  =====  ==================================
+
+Release 1.3 has 17 islands with 340 cells (1.99%). The changes that the west
+block's islands serve, a FIFO threshold or a counter enable, need no flop, but
+every island keeps the same cells, since the plan of spare islands and the
+spare check know one kind of island.
+
+Terms
+^^^^^
+
+The FIFO control and counter registers fall into the terms below. All of them
+stand in the west block's placement region, which spans x from 1.1 to
+41.1 um and y from 41.1 to 208.4 um.
+
+==========================  =========  ==================================================
+Term                        Registers  Contents
+==========================  =========  ==================================================
+dispatch order FIFO         24         pointers, ``count``, ``valid`` and ``full`` of
+                                       ``u_dispatch.u_order``
+dispatch credits            24         ``credit`` of each tile
+dispatch outstanding tests  96         ``outstanding`` of each tile
+dispatch drain and wake     120        ``drain_count``, ``wake_count`` and ``pin`` of
+                                       each tile
+dispatch choice             14         ``last_tile``, ``target_tile``, ``second_beat``,
+                                       ``returned_q``, ``returned_tile_q``
+record input FIFO           10         control of ``u_rec_in.u_fifo``,
+                                       ``release_count``, ``released``
+return count FIFOs          204        pointers, ``count`` and ``valid`` of the twelve
+                                       count FIFOs
+return output FIFO          15         control of ``u_return.u_output``,
+                                       ``root_valid``, ``popped_q``
+return order                17         ``next_valid``, ``next_tile``,
+                                       ``current_valid``, ``current_tile``,
+                                       ``remaining``, ``reserved``
+tests counter               49         count and ``step_q`` of ``u_rec_in.u_tests``
+return counters             196        records, roots, clusters and invalids counts
+                                       with their ``step_q``
+splits counter              58         ``u_split_count`` sums, count and ``step_q``
+==========================  =========  ==================================================
+
+Reach by slack
+^^^^^^^^^^^^^^
+
+A change fits where the register's setup slack covers the change's delay with
+20 ps to spare (section Spare cells, Reach). Each register's reach is that of
+a one-gate change within its own setup slack at SS in release 1.3's
+sign-off, in the functional mode.
+
+==========  ========
+Slack       Reach
+==========  ========
+100.8 ps    0 um
+110 ps      3.7 um
+120 ps      7.7 um
+130 ps      11.6 um
+140 ps      15.5 um
+150 ps      19.6 um
+168 ps      27.0 um
+200 ps      39.7 um
+==========  ========
+
+The 27 um that section Spare cells, Reach, gives to terms with 150 ps is the
+reach of the change's delay alone. With the 20 ps kept for the change's own
+extraction, 27 um needs 168 ps, and 150 ps reaches 19.6 um. Below 100.8 ps no
+change fits even beside an island. Between 100.8 and 150 ps a change fits only
+where the register happens to stand near an island, and below about 119 ps
+its reach is shorter than half an island plus the islands' place tolerance.
+
+Places
+^^^^^^
+
+Global placement runs before the islands are made, and its result follows
+every change of the netlist. A placement of revision B's netlist put these
+registers a median of 24 um from their places in release 1.3, and the
+dispatch's tile registers moved north by 45 to 75 um, so islands set on
+release 1.3's register places would miss many of them. The west block's
+islands therefore stand on a grid that keeps every point of the placement
+region within 19.5 um of an island. Every register with 150 ps or more is then
+within its reach wherever it is placed.
+
+The islands stand in two columns with an island every 24 um, the east column
+12 um lower than the west one. The farthest point of the region is 19.1 um
+from an island's centre, while the best such grid with seven islands in each
+column leaves a point 20.0 um away. The islands stand clear of the trunk
+buffers' rows (103.4 to 106.7 um), the nearest at 101.1 and 113.3 um.
+
+======  ======  ========================================
+Column  x (um)  y (um)
+======  ======  ========================================
+west    8.1     53, 77, 101, 125, 149, 173, 197
+east    34.1    41.3, 65, 89, 113, 137, 161, 185, 208.3
+======  ======  ========================================
+
+Registers in reach
+^^^^^^^^^^^^^^^^^^
+
+The plan of spare islands lists each term's registers with their reach,
+written by ``scripts/spare_reach.py`` from release 1.3's sign-off slack, and
+holds every register whose reach is 19.5 um or more within it. The spare
+check measures each register's distance to the nearest complete island on
+the layout, counts the registers in reach by term, and fails where a planned
+register lies beyond its reach, where a register of a term has no reach in
+the plan, or where the plan gives a reach to a register that the layout
+lacks.
+
+On release 1.3's placement the islands of revision B hold 726 of the 827
+registers within their reach, against 351 for release 1.3's islands. Planned
+registers have a reach of 19.5 um or more. The counts of revision B are
+estimates until its own layout is checked.
+
+==========================  =========  ==============  =======  ===========  ==========  =========
+Term                        Registers  Slack (ps)      Planned  Release 1.3  Revision B  No change
+                                                                islands      islands
+==========================  =========  ==============  =======  ===========  ==========  =========
+dispatch order FIFO         24         89.6 to 235.1   14       16           17          5
+dispatch credits            24         150.7 to 217.6  24       19           24          0
+dispatch outstanding tests  96         94.8 to 215.0   37       25           83          5
+dispatch drain and wake     120        120.8 to 237.2  76       32           111         0
+dispatch choice             14         118.0 to 240.2  6        6            12          0
+record input FIFO           10         116.0 to 202.1  6        7            8           0
+return count FIFOs          204        101.1 to 263.0  131      68           174         0
+return output FIFO          15         44.3 to 188.5   4        3            5           7
+return order                17         25.6 to 236.3   9        7            9           7
+tests counter               49         126.7 to 206.9  43       29           48          0
+return counters             196        69.6 to 241.1   115      108          185         2
+splits counter              58         121.4 to 228.1  36       31           50          0
+all terms                   827                        501      351          726         26
+==========================  =========  ==============  =======  ===========  ==========  =========
+
+Release 1.3's islands hold 325 of the 501 planned registers. At a uniform
+27 um, the measure of section Spare cells, Reach, they hold 498 of the 827
+registers, with a median distance of 25.2 um and the farthest at 45.1 um.
+That section counts 760 registers, a list that these terms do not reproduce.
+Of the 300 registers with 100.8 to 150 ps, 225 lie within their reach on
+release 1.3's placement with the new islands.
+
+No change in metal alone serves the registers below, since their slack does
+not cover a spare gate and buffer even beside an island.
+
+=========================================  ==========================  ==============
+Registers                                  Term                        Slack (ps)
+=========================================  ==========================  ==============
+``u_return.remaining[2:0]``                return order                25.6 to 65.3
+``u_return.u_output.valid``                return output FIFO          44.3
+``u_return.u_clusters.step_q``             return counters             69.6
+``u_return.u_roots.step_q``                return counters             71.4
+``u_return.u_output.read_pointer[3:2]``    return output FIFO          73.5 and 82.5
+``u_return.u_output.count[3:0]``           return output FIFO          84.6 to 94.3
+``u_dispatch.u_order.read_pointer``, bits  dispatch order FIFO         89.6 to 93.2
+1, 2, 3, 5 and 6
+``u_return.next_tile[3:0]``                return order                90.1 to 98.9
+``u_dispatch.g_tile[10].outstanding``,     dispatch outstanding tests  94.8 to 100.4
+bits 2, 3, 4 and 7
+``u_dispatch.g_tile[2].outstanding[7]``    dispatch outstanding tests  100.4
+=========================================  ==========================  ==============
+
+The last two rows depend on placement, since the outstanding counts of the
+other ten tiles have 114.9 ps or more. Every reach rests on release 1.3's
+slack. Before a
+change in metal, the plan's reach is written again from revision B's own
+sign-off slack and the spare check run on its final layout.
+
+Extraction of the trunk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own extraction and sign-off's use the kit's one set of extraction
+rules, with different engines. On release 1.3's trunk they agree on
+resistance within 0.6% (1,451 ohm on the first segment in the flow's
+database, 1,459 ohm in sign-off's parasitics), but sign-off gives the trunk
+nets up to 13% more capacitance (14.1 fF against 12.5 fF on the same
+segment). The flow's databases carry the kit's cut resistances, which its
+parasitics settings write into the technology (17.2 ohm for V1 to V3, 11.8
+ohm for V4 and V5, 8.2 ohm for V6 and V7), and sign-off sets the same values
+before it extracts the DEF. A database read from the DEF alone has none, and
+the flow's extraction then gives each cut about 28 ohm. That gave the trunk's
+first segment 1,595 ohm in revision 0x02's database, which was read from its
+spliced DEF.
+
+The project's own timing after routing therefore reads the netlist and the
+parasitics of each corner that sign-off extracted from the DEF. On the
+released layouts this raises the insertion by about 16 ps at SS and FF over
+the figures that came from the flow's databases.

@@ -37,9 +37,10 @@ and the GDS.
     metal ECO: 9 changed points as recorded
     metal ECO: 16 spares used, 8 pins moved, 36 nets changed
     metal ECO: 47375 nets held as special wires
-    Total wire length = 460 um (M2 74, M3 188, M4 168, M5 30)
-    [INFO DRT-0199]   Number of violations = 0.
     metal ECO: 36 changed nets spliced, 16 of them new, 47450 nets
+
+The detailed route of the changed nets left no violation and drew 460 um of
+wire (M2 74 um, M3 188 um, M4 168 um, M5 30 um).
 
 The picture shows the register block (x = 0 to 60 um, y = 0 to 45 um) with
 the two islands in red, the register block's cells in green and the 36 changed

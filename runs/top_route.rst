@@ -14,8 +14,10 @@ west block, east along the spine's centre line to the array's midpoint, and thro
 centre of each half. Each half's centre drives the taps of its three columns and, beside each tap, a
 root for the column's registers and one for its clock gates; a buffer beside the west centre feeds the
 two roots of the west block. Each tap drives the ``clk`` pins of its two tiles and nothing else. The
-trunk and the H-tree run on M6 and M7 at three times the least width and double spacing, because
-the kit's rules M6.W.3 and M7.W.3 forbid even multiples. The tree builder then works on the 12 root
+trunk and the H-tree are routed on M6 and M7 under a rule of three times the least width and double
+spacing. Correction, from the revision B work: the router does not draw that rule, since 96 nm is not
+in the width table of M6 and M7, and every M6 and M7 wire of the trunk is 32 nm wide in this layout
+and in every later one up to revision 0x02 (run record "Revision B of the grade's top"). The tree builder then works on the 12 root
 nets and the 546 nets behind clock gates only.
 
 Each root is delayed by buffers until the mean arrival of its registers matches the tiles' clk pin
@@ -66,12 +68,9 @@ a member, such as port, repair and hold buffers and the split counter's logic, t
 them onto the entrance. After the regions end with global placement, the nets across the entrance fell
 from about 2,900 to 660.
 
-::
-
-    [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 986% near (41.0, 120.8) um.
-    CROSS 2922 nets cross x=41          (before)
-    [INFO GRT-9010] 40 gcell edges exceed the adjusted capacity by 40 tracks; all have free tracks.
-    CROSS 663 nets cross x=41           (after)
+Before the fix, the global router found 1% of the die asking for more than detailed routing could
+fill, up to 986% near (41.0, 120.8) um, with 2,922 nets crossing x = 41 um. After it, 40 gcell edges
+exceeded their adjusted capacity, all with free tracks left, and 663 nets crossed there.
 
 Other fixes on the way: the west block's unnamed logic joins its region when all of a gate's inputs or
 all of its loads are the region's (12,138 cells instead of 5,359), the west beat register spreads along

@@ -94,9 +94,6 @@ input_ns = [0.0, 0.50]
 name = ["scan_out*"]
 output_ns = [0.0, 0.1]
 
-
-# the grade's power at TT with the workload, from release 1.1's 81.9 mW scaled by the clock and about 6%
-# for faster cells
 # the revision in metal and vias on the grade's committed base, as the specification's section Metal-only
 # revision derives them
 [frozen]
@@ -125,6 +122,8 @@ max = 0
 figure = "nets_rerouted"
 max = 100
 
+# the grade's power at TT with the workload, from release 1.1's 81.9 mW scaled by the clock and about 6%
+# for faster cells
 [[goal]]
 figure = "power_mw"
 max = 98
