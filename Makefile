@@ -356,8 +356,9 @@ signoff/ciu_top_eco_frozen.toml: $(TOP_ECO)/7_counter_eco.odb flow/ciu_top/froze
 # own checks
 # Flat timing across both levels, the SLVT share, scan shift through every chain, the four-state reset
 # test and the white-box checks of the RTL, which sign-off does not make. All but the last read the final
-# views of both levels. TILE_STAGE and TOP_STAGE name an earlier stage instead (3_clock, say), whose
-# parasitics are then estimated from its placement.
+# views of both levels, and flat timing reads them as sign-off read them from the DEF, with its netlist and
+# its parasitics at each corner. TILE_STAGE and TOP_STAGE name an earlier stage instead (3_clock, say),
+# whose parasitics are then estimated from its placement.
 include tools/checks.mk
 
 .PHONY: own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox check-reset-overlap eco-check-floorplan
@@ -371,15 +372,27 @@ TILE_STAGE ?= final
 TOP_STAGE ?= final
 # $(call stage_files,BUILD_DIR,STAGE,BLOCK)
 stage_files = $(if $(filter final,$(2)),$(1)/final/$(3),$(1)/$(2))
-# $(call stage_spef,BUILD_DIR,STAGE,BLOCK)
-stage_spef = $(if $(filter final,$(2)),$(1)/final/$(3).spef,$(CHECKS)/estimate/$(3)_$(2).spef)
-stage_parasitics = $(if $(filter final,$(1)),extracted,estimated from placement of $(1))
+# sign-off's run of a level is named after its build folder
+signoff_run = build/signoff/$(notdir $(1))
+# $(call timing_netlist,BUILD_DIR,STAGE)
+timing_netlist = $(if $(filter final,$(2)),$(call signoff_run,$(1))/layout/final.v,$(1)/$(2).v)
+# $(call stage_spef,BUILD_DIR,STAGE,BLOCK,CORNER)
+stage_spef = $(if $(filter final,$(2)),$(call signoff_run,$(1))/parasitics/$(4).spef,$(CHECKS)/estimate/$(3)_$(2).spef)
+stage_parasitics = $(if $(filter final,$(1)),from sign-off,estimated from placement of $(1))
+# $(call signed_off,BUILD_DIR,BLOCK)
+# The level's sign-off run must have read its final DEF as it is now, or the parasitics are of another layout.
+signed_off = python3 -c 'import hashlib, json, sys; \
+  sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest())' \
+  $(call signoff_run,$(1))/report.json $(1)/final/$(2).def || { echo "$(call signoff_run,$(1)) did not read $(1)/final/$(2).def as it is now"; false; }
 TILE_DB := $(call stage_files,$(TILE),$(TILE_STAGE),ciu_tile).odb
 TOP_DB := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE),ciu_top).odb
 TILE_NETLIST := $(call stage_files,$(TILE),$(TILE_STAGE),ciu_tile).v
 TOP_NETLIST := $(call stage_files,$(CHECK_TOP),$(TOP_STAGE),ciu_top).v
-TILE_SPEF := $(call stage_spef,$(TILE),$(TILE_STAGE),ciu_tile)
-TOP_SPEF := $(call stage_spef,$(CHECK_TOP),$(TOP_STAGE),ciu_top)
+TILE_TIMING_NETLIST := $(call timing_netlist,$(TILE),$(TILE_STAGE))
+TOP_TIMING_NETLIST := $(call timing_netlist,$(CHECK_TOP),$(TOP_STAGE))
+# $(call TILE_SPEF,CORNER), with the corner in capitals
+TILE_SPEF = $(call stage_spef,$(TILE),$(TILE_STAGE),ciu_tile,$(1))
+TOP_SPEF = $(call stage_spef,$(CHECK_TOP),$(TOP_STAGE),ciu_top,$(1))
 PARASITICS := tile $(call stage_parasitics,$(TILE_STAGE)) and top $(call stage_parasitics,$(TOP_STAGE))
 TILE_SYNTH := $(TILE)/synth/ciu_tile.v
 TOP_SYNTH := $(CHECK_TOP)/synth/ciu_top.v
@@ -456,11 +469,14 @@ check-reset-overlap: $(WHITEBOX_FILES) tests/probes/reset_overlap_tb.sv
 
 # one session a corner and mode, each after a session of the top alone that finds the registers its port
 # budgets count from
-check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_SPEF) $(TOP_SPEF) $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
+check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST) $(foreach corner,SS TT FF,$(call TILE_SPEF,$(corner)) $(call TOP_SPEF,$(corner))) \
+  $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
+	@$(if $(filter final,$(TILE_STAGE)),$(call signed_off,$(TILE),ciu_tile),true)
+	@$(if $(filter final,$(TOP_STAGE)),$(call signed_off,$(CHECK_TOP),ciu_top),true)
 	@mkdir -p $(CHECKS)/flat; failed=0; for corner in ss tt ff; do for mode in func shift; do \
-	  flat=$(CHECKS)/flat/$${corner}_$$mode; \
-	  { $(call run_timing,scripts/top_reference.tcl,$$flat.reference.log,CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_LIB=$(TILE)/views/ciu_tile_$$(echo $$corner | tr a-z A-Z).lib SDC=constraints/ciu_top_$$mode.sdc OUT=$$flat.reference) && \
-	  $(call run_timing,scripts/flat_timing.tcl,$$flat.log,CORNER=$$corner MODE=$$mode REFERENCE=$$flat.reference TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) SDC=constraints/ciu_top_$$mode.sdc PARASITICS='$(PARASITICS)' REPORT=$$flat.rpt); } || failed=1; \
+	  flat=$(CHECKS)/flat/$${corner}_$$mode; tag=$$(echo $$corner | tr a-z A-Z); \
+	  { $(call run_timing,scripts/top_reference.tcl,$$flat.reference.log,CORNER=$$corner TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(call TOP_SPEF,$$tag) TILE_LIB=$(TILE)/views/ciu_tile_$$tag.lib SDC=constraints/ciu_top_$$mode.sdc OUT=$$flat.reference) && \
+	  $(call run_timing,scripts/flat_timing.tcl,$$flat.log,CORNER=$$corner MODE=$$mode REFERENCE=$$flat.reference TOP_NETLIST=$(TOP_TIMING_NETLIST) TILE_NETLIST=$(TILE_TIMING_NETLIST) TOP_SPEF=$(call TOP_SPEF,$$tag) TILE_SPEF=$(call TILE_SPEF,$$tag) SDC=constraints/ciu_top_$$mode.sdc PARASITICS='$(PARASITICS)' REPORT=$$flat.rpt); } || failed=1; \
 	done; done; exit $$failed
 
 $(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb $(TILE)/%.v scripts/estimated_spef.tcl
