@@ -767,3 +767,9 @@ handoff-metal: metal eco-views
 # the mask comparison on a small layout and on changed copies of it, each bad one failing
 check-masks-tests:
 	python3 tests/masks/run_tests.py
+
+# release 1.5: revision B of the grade's top
+# A full-layer step of the grade's top on the grade's tile: revision 0x02's function in the RTL, the
+# clock trunk drawn at its rule and the spare islands planned again. Its sources are patches after
+# release 1.4's (revision_b.mk), and its rules run with the variables below, as the grade's own do.
+include revision_b.mk

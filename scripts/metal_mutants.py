@@ -41,7 +41,16 @@ LOCK_SET_BY_REFUSED_WRITE = """  always_ff @(posedge hclk) begin
 REFUSED = "(ahb_hwrite && (!writable || locked))"
 LOCKED = "assign locked = lock || (write_pending && ahb_hwdata[31]);"
 READ_BACK = "{lock, 19'd0, enable_register}"
-ID = "32'h4349_5502;"
+
+
+# the released levels' ID, the other LOCK level's and one with byte 1 wrong
+def id_mutants(level):
+    other = {"4349_5502": "4349_5503", "4349_5503": "4349_5502"}[level]
+    text = f"32'h{level};"
+    return [("ID low byte of the released levels", text, "32'h4349_5501;"),
+            ("ID of the other level with LOCK", text, f"32'h{other};"),
+            ("ID byte 1 wrong", text, f"32'h4349_54{level[-2:]};")]
+
 
 # name, text of the register block as patched, its replacement
 MUTANTS = [
@@ -61,9 +70,7 @@ MUTANTS = [
     ("bit 31 reads 0", READ_BACK, "{1'b0, 19'd0, enable_register}"),
     ("bit 31 reads enable bit 11", READ_BACK, "{enable_register[11], 19'd0, enable_register}"),
     ("bits 30:12 read lock", READ_BACK, "{lock, {19{lock}}, enable_register}"),
-    ("ID low byte of the released levels", ID, "32'h4349_5501;"),
-    ("ID low byte 0x03", ID, "32'h4349_5503;"),
-    ("ID byte 1 wrong", ID, "32'h4349_5402;"),
+    "ID",
     ("locked ignores write_pending", LOCKED, "assign locked = lock || ahb_hwdata[31];"),
     ("locked ignores bit 31", LOCKED, "assign locked = lock || write_pending;"),
     ("locked by bit 30", LOCKED, "assign locked = lock || (write_pending && ahb_hwdata[30]);"),
@@ -108,6 +115,8 @@ def main():
     parser.add_argument("--cells", required=True, help="cell models of the clock gate")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--id", default="4349_5502", choices=["4349_5502", "4349_5503"],
+                        help="the level's ID as the register block writes it")
     args = parser.parse_args()
 
     simulator = shlex.split(os.environ.get("BENCH_SIMULATOR", ""))
@@ -140,7 +149,8 @@ def main():
     out.mkdir(parents=True)
     original = registers.read_text()
     variants = [("baseline", str(registers))]
-    for number, (name, old, new) in enumerate(MUTANTS, 1):
+    mutants = [mutant for entry in MUTANTS for mutant in (id_mutants(args.id) if entry == "ID" else [entry])]
+    for number, (name, old, new) in enumerate(mutants, 1):
         if original.count(old) != 1:
             print(f"mutant {number} ({name}): its text occurs {original.count(old)} times in {registers}")
             return 2
@@ -190,7 +200,7 @@ def main():
             state = "SURVIVED"
         escaped += bool(broken) or not caught_by
         lines.append(f"m{index:02d} {name}: {state}")
-    lines.append(f"{len(MUTANTS) - escaped} of {len(MUTANTS)} mutants caught")
+    lines.append(f"{len(mutants) - escaped} of {len(mutants)} mutants caught")
     print("\n".join(lines))
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     return 1 if escaped else 0
