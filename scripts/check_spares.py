@@ -341,7 +341,57 @@ def read_plan(path, macros):
             raise ReadError(f"island {name} has no numeric x and y")
     if not islands:
         raise ReadError("the island list is empty")
+    plan["terms"] = read_terms(plan.get("reach"))
     return plan, tie, islands
+
+
+class Term:
+    def __init__(self, name, patterns, reach):
+        self.name = name
+        self.patterns = [re.compile(re.escape(pattern).replace(r"\*", ".*")) for pattern in patterns]
+        self.reach = reach
+        self.registers = {}
+
+    def matches(self, name):
+        return any(pattern.fullmatch(name) for pattern in self.patterns)
+
+    def reach_of(self, name):
+        return self.reach.get(name) if isinstance(self.reach, dict) else self.reach
+
+
+def distance_value(value):
+    return value is None or (isinstance(value, (int, float)) and not isinstance(value, bool) and value >= 0)
+
+
+def read_terms(reach):
+    """Terms whose registers a metal-only change must reach: each register's reach in um, or null where no
+    change fits, and the reach from which the plan holds a register within it."""
+    if reach is None:
+        return None
+    if not isinstance(reach, dict) or not isinstance(reach.get("terms"), list) or not reach["terms"]:
+        raise ReadError("the plan's reach has no list of terms")
+    required = reach.get("required_reach_um")
+    if required is not None and not (distance_value(required) and required > 0):
+        raise ReadError(f"required_reach_um {required} is not a positive number")
+    terms = []
+    for entry in reach["terms"]:
+        name = entry.get("term") if isinstance(entry, dict) else None
+        if not isinstance(name, str) or not name:
+            raise ReadError(f"reach entry {entry} has no term name")
+        if any(term.name == name for term in terms):
+            raise ReadError(f"term {name} is listed twice")
+        patterns = entry.get("registers")
+        if not (isinstance(patterns, list) and patterns and all(isinstance(item, str) and item for item in patterns)):
+            raise ReadError(f"term {name} has no list of register patterns")
+        value = entry.get("reach_um")
+        if isinstance(value, dict):
+            for register, distance in value.items():
+                if not distance_value(distance):
+                    raise ReadError(f"term {name}: reach {distance} of {register} is neither um nor null")
+        elif value is None or not distance_value(value):
+            raise ReadError(f"term {name}: reach_um is neither a distance nor a map of registers to distances")
+        terms.append(Term(name, patterns, value))
+    return {"terms": terms, "required": required}
 
 
 def read_change(path):
@@ -568,6 +618,7 @@ def check(plan, tie, islands, layout, macros, faults, change=None):
     centres = [island.centre for island in islands.values() if island.complete]
     registers = 0
     distances = []
+    places = {}
     if not centres:
         fault("distance", "no complete island, so no register is within reach of spares")
     for name, component in components.items():
@@ -580,11 +631,13 @@ def check(plan, tie, islands, layout, macros, faults, change=None):
             fault("place", f"register {name} is not placed ({component.status or 'no status'})")
             continue
         registers += 1
-        if not centres:
-            continue
         x, y = centre(component, macro, units)
+        if not centres:
+            places[name] = (x, y, None)
+            continue
         distance = min(abs(x - island_x) + abs(y - island_y) for island_x, island_y in centres)
         distances.append((distance, name, x, y))
+        places[name] = (x, y, distance)
     distances.sort(reverse=True)
     for distance, name, x, y in distances:
         if distance <= limit:
@@ -611,6 +664,8 @@ def check(plan, tie, islands, layout, macros, faults, change=None):
                        f"(limit {limit:.1f}), {registers} registers")
     else:
         summary.append(f"spares: register distances not measured, {registers} registers")
+    if plan.get("terms"):
+        summary.extend(check_reach(plan["terms"], places, fault))
 
     if change is not None:
         order = list(dict.fromkeys(next(iter(islands.values())).masters.values()))
@@ -634,6 +689,68 @@ def check(plan, tie, islands, layout, macros, faults, change=None):
         summary.append(f"spares: used in all islands {counts(used_total, order)}")
         summary.append(f"spares: left in all islands {counts(left_total, order)}")
     return summary
+
+
+def check_reach(reach, places, fault):
+    """Registers of each term within their reach of a complete island, by term. A register whose reach is at
+    least the plan's required reach must be within it."""
+    terms = reach["terms"]
+    required = reach["required"]
+    owner = {}
+    for name in sorted(places):
+        base = name.split("$")[0]
+        for term in terms:
+            if not term.matches(base):
+                continue
+            if base in owner:
+                fault("reach", f"register {name} is in terms {owner[base].name} and {term.name}")
+                continue
+            if base in term.registers:
+                fault("reach", f"registers {term.registers[base]} and {name} of term {term.name} share the name {base}")
+                continue
+            owner[base] = term
+            term.registers[base] = name
+
+    lines = []
+    total = inside = held = held_inside = 0
+    for term in terms:
+        if not term.registers:
+            fault("reach", f"term {term.name} matches no register of the layout")
+        if isinstance(term.reach, dict):
+            for base in sorted(set(term.reach) - set(term.registers)):
+                fault("reach", f"the plan gives a reach to {base} in term {term.name}, "
+                               f"which is no register of the term in the layout")
+        count = reached = none = must = must_reached = 0
+        for base, name in sorted(term.registers.items()):
+            count += 1
+            if isinstance(term.reach, dict) and base not in term.reach:
+                fault("reach", f"register {name} of term {term.name} has no reach in the plan")
+                continue
+            limit = term.reach_of(base)
+            if limit is None:
+                none += 1
+                continue
+            x, y, distance = places[name]
+            within = distance is not None and distance <= limit
+            reached += within
+            if required is not None and limit >= required:
+                must += 1
+                must_reached += within
+                if not within:
+                    where = "no complete island" if distance is None else \
+                        f"{distance:.1f} um from the nearest complete island"
+                    fault("reach", f"register {name} of term {term.name} at ({x:.2f}, {y:.2f}) is {where}, "
+                                   f"beyond its reach of {limit:.1f} um")
+        total += count
+        inside += reached
+        held += must
+        held_inside += must_reached
+        lines.append(f"spares: {term.name}: {reached} of {count} registers in reach"
+                     + (f", {must_reached} of {must} planned" if required is not None else "")
+                     + (f", {none} beyond any change" if none else ""))
+    planned = f", {held_inside} of {held} planned (reach {required:g} um or more)" if required is not None else ""
+    return [f"spares: {inside} of {total} registers of {len(terms)} terms in reach of a complete island{planned}"] \
+        + lines
 
 
 def check_gate(island, cell, gate, macro, layout, macros, fault):

@@ -350,6 +350,50 @@ CHANGE_CASES = [
 ]
 
 
+def reach_term(reach, name):
+    return next(term for term in reach["terms"] if term["term"] == name)
+
+
+# each entry: title, whether the check must pass, edit of the good layout, edit of the plan's reach
+REACH_CASES = [
+    ("good layout with reach by term", True, None, None,
+     [r"spares: 3 of 5 registers of 3 terms in reach of a complete island, 3 of 3 planned \(reach 15 um or more\)",
+      r"spares: register control: 1 of 2 registers in reach, 1 of 1 planned, 1 beyond any change",
+      r"spares: split state: 1 of 2 registers in reach, 1 of 1 planned\n",
+      r"spares: queue: 1 of 1 registers in reach"]),
+    ("register of a short reach out of it", True,
+     lambda layout: layout.components["u_split.state[1]$_DFF_P_"].update(x=60000), None,
+     [r"spares: split state: 1 of 2 registers in reach, 1 of 1 planned\n"]),
+    ("planned register beyond its reach",
+     False, lambda layout: layout.components["u_split.state[0]$_DFF_P_"].update(x=45000), None,
+     [r"register u_split\.state\[0\]\$_DFF_P_ of term split state at \(45\.54, 35\.23\) is 19\.7 um from the "
+      r"nearest complete island, beyond its reach of 18\.0 um", r"0 of 1 planned"]),
+    ("term without registers", False, None,
+     lambda reach: reach["terms"].append({"term": "stack", "registers": ["u_stack.level[*]"], "reach_um": 10.0}),
+     [r"term stack matches no register of the layout"]),
+    ("register without a reach", False, None,
+     lambda reach: reach_term(reach, "split state")["reach_um"].pop("u_split.state[1]"),
+     [r"register u_split\.state\[1\]\$_DFF_P_ of term split state has no reach in the plan"]),
+    ("reach of a register not in the layout", False, None,
+     lambda reach: reach_term(reach, "split state")["reach_um"].update({"u_split.state[2]": 10.0}),
+     [r"the plan gives a reach to u_split\.state\[2\] in term split state, which is no register of the term"]),
+    ("register in two terms", False, None,
+     lambda reach: reach["terms"].append({"term": "all state", "registers": ["u_split.*"], "reach_um": 50.0}),
+     [r"register u_split\.state\[0\]\$_DFF_P_ is in terms split state and all state",
+      r"term all state matches no register"]),
+    ("negative reach", False, None,
+     lambda reach: reach_term(reach, "register control")["reach_um"].update({"u_regs.ctrl[0]": -1}),
+     [r"cannot read the inputs: term register control: reach -1 of u_regs\.ctrl\[0\] is neither um nor null"]),
+    ("term reach neither a distance nor a map", False, None,
+     lambda reach: reach_term(reach, "queue").update(reach_um="near"),
+     [r"term queue: reach_um is neither a distance nor a map of registers to distances"]),
+    ("reach without terms", False, None, lambda reach: reach.update(terms=[]),
+     [r"the plan's reach has no list of terms"]),
+    ("required reach of zero", False, None, lambda reach: reach.update(required_reach_um=0),
+     [r"required_reach_um 0 is not a positive number"]),
+]
+
+
 def run(plan_path, def_path, change_path=None):
     command = [sys.executable, str(CHECK), "--plan", str(plan_path), "--def", str(def_path),
                "--lef"] + [str(path) for path in LEFS]
@@ -428,7 +472,28 @@ def main():
                 print(f"spare tests: FAIL {title}, exit {status}, missing {absent}\n{output}")
                 misses += 1
 
-    total = len(CASES) + len(CHANGE_CASES) + 1
+        reach = json.loads((HERE / "reach.json").read_text())
+        for title, passes, layout_edit, reach_edit, patterns in REACH_CASES:
+            layout = copy.deepcopy(good)
+            if layout_edit:
+                layout_edit(layout)
+            layout.write(folder / "reach.def", cells)
+            given = copy.deepcopy(reach)
+            if reach_edit:
+                reach_edit(given)
+            plan_path = folder / "reach_plan.json"
+            plan_path.write_text(json.dumps(dict(plan, reach=given)))
+            status, output = run(plan_path, folder / "reach.def")
+            absent = [pattern for pattern in patterns if not re.search(pattern, output)]
+            verdict = "spare check passed" if passes else "spare check failed"
+            if status == (0 if passes else 1) and not absent and verdict in output:
+                shown = next((line for line in output.splitlines() if "FAIL" in line), "passed")
+                print(f"spare tests: pass  {title}: {shown}")
+            else:
+                print(f"spare tests: FAIL {title}, exit {status}, missing {absent}\n{output}")
+                misses += 1
+
+    total = len(CASES) + len(CHANGE_CASES) + len(REACH_CASES) + 1
     print(f"spare tests: {total - misses} of {total} as expected")
     return 1 if misses else 0
 
