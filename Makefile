@@ -487,24 +487,34 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
 # tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
 # the routed tile and the project's own checks on both tops, then the 900 MHz grade's layouts, which must
-# be the base of release 1.3, its tile and top and every own check on the grade, and last the grade's
-# metal-only revision with its own checks; twelve jobs leave three of the machine's fifteen cores to the
-# rest
+# be the base of release 1.3, its tile and top and every own check on the grade, the grade's metal-only
+# revision, whose layout must be release 1.4's, with its own checks, and last revision B of the grade's
+# top, whose layout must be the base committed for its next metal-only change. Every step runs, so that
+# one miss does not hide the rest, and the target fails if any step failed. The own checks read each
+# level's sign-off parasitics, so each follows its level's run. Twelve jobs leave three of the machine's
+# fifteen cores to the rest.
 SIGNOFF_JOBS ?= 12
-signoff: tile top eco-final eco-patch eco-sources grade-900 metal
-	signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile
-	signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top
-	$(MAKE) --no-print-directory check-released-top
-	signoff run signoff/ciu_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_eco
-	$(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks-eco
-	$(MAKE) --no-print-directory check-base-900
-	signoff run signoff/ciu_tile_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900
-	signoff run signoff/ciu_top_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900
-	$(MAKE) --no-print-directory own-checks-900
-	signoff run signoff/ciu_top_900_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900_eco
-	$(MAKE) --no-print-directory own-checks-metal
+signoff: tile top eco-final eco-patch eco-sources grade-900 metal top-900b
+	@failed=""; step() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	step signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile; \
+	step signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top; \
+	step $(MAKE) --no-print-directory check-released-top; \
+	step signoff run signoff/ciu_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_eco; \
+	step $(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile; \
+	step $(MAKE) --no-print-directory own-checks; \
+	step $(MAKE) --no-print-directory own-checks-eco; \
+	step $(MAKE) --no-print-directory check-base-900; \
+	step signoff run signoff/ciu_tile_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900; \
+	step signoff run signoff/ciu_top_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900; \
+	step $(MAKE) --no-print-directory own-checks-900; \
+	step $(MAKE) --no-print-directory check-metal-900; \
+	step signoff run signoff/ciu_top_900_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900_eco; \
+	step $(MAKE) --no-print-directory own-checks-metal; \
+	step $(MAKE) --no-print-directory check-base-900b; \
+	step signoff run signoff/ciu_top_900b.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900b; \
+	step $(MAKE) --no-print-directory own-checks-900b; \
+	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # hand-off views for chip integration
 # The platform has one set of extraction rules, so one SPEF of each level serves every corner.
@@ -641,7 +651,7 @@ HANDOFF_METAL := build/handoff_900_eco
 # layers that the revision may change: M2 to M4 with their vias, and V4 and M5 only for the HWDATA[31] pin
 METAL_LAYERS := M2 M3 M4 M5 V1 V2 V3 V4
 
-.PHONY: metal metal-sources metal-synth metal-points metal-route metal-final metal-masks metal-views \
+.PHONY: check-metal-900 metal metal-sources metal-synth metal-points metal-route metal-final metal-masks metal-views \
   metal-check-floorplan pictures-metal own-checks-metal check-spares-metal handoff-metal check-masks-tests
 
 metal-sources: $(METAL_SRC)/patched
@@ -747,6 +757,10 @@ own-checks-metal: metal eco-views
 	$(MAKE) --no-print-directory metal-masks $(GRADE_900) || status=1; \
 	$(MAKE) --no-print-directory metal-views $(GRADE_900) || status=1; exit $$status
 
+# the revision's final layout is release 1.4's, byte for byte
+check-metal-900:
+	sha256sum -c eco/metal_900.sha256
+
 # the used spares as the change record joins them, every other spare still tied with its output open
 check-spares-metal: metal
 	$(SPARE_CHECK) --plan flow/ciu_top/spares_900.json --def $(TOP_METAL)/final/ciu_top.def --macro-lef $(TILE_900)/views/ciu_tile.lef \
@@ -773,3 +787,87 @@ check-masks-tests:
 # clock trunk drawn at its rule and the spare islands planned again. Its sources are patches after
 # release 1.4's (revision_b.mk), and its rules run with the variables below, as the grade's own do.
 include revision_b.mk
+TOP_900B := build/ciu_top_900b
+CHECKS_900B := build/own_checks_900b
+HANDOFF_900B := build/handoff_900b
+REVB_TOP_RTL = $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json)))
+GRADE_900B = GRADE=900 TOP_REVISION=b TILE=$(TILE_900) TOP=$(TOP_900B) TILE_HOLD=1 BUMPS=$(TOP_900B)/reports/bumps.toml \
+  TOP_PINS=$(TOP_ECO)/views/ciu_top.lef TOP_GRADE='flow/ciu_top/grade_900.tcl flow/ciu_top/revision_b.tcl flow/ciu_top/trunk.tcl' \
+  TOP_SPARES=flow/ciu_top/spares_900b.json TILE_RTL='$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))' TOP_RTL='$(REVB_TOP_RTL)'
+TRUNK_CHECK = python3 scripts/check_trunk.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_900)/views/ciu_tile.lef \
+  --rule clock_trunk --width 0.160 --spacing 0.072 --layers M6 M7
+
+.PHONY: top-900b top-900b-views own-checks-900b check-trunk-900b check-spares-900b check-base-900b base-900b-hashes \
+  handoff-900b pictures-900b check-trunk-tests trunk-timing
+
+top-900b: tile-900 revision-b-sources $(TOP_ECO)/views/ciu_top.lef
+	$(MAKE) --no-print-directory top $(GRADE_900B)
+	cmp $(TOP_900B)/reports/bumps.toml signoff/ciu_top_900_bumps.toml
+
+# the new top keeps the outline, the tile places, the clock entry and every pin of release 1.1
+top-900b-views: top-900b eco-views
+	$(MAKE) --no-print-directory top-views top-sdc $(GRADE_900B)
+	python3 scripts/compare_abstracts.py $(TOP_900B)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef
+	python3 scripts/compare_floorplans.py $(TOP_900B)/final/ciu_top.def $(TOP_ECO)/final/ciu_top.def
+
+# every trunk and H-tree wire at the trunk's rule on the final DEF
+check-trunk-900b: top-900b
+	$(TRUNK_CHECK) --def $(TOP_900B)/final/ciu_top.def
+
+check-trunk-tests:
+	python3 tests/trunk/run_tests.py
+
+check-spares-900b: top-900b
+	$(SPARE_CHECK) --plan flow/ciu_top/spares_900b.json --def $(TOP_900B)/final/ciu_top.def --macro-lef $(TILE_900)/views/ciu_tile.lef
+
+# the final layouts are the base of the next metal-only change, so a rebuild must give them byte for byte
+BASE_900B := $(TOP_900B)/final/ciu_top.def $(TOP_900B)/final/ciu_top.gds
+check-base-900b:
+	sha256sum -c eco/base_900b.sha256
+base-900b-hashes:
+	sha256sum $(BASE_900B) > eco/base_900b.sha256
+
+# every own check of the grade's top on the new level, with the lock run among the white-box checks
+own-checks-900b: top-900b revision-b-sources
+	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900B) CHECK_SOURCES=$(REVB_SRC) CHECKS=$(CHECKS_900B) \
+	  XPROP_TB=$(REVB_SRC)/tests/xprop/xprop_tb.sv GATING_RUNS='$(GATING_RUNS) lock' || status=1; \
+	$(MAKE) --no-print-directory tile-check-bitslice $(GRADE_900B) BITSLICE_STAGE=final/ciu_tile || status=1; \
+	$(MAKE) --no-print-directory top-check-floorplan $(GRADE_900B) || status=1; \
+	$(MAKE) --no-print-directory check-trunk-900b || status=1; \
+	$(MAKE) --no-print-directory check-spares-900b || status=1; \
+	$(MAKE) --no-print-directory top-900b-views || status=1; exit $$status
+
+handoff-900b: top-900b-views
+	$(MAKE) --no-print-directory tile-sdc $(GRADE_900)
+	rm -rf $(HANDOFF_900B) && mkdir -p $(HANDOFF_900B)
+	cp $(TOP_900B)/final/ciu_top.gds $(TOP_900B)/final/ciu_top.v $(TOP_900B)/final/ciu_top.spef $(HANDOFF_900B)/
+	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_900B)/
+	cp $(TOP_900B)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900B)/views/ciu_top_$(corner).lib) $(HANDOFF_900B)/
+	cp $(TILE_900)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900)/views/ciu_tile_$(corner).lib) $(HANDOFF_900B)/
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_900B),ciu_top)) $(HANDOFF_900B)/
+	ls -l $(HANDOFF_900B)
+
+# the routed top's M6 and M7, the trunk's wiring over the placed cells with the islands, and the placed
+# top with the new islands
+pictures-900b: runs/ciu_top_900b_route.png runs/ciu_top_900b_trunk.png runs/ciu_top_900b_spares.png
+runs/ciu_top_900b_trunk.png: $(TOP_900B)/final/ciu_top.odb flow/picture.py
+	python3 flow/picture.py --def $(TOP_900B)/final/ciu_top.def --lef $(CELL_LEFS) $(TILE_900)/views/ciu_tile.lef --out $@ \
+	  --width 2400 --group spares='^spare_' trunk='^clock_(entry|trunk|htree|tap)' \
+	  --nets $$(grep -o '^    - clock_\(entry\|trunk_[0-9]*\|htree_[a-z_]*\)_out ' $(TOP_900B)/final/ciu_top.def | awk '{print $$2}')
+runs/ciu_top_900b_route.png: $(TOP_900B)/final/ciu_top.gds flow/layout_picture.py
+	python3 flow/layout_picture.py --gds $< --width 2400 --metals 60 70 --out $@
+runs/ciu_top_900b_spares.png: $(TOP_900B)/2_place.odb flow/picture.py
+	python3 flow/picture.py --def $(TOP_900B)/2_place.def --lef $(CELL_LEFS) $(TILE_900)/views/ciu_tile.lef --out $@ \
+	  --group spares='^spare_' record='^u_rec_in\.' dispatch='^u_dispatch\.' return='^u_return\.' registers='^u_regs\.' \
+	    beat='^(u_west_beat|u_mid_beat|g_column)'
+
+# clock arrival along the trunk and H-tree at SS and FF, and the trunk nets' resistance and capacitance,
+# on a top's sign-off netlist and parasitics, for the run record
+TRUNK_LEVEL ?= ciu_top_900b
+trunk-timing:
+	@for corner in ss ff; do tag=$$(echo $$corner | tr a-z A-Z); \
+	  $(call run_timing,scripts/trunk_timing.tcl,build/trunk_timing/$(TRUNK_LEVEL)_$$corner.log,GRADE=900 CORNER=$$corner \
+	    TOP_NETLIST=build/signoff/$(TRUNK_LEVEL)/layout/final.v TOP_SPEF=build/signoff/$(TRUNK_LEVEL)/parasitics/$$tag.spef \
+	    TILE_LIB=$(TILE_900)/views/ciu_tile_$$tag.lib SDC=constraints/ciu_top_func.sdc) || exit 1; \
+	  grep '^trunk:' build/trunk_timing/$(TRUNK_LEVEL)_$$corner.log; done
+	python3 scripts/spef_nets.py build/signoff/$(TRUNK_LEVEL)/parasitics/SS.spef --nets 'clock_(entry|trunk|htree).*'

@@ -76,7 +76,9 @@ def read_wires(name, nets):
             if not (section and current):
                 continue
             points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", line.split("RECT")[0])
-            last = None
+            # a long path goes on in the next line
+            if "NEW" in words or "ROUTED" in words or words[0] == "-":
+                last = None
             for x, y in points:
                 x = last[0] if x == "*" else int(x) / units
                 y = last[1] if y == "*" else int(y) / units

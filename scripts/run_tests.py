@@ -9,10 +9,10 @@ import time
 from pathlib import Path
 
 # The benches and mutants of the two tops take longest, so each has a lane and six jobs; the first lane
-# then runs the metal-only revision's bench and coverage and the mutants of its change, whose mutants of
-# the whole top are left to make signoff. The third lane runs the tile's (three jobs) and then the flows,
-# whose sessions take six threads, the ECO's patch and the 900 MHz grade's configurations and tile. The
-# grade's RTL and bench are release 1.1's, which the second lane already runs.
+# then runs the bench and coverage of the metal-only revision and of revision B and the mutants of their
+# change, whose mutants of the whole top are left to make signoff. The third lane runs the tile's (three
+# jobs) and then the flows, whose sessions take six threads, the ECO's patch and the 900 MHz grade's
+# configurations and tile. The grade's RTL and bench are release 1.1's, which the second lane already runs.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
@@ -23,6 +23,11 @@ LANES = [
          ["signoff", "run", "signoff/ciu_top_900_eco.toml", "--only", "lock,design,bench,coverage", "-j", "6",
           "--out", "build/signoff/ci_top_900_eco"]),
         ("revision: mutants of the change through the ports", ["make", "metal-mutants"]),
+        ("revision B sources", ["make", "revision-b-sources"]),
+        ("revision B top: lock, design, bench, coverage",
+         ["signoff", "run", "signoff/ciu_top_900b.toml", "--only", "lock,design,bench,coverage", "-j", "6",
+          "--out", "build/signoff/ci_top_900b"]),
+        ("revision B: mutants of the change through the ports", ["make", "revision-b-mutants"]),
     ],
     [
         ("ECO sources", ["make", "eco-sources"]),
@@ -49,6 +54,7 @@ LANES = [
           "--out", "build/signoff/ci_top_900"]),
         ("spare check on bad inputs", ["make", "check-spares-tests"]),
         ("mask comparison on bad inputs", ["make", "check-masks-tests"]),
+        ("trunk rule check on bad inputs", ["make", "check-trunk-tests"]),
         ("900 MHz tile flow through placement, equivalence, floorplan, spares, early sign-off",
          ["make", "tile-900-early"]),
     ],

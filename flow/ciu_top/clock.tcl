@@ -177,7 +177,7 @@ foreach iterm $sinks {
 # trunk wires
 # the trunk and the H-tree run on M6 and M7 at double spacing and three times the width, since the
 # kit's rules forbid a width that is an even multiple of the least (M6.W.3, M7.W.3)
-create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers M6-M7 [get_nets [$net getName]]

@@ -77,6 +77,11 @@ foreach net [$block_db getNets] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
+# the trunk is drawn again on the taps' new places and sizes
+if {$trunk_wires eq "drawn"} {
+  source flow/ciu_top/trunk.tcl
+  draw_trunk
+}
 global_route -end_incremental
 set fill_cells {}
 foreach vt {L R SL} {
@@ -89,6 +94,9 @@ filler_placement $fill_cells
 global_connect
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -top_routing_layer $top_layer -output_drc $build_dir/reports/6_clock_eco.drc -verbose 1
+if {$trunk_wires eq "drawn"} {
+  release_trunk
+}
 
 # checks
 write_db $build_dir/6_clock_eco.unchecked.odb

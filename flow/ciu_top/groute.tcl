@@ -11,6 +11,10 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_trunk_layers
+if {$trunk_wires eq "drawn"} {
+  source flow/ciu_top/trunk.tcl
+  draw_trunk
+}
 
 # global route
 foreach {layer adjustment} {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {

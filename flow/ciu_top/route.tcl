@@ -28,6 +28,10 @@ global_connect
 set top_layer [lindex [split $signal_layers -] 1]
 set drc_report $build_dir/reports/5_route.drc
 detailed_route -top_routing_layer $top_layer -output_drc $drc_report -verbose 1
+if {$trunk_wires eq "drawn"} {
+  source flow/ciu_top/trunk.tcl
+  release_trunk
+}
 
 # checks
 # the database is kept on failure too, for a look at the markers

@@ -24,6 +24,11 @@ set pin_reference ""
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# clock trunk: its rule on M6 and M7, and who draws its wires, the router or the flow
+set trunk_width {M6:M7 *3}
+set trunk_spacing {M6:M7 *2}
+set trunk_wires router
+
 # repair at global route: margins (ps), and cells that its setup repair leaves out
 set groute_setup_margin 20
 set groute_hold_margin 10
@@ -68,16 +73,20 @@ proc free_scan_enable {} {
   }
 }
 
-# the clock trunk keeps to M6 and M7, which the database does not hold
+# the clock trunk keeps to M6 and M7, which the database does not hold; a trunk drawn by the flow is
+# held as special wiring, which the routers leave as it is
 proc keep_trunk_layers {} {
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clock_(entry|trunk|htree)} [$net getName]]} {
+    if {[regexp {^clock_(entry|trunk|htree)} [$net getName]] && ![$net isSpecial]} {
       set_net_routing -layers M6-M7 [get_nets [$net getName]]
     }
   }
 }
 
-# the grade's own settings
+# the grade's own settings, and a revision's
 if {$grade != 800} {
   source flow/ciu_top/grade_$grade.tcl
+}
+if {[info exists ::env(TOP_REVISION)] && $::env(TOP_REVISION) ne ""} {
+  source flow/ciu_top/revision_$::env(TOP_REVISION).tcl
 }
