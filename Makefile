@@ -798,7 +798,7 @@ TRUNK_CHECK = python3 scripts/check_trunk.py --lef $(PLATFORM_DIR)/lef/asap7_tec
   --rule clock_trunk --width 0.160 --spacing 0.072 --layers M6 M7
 
 .PHONY: top-900b top-900b-views own-checks-900b check-trunk-900b check-spares-900b check-base-900b base-900b-hashes \
-  handoff-900b pictures-900b check-trunk-tests trunk-timing
+  handoff-900b pictures-900b check-trunk-tests trunk-timing scan-table
 
 top-900b: tile-900 revision-b-sources $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory top $(GRADE_900B)
@@ -871,3 +871,11 @@ trunk-timing:
 	    TILE_LIB=$(TILE_900)/views/ciu_tile_$$tag.lib SDC=constraints/ciu_top_func.sdc) || exit 1; \
 	  grep '^trunk:' build/trunk_timing/$(TRUNK_LEVEL)_$$corner.log; done
 	python3 scripts/spef_nets.py build/signoff/$(TRUNK_LEVEL)/parasitics/SS.spef --nets 'clock_(entry|trunk|htree).*'
+
+# the tester's description of every scan chain of a top, checked against the shift simulation's lengths
+# and polarities, for the integration notes
+SCAN_TOP ?= $(TOP_900B)
+scan-table:
+	python3 scripts/scan_table.py --top ciu_top --platform $(PLATFORM_DIR) --order $(TILE_ORDER) \
+	  $(if $(wildcard $(SCAN_CHECKS)/scan/ciu_top.args),--plusargs $(SCAN_CHECKS)/scan/ciu_top.args) \
+	  $(SCAN_TOP)/final/ciu_top.v $(TILE_900)/final/ciu_tile.v

@@ -553,3 +553,98 @@ description before the mapping.
        distance are given in the interface description and the
        specification.
      - Lock test; scan shift check; four-state reset check.
+
+Revision B
+----------
+
+Revision B of the grade's top was reviewed from the requirements, the
+specification with its section on revision B and the interface description
+alone. The reviewer recomputed the trunk's resistance and delay from the kit's
+extraction rules and Liberty at SS and FF, counted the M6 and M7 tracks that
+the wide wires take beside the spine's signals and the tile crossings, searched
+the west block for the point farthest from the new islands, worked the lock on
+back-to-back transfers and a reset in each cycle, and the scan hops at FF in
+shift mode. No finding was high. The review found no fault in the skew and the
+balance of roots against taps (the trunk is common to both), the tracks (5 of
+625 M7 tracks in the west block, none over the tiles, about 15 of 506 M6
+tracks on the spine), the grid's farthest point, the counts by term, or the
+lock's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R48
+     - The trunk's resistance was given as 10.3 ohm/um (1,070 ohm on the
+       first segment), against the kit's 11.9 ohm/um and the section's own
+       1,459 ohm, and the wide wire's as 2.1 ohm/um with the pin stacks left
+       out, which the rule does not widen.
+     - medium
+     - Figures taken from the kit's rules and sign-off's parasitics: about
+       2.4 ohm/um at 160 nm, about 470 ohm a segment with its stacks.
+     - Specification, Trunk rule; run record, trunk table.
+   * - R49
+     - The kit's extraction rules describe M6 and M7 at 32 nm only, so no
+       figure at 160 nm rests on them. Sign-off's extraction gives a 104 um
+       segment of the wide trunk 1,453 ohm, the least width's resistance, and
+       the flow's 436 ohm.
+     - medium
+     - Stated in the specification and the README as a pessimism of
+       sign-off's clock figures that no check removes; both extractions and
+       the arrivals at the taps are recorded. The own timing reads sign-off's.
+     - Run record, trunk table (``make trunk-timing``).
+   * - R50
+     - The west block's islands serve one-gate changes at 150 ps, but a
+       threshold change takes two gates, which reach 13.8 um at 150 ps and
+       need 162 ps at the grid's farthest point.
+     - medium
+     - The coverage is stated for one-gate changes; a two-gate change is
+       judged on its own figures.
+     - Specification, Spare islands.
+   * - R51
+     - Reach is measured to an island's centre, but a spare can stand 4.5 um
+       along the row, which takes about 10 ps of the 20 ps kept for
+       extraction.
+     - low
+     - Stated with its cost; the spare check measures to the centre.
+     - Specification, Spare islands.
+   * - R52
+     - The insertion gain of about 55 ps used the plan's 750 um path and left
+       out the repeaters' larger load.
+     - low
+     - Restated as 25 to 35 ps (estimate); the measured figure is in the
+       run record.
+     - Run record, before and after.
+   * - R53
+     - The lock flop's scan hop was put at about 20 ps of hold at FF,
+       leaving out its hold time and the 8 ps uncertainty.
+     - low
+     - About 12 to 16 ps, still positive.
+     - Scan shift check; sign-off hold in shift mode.
+   * - R54
+     - Revision B gave no description of chain 11, whose length and order
+       follow its own stitch.
+     - low
+     - 101 flops, ``LOCK`` the 94th, inverting; every chain in the
+       integration notes.
+     - Scan shift check; integration notes, Revision B.
+   * - R55
+     - The interface description said a read returns the written value
+       after a refused write, labelled the lock rows revision 0x02 only,
+       called ``LOCK`` RW and had no revision B in its history.
+     - low
+     - Rows qualified and labelled for both revisions, ``LOCK`` is W1S, and
+       release 1.5 is in the history.
+     - Lock test.
+   * - R56
+     - The channels were given as about 5 um wide in one section and 4 um in
+       another, and the insertion margin did not say which parasitics gave
+       it.
+     - low
+     - 4 um; the margin is now against sign-off's parasitics (66 ps).
+     - Specification.

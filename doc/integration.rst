@@ -319,8 +319,11 @@ period and budgets as numbers. The models are within 2.2 ps of the routed
 block at every port and corner (release 1.2: 3.7 ps).
 
 The tiles of the two grades are not interchangeable: each grade's top was
-closed with its own tile, whose views are in the grade's folder. Scan, resets,
-registers and throughput in cycles are as for release 1.1.
+closed with its own tile, whose views are in the grade's folder. Resets,
+registers and throughput in cycles are as for release 1.1, and so are the scan
+chains but for the top's own chains 8 to 10, which hold 2,220, 2,220 and 2,221
+flops (release 1.1: 2,295, 2,183 and 2,183). Chains 8 and 9 of the grade
+therefore pass their data through uncomplemented.
 
 Spare cells
 -----------
@@ -384,9 +387,136 @@ in metal").
 The ``LOCK`` flop is the 85th of scan chain 11's 101 flops from
 ``scan_in[11]``, between ``TILE_ENABLE`` bits 0 and 2, and the chain now
 inverts the data it shifts. The tester's description of chain 11 changes
-with it.
+with it (see Scan test of revision 0x02 below).
 
 The change used 16 spares of the register block's two islands: the east
 island keeps one flop and one BUFx4, the west island 14 of its 16. The other
 15 islands are untouched, 256 spares in all. A further change to the register
 block would draw mainly on the west island, 20 um from the registers.
+
+Scan test of revision 0x02
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester shifts with ``scan_en`` high and ``clk`` and ``hclk`` at a period
+of 10 ns or more, the specification's shift mode (100 MHz). ``scan_en`` must
+be high before the first shift edge and stay high until the last, because the
+shift mode's timing takes it as constant. It also opens every clock gate.
+Every flop shifts at the rising edge of its chain's clock, and no chain mixes
+the two clocks. The shift simulation runs both clocks in phase from one source
+and leaves every other input unknown, the resets included.
+
+Each chain ends on a lockup latch that is transparent while its clock is low,
+and the tile chains also pass the latch at the end of each tile. The latches
+add no shift cycle. A bit that is set up at ``scan_in[k]`` before rising edge
+n is taken by the chain's first flop at edge n and by its last flop at edge
+n + L - 1, where L is the chain's length in flops. It shows at
+``scan_out[k]`` from the falling edge after edge n + L - 1 until the falling
+edge after edge n + L, and the tester strobes it in that low phase (the shift
+simulation strobes 3 ns after the falling edge). A load therefore shifts the
+bit for the last flop first, and an unload gives the last flop's bit first.
+Every chain flop is an SDFHx1, SDFHx2 or SDFHx3, whose only output is QN, and
+the wiring between the flops adds no inversion. A chain of an odd number of
+flops therefore returns the complement of every bit that was shifted in. The longest chains take 14,280
+shift cycles, 142.8 us at 100 MHz.
+
+The tables below were printed by ``scripts/scan_table.py`` from the final
+netlists of the revision's top (level ``ciu_top_900_eco``) and the grade's
+tile (level ``ciu_tile_900``). The script follows each chain with the tracing
+of the scan shift simulation and fails where a chain cannot be followed, mixes
+the clocks, does not end on a lockup latch, passes the tiles out of order or
+differs in length or inversion from what the shift simulation checks.
+Inversions count the flops' inverting outputs and every hop between two chain
+elements that inverts.
+
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+Chain  Scan-in          Scan-out          Clock  Flops   Latches  Inversions  Scan-out bit   Lockup latch               Opens at
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+0      ``scan_in[0]``   ``scan_out[0]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_0``  falling edge
+1      ``scan_in[1]``   ``scan_out[1]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_1``  falling edge
+2      ``scan_in[2]``   ``scan_out[2]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_2``  falling edge
+3      ``scan_in[3]``   ``scan_out[3]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_3``  falling edge
+4      ``scan_in[4]``   ``scan_out[4]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_4``  falling edge
+5      ``scan_in[5]``   ``scan_out[5]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_5``  falling edge
+6      ``scan_in[6]``   ``scan_out[6]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_6``  falling edge
+7      ``scan_in[7]``   ``scan_out[7]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_7``  falling edge
+8      ``scan_in[8]``   ``scan_out[8]``   clk    2,220   1        2,220       as shifted in  ``scan_lockup_8``          falling edge
+9      ``scan_in[9]``   ``scan_out[9]``   clk    2,220   1        2,220       as shifted in  ``scan_lockup_9``          falling edge
+10     ``scan_in[10]``  ``scan_out[10]``  clk    2,221   1        2,221       complement     ``scan_lockup_10``         falling edge
+11     ``scan_in[11]``  ``scan_out[11]``  hclk   101     1        101         complement     ``scan_lockup_11``         falling edge
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+
+The first flop of each chain takes the bit at ``scan_in[k]``, and the last one
+drives the lockup latch.
+
+=====  ===============================================================  ===============================================================
+Chain  First flop, after scan-in                                        Last flop, before the lockup latch
+=====  ===============================================================  ===============================================================
+0      ``u_tile0/u_rec_buffer.beat_data_q[165]$_DFF_P_``                ``u_tile6/u_rec_buffer.beat_data_q[103]$_DFF_P_``
+1      ``u_tile0/u_rec_buffer.beat_data_q[46]$_DFF_P_``                 ``u_tile6/u_rec_buffer.beat_data_q[147]$_DFF_P_``
+2      ``u_tile0/u_rec_buffer.beat_data_q[262]$_DFF_P_``                ``u_tile6/u_rec_buffer.beat_data_q[323]$_DFF_P_``
+3      ``u_tile0/u_rec_buffer.beat_data_q[402]$_DFF_P_``                ``u_tile6/u_poly_queue.g_entry[2].data[155]$_DFF_P_``
+4      ``u_tile0/u_poly_queue.g_entry[2].data[162]$_DFF_P_``            ``u_tile6/u_root_out.root_data[30]$_DFF_P_``
+5      ``u_tile0/u_result.g_context[0].g_record[2].value[18]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[7].value[12]$_DFF_P_``
+6      ``u_tile0/u_result.g_context[0].g_record[3].value[26]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[3].value[29]$_DFF_P_``
+7      ``u_tile0/u_result.g_context[0].g_record[5].value[1]$_DFF_P_``   ``u_tile6/u_root_out.root_data[20]$_DFF_P_``
+8      ``u_regs.u_enable_sync.stage1[1]$_SDFF_PP1_``                    ``u_west_beat.q[404]$_DFF_P_``
+9      ``u_west_beat.q[195]$_DFF_P_``                                   ``u_rec_in.u_fifo.g_entry[1].word[710]$_DFF_P_``
+10     ``u_rec_in.u_fifo.g_entry[1].word[294]$_DFF_P_``                 ``u_return.g_count[1].u_counts.g_entry[3].word[0]$_DFF_P_``
+11     ``u_regs.error_tail$_SDFFE_PP0P_``                               ``u_regs.write_pending$_SDFF_PP0_``
+=====  ===============================================================  ===============================================================
+
+Revision B
+----------
+
+Revision B of the 900 MHz grade's top (level ``ciu_top_900b``) is laid out
+anew in all layers on the grade's tile (level ``ciu_tile_900``). The
+specification, section Revision B of the 900 MHz grade's top, gives what
+changes against release 1.3's top.
+
+For software, revision B has the registers and transfers of revision 0x02,
+with ``LOCK`` as ``TILE_ENABLE`` bit 31 and the same rules for writes, and
+``ID`` reads 0x43495503 (interface description, section Revision B). Software
+tells the two revisions apart by the low byte of ``ID`` alone. Drivers written
+for levels without ``LOCK`` need the change given for revision 0x02.
+
+The chains are tested as those of revision 0x02 (section Revision 0x02, Scan
+test of revision 0x02), and their lengths, inversions and lockup latches are
+the same. The ``LOCK`` flop (``u_regs.lock``) is the 94th of chain 11's 101
+flops from ``scan_in[11]``, and the top's own chains start and end on other
+flops, since the new layout stitched them anew. The tables below were printed
+by ``scripts/scan_table.py`` from the final netlists of revision B's top
+(level ``ciu_top_900b``) and the grade's tile (level ``ciu_tile_900``).
+
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+Chain  Scan-in          Scan-out          Clock  Flops   Latches  Inversions  Scan-out bit   Lockup latch               Opens at
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+0      ``scan_in[0]``   ``scan_out[0]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_0``  falling edge
+1      ``scan_in[1]``   ``scan_out[1]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_1``  falling edge
+2      ``scan_in[2]``   ``scan_out[2]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_2``  falling edge
+3      ``scan_in[3]``   ``scan_out[3]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_3``  falling edge
+4      ``scan_in[4]``   ``scan_out[4]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_4``  falling edge
+5      ``scan_in[5]``   ``scan_out[5]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_5``  falling edge
+6      ``scan_in[6]``   ``scan_out[6]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_6``  falling edge
+7      ``scan_in[7]``   ``scan_out[7]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_7``  falling edge
+8      ``scan_in[8]``   ``scan_out[8]``   clk    2,220   1        2,220       as shifted in  ``scan_lockup_8``          falling edge
+9      ``scan_in[9]``   ``scan_out[9]``   clk    2,220   1        2,220       as shifted in  ``scan_lockup_9``          falling edge
+10     ``scan_in[10]``  ``scan_out[10]``  clk    2,221   1        2,221       complement     ``scan_lockup_10``         falling edge
+11     ``scan_in[11]``  ``scan_out[11]``  hclk   101     1        101         complement     ``scan_lockup_11``         falling edge
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+
+=====  ===============================================================  ===============================================================
+Chain  First flop, after scan-in                                        Last flop, before the lockup latch
+=====  ===============================================================  ===============================================================
+0      ``u_tile0/u_rec_buffer.beat_data_q[165]$_DFF_P_``                ``u_tile6/u_rec_buffer.beat_data_q[103]$_DFF_P_``
+1      ``u_tile0/u_rec_buffer.beat_data_q[46]$_DFF_P_``                 ``u_tile6/u_rec_buffer.beat_data_q[147]$_DFF_P_``
+2      ``u_tile0/u_rec_buffer.beat_data_q[262]$_DFF_P_``                ``u_tile6/u_rec_buffer.beat_data_q[323]$_DFF_P_``
+3      ``u_tile0/u_rec_buffer.beat_data_q[402]$_DFF_P_``                ``u_tile6/u_poly_queue.g_entry[2].data[155]$_DFF_P_``
+4      ``u_tile0/u_poly_queue.g_entry[2].data[162]$_DFF_P_``            ``u_tile6/u_root_out.root_data[30]$_DFF_P_``
+5      ``u_tile0/u_result.g_context[0].g_record[2].value[18]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[7].value[12]$_DFF_P_``
+6      ``u_tile0/u_result.g_context[0].g_record[3].value[26]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[3].value[29]$_DFF_P_``
+7      ``u_tile0/u_result.g_context[0].g_record[5].value[1]$_DFF_P_``   ``u_tile6/u_root_out.root_data[20]$_DFF_P_``
+8      ``u_regs.u_enable_sync.stage1[5]$_SDFF_PP1_``                    ``u_west_beat.q[74]$_DFF_P_``
+9      ``u_west_beat.q[44]$_DFF_P_``                                    ``u_rec_in.u_fifo.g_entry[0].word[283]$_DFF_P_``
+10     ``u_rec_in.u_fifo.g_entry[1].word[134]$_DFF_P_``                 ``u_return.g_count[8].u_counts.g_entry[8].word[2]$_DFF_P_``
+11     ``u_regs.enable_register[11]$_SDFF_PP1_``                        ``u_regs.enable_register[4]$_SDFF_PP1_``
+=====  ===============================================================  ===============================================================

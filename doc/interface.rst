@@ -182,7 +182,7 @@ changes two registers. Every other register and transfer is as above.
 Register      Bits   Access  Reset  Meaning
 ============  =====  ======  =====  ======================================================
 ID            31:0   RO      fixed  identification, 0x43495502, low byte the revision
-TILE_ENABLE   31     RW      0      ``LOCK``. A write with bit 31 = 1 sets it together
+TILE_ENABLE   31     W1S     0      ``LOCK``. A write with bit 31 = 1 sets it together
                                     with bits 11:0, a write with 0 leaves it, and only
                                     ``ahb_hresetn`` clears it.
 TILE_ENABLE   30:12  RO      0      read as 0, written values are ignored
@@ -234,7 +234,7 @@ counter read while ``STATUS`` bit 16 is 1                 0            ERROR
 counter read waiting when ``STATUS`` bit 16 rises         up to 16     ERROR
 write to ID, STATUS, COUNTER_HIGH or a counter            0            ERROR
 write of TILE_ENABLE while LOCK is set or being set by    0            ERROR
-the transfer before (revision 0x02)
+the transfer before (revisions 0x02 and B)
 offset that the register table does not name              0            ERROR
 ``ahb_hsize`` other than 2                                0            ERROR
 ========================================================  ===========  ========
@@ -430,12 +430,12 @@ enable pin rising, first beat          cannot meet. The first beat follows the r
                                        cycles.
 enable pin falling, a pull or a beat   cannot meet. The pin falls only after 16 cycles with no
                                        pull, beat or order entry for the tile.
-write of ``TILE_ENABLE``, read of it   the read returns the written value
-in the next transfer
+write of ``TILE_ENABLE``, read of it   the read returns the written value, with bits 30:12 as 0;
+in the next transfer                   after a write refused with ERROR it returns the value before
 write that sets ``LOCK``, write of     the second write gets ERROR and changes nothing
-``TILE_ENABLE`` in the next transfer   (revision 0x02)
+``TILE_ENABLE`` in the next transfer   (revisions 0x02 and B)
 write that sets ``LOCK``, fabric       the reset wins: ``LOCK`` stays clear and ``TILE_ENABLE``
-reset in its data phase                reads 0x00000FFF (revision 0x02)
+reset in its data phase                reads 0x00000FFF (revisions 0x02 and B)
 ``STATUS`` read, pin or reset change   order free. The read returns the old or the new value.
 counter update, snapshot edge          the snapshot takes the value before the update
 several events in one cycle            all are counted. SPLITS adds up to twelve in one cycle.
@@ -484,4 +484,7 @@ Release  Change at the ports and registers
 1.4      revision 0x02 of the 900 MHz grade, in metal only: ``TILE_ENABLE``
          bit 31 is ``LOCK``, and ``ID`` reads 0x43495502. The released
          levels are unchanged.
+1.5      revision B of the 900 MHz grade's top, in all layers: ``LOCK`` as
+         in revision 0x02, and ``ID`` reads 0x43495503. The released levels
+         are unchanged.
 ======== ==================================================================

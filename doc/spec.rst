@@ -633,7 +633,7 @@ rows of six along the long east-west axis, facing a horizontal spine about
 south row is mirrored about the x axis, with its pins to the north. Tiles are
 numbered 0 to 5 in the south row and 6 to 11 in the north row, west to east,
 and tiles t and t + 6 form column t. The channels between neighbouring tiles
-are plain and about 5 um wide, within the 10 um limit.
+are plain and 4 um wide, within the 10 um limit.
 
 ===========  ==================================================================
 Region       Contents
@@ -1594,8 +1594,9 @@ The flop is stitched into chain 11, the ``hclk`` chain, between
 ``TILE_ENABLE`` bit 0 and bit 2, whose hop it takes over: bit 0's QN drives the
 flop's scan input, and the flop's QN drives bit 2's. Scan enable comes from the
 buffer that serves bits 0 to 4. All three flops are on the same leaf, so each
-hop's hold in shift mode is the flop's clock-to-output less a skew of under
-1 ps, about 20 ps at FF, and its setup has most of the 10 ns shift period.
+hop's hold slack in shift mode is the flop's clock-to-output less its hold
+time, the hold uncertainty of 8 ps and a skew of under 1 ps, about 12 to 16 ps
+at FF, and its setup has most of the 10 ns shift period.
 Chain 11 grows from 100 to 101 flops, with ``LOCK`` the 85th from
 ``scan_in[11]``, and since each flop inverts, the chain that passed its data
 through unchanged now inverts it. The tester's chain description changes
@@ -1654,17 +1655,20 @@ the ERROR response and changes nothing. Only ``ID`` differs, so that software
 tells the two apart. The interface description gives the registers (section
 Revision B). No released level, bench or ``ID`` changes. The RTL, bench,
 four-state and white-box changes are patches applied after those of revision
-0x02, which change the ``ID`` alone.
+0x02, which change the ``ID`` alone. The stitcher places the lock flop like any
+other register of the register block, so chain 11 holds 101 flops with
+``LOCK`` the 94th from ``scan_in[11]``, and inverts, as in revision 0x02. The
+integration notes describe every chain.
 
 Trunk rule
 ~~~~~~~~~~
 
-The compute clock crosses about 750 um of trunk and H-tree on M6 and M7
-before the taps (section Clock insertion). At the least width of 32 nm, M6
-has about 10.3 ohm/um with sign-off's extraction (1,070 ohm on the 104 um
-first segment of release 1.3's trunk), so each segment of about 100 um between
-repeaters adds about 10 ps of wire delay at SS, and eight segments lie between
-the entry and the farthest tap. The trunk's wires also run for hundreds of
+The compute clock crosses about 850 um of trunk and H-tree on M6 and M7
+between the entry and the farthest tap, in eight segments of about 100 um
+between repeaters. At the least width of 32 nm the kit's extraction rules give
+M6 11.9 ohm/um and M7 12.5 ohm/um, and the first segment of release 1.3's
+trunk, 104 um with the least-width stacks to its pins, has 1,459 ohm and
+14.1 fF in sign-off's parasitics, about 9 ps of wire delay at SS. The trunk's wires also run for hundreds of
 microns beside signal wires of the spine at the least spacing, where a
 neighbour's switching moves the clock's edge at every sink of the array.
 
@@ -1685,11 +1689,21 @@ M2-M5  least   least    library vias, pin stacks only
 
 The spacing is the kit's spacing for wires wider than 33 nm, which is more
 than double the least spacing (64 nm). At five times the width the wire's
-resistance falls to about 2.1 ohm/um and its delay to about 3 ps a segment
-(estimate, about 55 ps less insertion at SS to the farthest tap), for about a
-third more capacitance, and the wider spacing halves the coupling to its
-neighbours. Release 1.3's insertion of 512.8 ps at SS left 82 ps to the limit
-of 595 ps.
+resistance falls to about 2.4 ohm/um, and a segment with its pin stacks, which
+the rule does not widen, to about 470 ohm. With about a third more
+capacitance its wire delay falls to about 4 ps, and the repeaters' larger load
+takes back 2 to 6 ps a stage at SS, so the insertion to the farthest tap falls
+by about 25 to 35 ps (estimate). The wider spacing halves the coupling to its
+neighbours. Release 1.3's insertion of 528.7 ps at SS with sign-off's
+parasitics left 66 ps to the limit of 595 ps.
+
+The kit's extraction rules describe M6 and M7 at 32 nm only. The flow's
+extraction scales the resistance with the width, and gives a 104 um segment of
+revision B's trunk 436 ohm and 22.5 fF. Sign-off's gives the same segment the
+resistance per um of the least width, 1,453 ohm, and 13.7 fF, so sign-off
+times the wide trunk as slowly as a narrow one, a pessimism in its figures
+that no check of the project removes. Both extractions and the arrival at
+each tap are given in the run record "Revision B of the grade's top".
 
 The flow draws the wires itself before global routing. Each trunk and H-tree
 net gets one M6 track along the spine, 0.7 um or more above the trunk
@@ -1717,8 +1731,8 @@ fourteen gates and four tie-low cells stand in one row about 9 um long. The
 two islands of the register block and the twelve of the spine keep their
 release 1.3 places. The west block gets fifteen islands in place of three, so
 that every FIFO control and counter register with 150 ps of setup slack or
-more lies within the reach of a change through a spare, wherever placement
-puts it in the block.
+more lies within the reach of a one-gate change through a spare, wherever
+placement puts it in the block.
 
 =================  =======  =====  ==================================
 Part               Islands  Cells  Places
@@ -1733,6 +1747,14 @@ Release 1.3 has 17 islands with 340 cells (1.99%). The changes that the west
 block's islands serve, a FIFO threshold or a counter enable, need no flop, but
 every island keeps the same cells, since the plan of spare islands and the
 spare check know one kind of island.
+
+The reach is that of a one-gate change, measured to the island's centre. A
+two-gate change (a threshold as XNOR2 and NAND2) with 150 ps reaches 13.8 um,
+and at the grid's farthest point, 19.1 um from a centre, it needs 162 ps. A
+spare can also stand up to 4.5 um from its island's centre along the row, which
+takes about 10 ps of the 20 ps kept for the change's own extraction at the
+farthest point. Such a change is judged on its own figures, as revision 0x02's
+were, and its registers are not counted as planned.
 
 Terms
 ^^^^^
