@@ -56,7 +56,15 @@ if {$eco_setup_margin ne ""} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$eco_hold_margin ne ""} {
+  if {$eco_input_hold_margin ne ""} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_margin}] [get_ports {rec_valid rec_data[*] root_ready}]
+  }
   repair_hold -hold_margin $eco_hold_margin
+  if {$eco_input_hold_margin ne ""} {
+    read_sdc $sdc
+    free_scan_enable
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # placement and routes of the changed cells

@@ -34,9 +34,11 @@ set groute_setup_margin 20
 set groute_hold_margin 10
 set groute_repair_dont_use ""
 
-# margins of the clock ECO's repair on extracted wires (ps), no repair if empty
+# margins of the clock ECO's repair on extracted wires (ps), no repair if empty, and the hold that the
+# record inputs ask beyond the margin
 set eco_setup_margin ""
 set eco_hold_margin ""
+set eco_input_hold_margin ""
 
 # setup from scan enable in repair at the functional period, 0 to leave it out
 set repair_scan_enable_setup 1
