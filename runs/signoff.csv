@@ -97,6 +97,26 @@ ciu_top_900_eco,setup_slack_ns,0.022861
 ciu_top_900_eco,synth_cells,17098
 ciu_top_900_eco,timed_endpoints,38668
 ciu_top_900_eco,wire_length_um,712329
+ciu_top_900b,bench_cycles,10941
+ciu_top_900b,bench_records_per_test,2.181
+ciu_top_900b,bench_splits_per_test,20.24
+ciu_top_900b,bench_tests_per_cycle,0.3762
+ciu_top_900b,bench_tests_per_cycle_whole_run,0.3656
+ciu_top_900b,bench_workload_end_ns,10918.2
+ciu_top_900b,bench_workload_start_ns,1458.4
+ciu_top_900b,cell_area_um2,6474.5
+ciu_top_900b,core_area_um2,174590
+ciu_top_900b,die_area_um2,176862
+ciu_top_900b,excepted_endpoints,492
+ciu_top_900b,exceptions,10
+ciu_top_900b,hold_slack_ns,0.006064
+ciu_top_900b,max_delays_ns,1.111
+ciu_top_900b,period_ns,1.111
+ciu_top_900b,power_mw,93.2434
+ciu_top_900b,setup_slack_ns,0.003158
+ciu_top_900b,synth_cells,17027
+ciu_top_900b,timed_endpoints,38668
+ciu_top_900b,wire_length_um,705567
 ciu_top_eco,bench_cycles,10941
 ciu_top_eco,bench_records_per_test,2.181
 ciu_top_eco,bench_splits_per_test,20.24
