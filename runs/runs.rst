@@ -94,6 +94,11 @@ ECO, clean make signoff, 55ca7ee         final   +65.9     0         +4.0      0
 tile 900, clean make signoff, 55ca7ee    final   +47.6     0         +5.1      0         0     6,303    signoff_clean_1_4
 top 900, clean make signoff, 55ca7ee     final   +22.9     0         +5.1      657       0     6,457    signoff_clean_1_4
 rev 0x02, clean make signoff, 55ca7ee    final   +22.9     0         +5.1      n/r       0     6,457    signoff_clean_1_4
+rev B B1, release 1.3's islands          route   n/r       n/r       n/r       n/r       n/r   n/r      revision_b
+rev B B3, 29 islands, trunk at 160 nm    groute  +5.1      0         +5.5      349       n/a   6,288    revision_b
+rev B B3, 29 islands, trunk at 160 nm    route   +27.9     0         +4.3      349       0     6,288    revision_b
+rev B B3, sign-off                       final   n/r       n/r       -7.4      349       n/r   n/r      revision_b
+rev B B5, input hold margin 21 ps        final   +3.2      0         +6.1      349       0     6,474    revision_b
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -168,6 +173,11 @@ Records
    ``make signoff`` of release 1.4 from a clean checkout, with the revision's sign-off and own checks
    and the time of each step.
 
+``revision_b.rst``
+   Revision B of the grade's top: why the trunk's rule was not drawn and why the extractions
+   disagreed, the trunk drawn by the flow, what the two extractions make of it, the new islands, the
+   input FIFO's hold, the runs and the figures before and after.
+
 ``spares_900.rst``
    Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
    islands, the top's runs to a clean global route and the hold buffers before and after.
@@ -190,3 +200,7 @@ its placed levels with the spare islands in red and the groups above in the next
 ``ciu_top_900_eco_registers.png`` is written by ``make pictures-metal`` from the revision's final DEF:
 the register block with its two spare islands in red, the register block's cells in green and the
 revision's changed nets in black.
+``ciu_top_900b_route.png``, ``ciu_top_900b_trunk.png`` and ``ciu_top_900b_spares.png`` are revision
+B's, written by ``make pictures-900b``: the final GDS's M6 and M7, the final DEF's trunk and H-tree wiring
+in black over the placed cells with the islands in red and the clock buffers in green, and the placed
+top with its 29 islands in red.
