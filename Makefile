@@ -532,6 +532,7 @@ handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-900
 	$(MAKE) --no-print-directory handoff-metal
+	$(MAKE) --no-print-directory handoff-900b
 
 # release 1.2: the 900 MHz grade
 # The grade runs the rules above in build folders of its own, from the sources of release 1.1, with

@@ -479,6 +479,17 @@ with ``LOCK`` as ``TILE_ENABLE`` bit 31 and the same rules for writes, and
 tells the two revisions apart by the low byte of ``ID`` alone. Drivers written
 for levels without ``LOCK`` need the change given for revision 0x02.
 
+``make handoff`` writes revision B's views to ``build/handoff_900b`` beside
+the released ones: the GDS, netlist and SPEF of both levels, the top's
+abstract (equal to release 1.1's in outline and 1,017 pins), the Liberty
+views of both levels at SS, TT and FF, and the standalone constraints. The
+SPEF and the top's timing views come from the flow's extraction, which gives
+the 160 nm trunk its width's resistance; sign-off's extraction gives it that
+of a 32 nm wire and reads the tiles' clock up to 40 ps later at SS (run record
+"Revision B of the grade's top"). The chip's timing of the top should allow
+for that difference until an extraction that follows the trunk's width is
+agreed.
+
 The chains are tested as those of revision 0x02 (section Revision 0x02, Scan
 test of revision 0x02), and their lengths, inversions and lockup latches are
 the same. The ``LOCK`` flop (``u_regs.lock``) is the 94th of chain 11's 101
