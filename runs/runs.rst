@@ -99,6 +99,8 @@ rev B B3, 29 islands, trunk at 160 nm    groute  +5.1      0         +5.5      3
 rev B B3, 29 islands, trunk at 160 nm    route   +27.9     0         +4.3      349       0     6,288    revision_b
 rev B B3, sign-off                       final   n/r       n/r       -7.4      349       n/r   n/r      revision_b
 rev B B5, input hold margin 21 ps        final   +3.2      0         +6.1      349       0     6,474    revision_b
+rev B, clean make signoff, 4ccd7c7       final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
+rev B, release sign-off, 2f57a98         final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -177,6 +179,10 @@ Records
    Revision B of the grade's top: why the trunk's rule was not drawn and why the extractions
    disagreed, the trunk drawn by the flow, what the two extractions make of it, the new islands, the
    input FIFO's hold, the runs and the figures before and after.
+
+``signoff_clean_1_5.rst``
+   ``make signoff`` of release 1.5 from a clean checkout: seven levels with their hashes, the one failed
+   own check of release 1.0's top, and the time of each step.
 
 ``spares_900.rst``
    Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
