@@ -99,7 +99,7 @@ rev B B3, 29 islands, trunk at 160 nm    groute  +5.1      0         +5.5      3
 rev B B3, 29 islands, trunk at 160 nm    route   +27.9     0         +4.3      349       0     6,288    revision_b
 rev B B3, sign-off                       final   n/r       n/r       -7.4      349       n/r   n/r      revision_b
 rev B B5, input hold margin 21 ps        final   +3.2      0         +6.1      349       0     6,474    revision_b
-rev B, clean make signoff, 4ccd7c7       final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
+rev B, clean make signoff, 4ccb5e6       final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
 rev B, release sign-off, 2f57a98         final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 

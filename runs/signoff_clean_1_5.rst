@@ -1,7 +1,7 @@
 Clean sign-off and release 1.5
 ==============================
 
-Commit 4ccd7c7 was cloned into a new folder, whose build folder was empty,
+Commit 4ccb5e6 was cloned into a new folder, whose build folder was empty,
 and ``make signoff`` ran with an empty environment but for ``PATH``,
 ``HOME`` and ``PYTHON_EXE``, at its default of twelve sign-off jobs with the
 flows at their pinned six threads. The landing checks of a second clone, of
