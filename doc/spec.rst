@@ -1931,3 +1931,113 @@ The project's own timing after routing therefore reads the netlist and the
 parasitics of each corner that sign-off extracted from the DEF. On the
 released layouts this raises the insertion by about 16 ps at SS and FF over
 the figures that came from the flow's databases.
+
+Revision C of the 900 MHz grade
+-------------------------------
+
+Revision C is a power recovery in the tile. The new tile, level
+``ciu_tile_900c``, is placed under revision B's routed top as level
+``ciu_top_900c``. The grade's power at TT with the workload is 93.2 mW in
+revision B, and the twelve tiles take 75 mW of it (6.25 mW each), so the tile
+is where a saving pays twelve times. Leakage is below 1% of the tile's power,
+so the recovery is in dynamic power.
+
+================================  ==========================================
+Changes                           Stays
+================================  ==========================================
+eight clock gates in each tile    the tile's function at its ports and in its
+for registers that load in few    registers, outline, pins, obstructions,
+cycles but take every clock edge  slice sites, eight scan chains of 1,190
+                                  flops and spare plan
+power recovery on the slack that  the grade's limits, clocks, modes and port
+setup repair leaves after the     budgets
+tile's clock tree
+the tile's layout                 revision B's top layout, ``ID`` 0x43495503,
+                                  bumps and abstract
+================================  ==========================================
+
+Software sees no difference (the interface description, section Revision B).
+
+Breakdown
+~~~~~~~~~
+
+The run record "Power breakdown of the 900 MHz grade" splits release 1.3's
+tile by group from sign-off's power of each instance and the workload's
+activity of each pin. The clock buffers take 1.10 mW, of which 0.51 mW is in
+the 59 leaf buffers of the free-running clock, the registers 2.18 mW, the
+hold buffers 0.25 mW and the logic the rest. Every register group behind a
+clock gate takes the clock in few cycles, but 393 registers take every edge.
+Their own power is 0.44 mW, and 316 of them, in the result stores' pointers
+and counts and in the root output's order and select rings, load a new value
+in under 3% of the workload's cycles.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is a ``ciu_clock_gate`` on the free-running clock, like every
+other gate in the tile, so the clock still passes exactly one level of gates.
+Its enable is the condition under which its registers can load, ANDed with the
+registered ``enable`` and ORed with the registered reset, the same form as the
+tile's other gates. The registers keep their own load conditions, so a gate
+that is open changes nothing, and a gate that is closed stops only a clock
+edge at which every register of its group would have held its value. In scan
+shift ``scan_en`` opens every gate.
+
+==========================================  ============================================  =========
+Gate                                        Enable (before ``&& run || !rst_n``)          Registers
+==========================================  ============================================  =========
+``u_root_out.u_write_gate``                 ``accept_valid``                              72
+``u_root_out.u_announce_gate``              ``announce``                                  36
+``u_root_out.u_pull_gate``                  ``pull_finish``                               36
+``u_root_out.u_count_gate``                 ``accept_valid || announce || pull_finish``   18
+``u_result.g_context[c].u_pointer_gate``    ``write_valid[c] || read_pop[c]               29 each
+                                            || done_pop[c]``
+``u_result.g_context[c].u_count_gate``      ``write_valid[c] && write_last``              48 each
+==========================================  ============================================  =========
+
+The write gate serves the order bits and ``write_select``, whose loads both
+need ``accept_valid``. ``used``, ``waiting`` and ``announced`` change only on
+an accept, an announcement or the last pull of a test. In the result stores
+the pointers, free counts, record counters and count pointers change only on
+a write, a read or a count pop, and the count entries only on the last record
+of a test. The split recurrence, the MACs and the record path keep their
+gates and enables, so their three-cycle timing does not change.
+
+The white-box check binds a copy of each gated group's release 1.1 logic on
+the tile's control clock beside the RTL and compares every bit after every
+edge, in reset too, so a gate that is closed while its group must load shows
+as a difference. In shift it requires a pulse of every gate in every cycle.
+
+Plan and goals
+~~~~~~~~~~~~~~
+
+====================================  ==============  ====================================
+Group                                 Expected        Basis
+====================================  ==============  ====================================
+316 registers behind the new gates    -0.30 mW        0.34 mW of their power at 1.3, about
+                                                      90% of it from clock edges
+leaf buffers behind the new gates     -0.10 mW        the gated nets' buffers switch in
+                                                      the cycles their gate opens
+eight new gates and their feeds       +0.05 mW        2 um^2 of gate each, fed by the free
+                                                      clock's leaf buffers
+power recovery after the clock tree   -0.10 mW        smaller cells on paths with slack,
+                                                      from the tile's +47.6 ps at SS
+total                                 -0.45 mW        6.25 mW at release 1.3
+====================================  ==============  ====================================
+
+The goals follow with a margin for the new layout. Each tile must take at
+most 5.75 mW at TT with the workload, and the top at most 87.5 mW, which is
+revision B's 93.2 mW less twelve times the tile's saving of 0.5 mW, with 0.3
+mW left for the top's own cells.
+
+Top
+~~~
+
+The top keeps revision B's routed layout, whose final DEF and GDS must hash as
+committed before revision C starts from them. The tile's LEF must equal release
+1.3's in outline, pins and obstructions, so the flow takes each signal pin's
+shape from release 1.3's abstract. The new tile's timing views differ, so a
+port path of the top can move. Revision B's worst setup at SS, +3.2 ps, is
+the scan hop from tile 3 to tile 4, which any change to the tile's clock or
+scan timing moves. A miss at the top is mended by a scripted ECO stage on
+revision B's routed database, never by a new top layout.
