@@ -18,8 +18,9 @@ TOP_GRADE := $(wildcard flow/ciu_top/grade_$(GRADE).tcl)
 # a speed grade's plans of spare islands, none for the 800 MHz grade
 TILE_SPARES := $(wildcard flow/ciu_tile/spares_$(GRADE).json)
 TOP_SPARES := $(wildcard flow/ciu_top/spares_$(GRADE).json)
-# the abstract whose pins a grade's top keeps, none for the 800 MHz grade
+# the abstract whose pins a grade's top keeps, none for the 800 MHz grade, and a revision's tile
 TOP_PINS :=
+TILE_PINS :=
 
 .PHONY: test check-cases signoff handoff tile-early top-early pictures ci tile-equivalence tile-check-bitslice check-floorplan top-check-floorplan all tile tile-synth tile-floorplan tile-place tile-clock tile-views tile-groute tile-route tile-final tile-timing tile-eco tile-hold tile-picture top top-synth top-floorplan top-place top-clock top-groute top-route top-clock-eco top-final top-picture top-views tile-sdc top-sdc ci clean-tile clean-top FORCE
 
@@ -51,9 +52,9 @@ $(eval $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) constraints/ciu_tile_func.s
 $(TILE)/synth/ciu_tile.v: $(TILE)/stamps/synth
 	$(call synthesize,ciu_tile,$(TILE)/synth,constraints/ciu_tile_func.sdc,$(TILE_RTL))
 
-$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/floorplan.tcl,))
-$(TILE)/1_floorplan.odb: $(TILE)/synth/ciu_tile.v $(TILE)/stamps/floorplan
-	$(call layout,flow/ciu_tile/floorplan.tcl,$(TILE),floorplan)
+$(eval $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/floorplan.tcl $(TILE_PINS),))
+$(TILE)/1_floorplan.odb: $(TILE)/synth/ciu_tile.v $(TILE)/stamps/floorplan $(TILE_PINS)
+	$(call layout,flow/ciu_tile/floorplan.tcl,$(TILE),floorplan,TILE_PINS=$(TILE_PINS))
 
 $(eval $(call stamp,$(TILE)/stamps/place,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/ciu_tile/place.tcl flow/bitslice.tcl flow/spares.tcl $(TILE_SPARES) constraints/ciu_tile_func.sdc,))
 $(TILE)/2_place.odb: $(TILE)/1_floorplan.odb $(TILE)/stamps/place
@@ -880,3 +881,6 @@ scan-table:
 	python3 scripts/scan_table.py --top ciu_top --platform $(PLATFORM_DIR) --order $(TILE_ORDER) \
 	  $(if $(wildcard $(SCAN_CHECKS)/scan/ciu_top.args),--plusargs $(SCAN_CHECKS)/scan/ciu_top.args) \
 	  $(SCAN_TOP)/final/ciu_top.v $(TILE_900)/final/ciu_tile.v
+
+# release 1.6: revision C of the grade, a power recovery in the tile
+include revision_c.mk
