@@ -24,6 +24,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold
 repair_timing -setup
+if {$recover_power ne ""} {
+  repair_timing -recover_power $recover_power
+}
 detailed_placement
 
 # checks

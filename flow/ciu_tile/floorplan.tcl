@@ -60,4 +60,35 @@ set east_pins [lsearch -all -inline -not -regexp $east_pins {^(clk|beat_valid|be
 set_io_pin_constraint -pin_names $east_pins -region [format "bottom:%.3f-%.3f" $pin_west [expr {$die_width - 1}]]
 place_pins -hor_layers M4 -ver_layers $pin_layer
 
+# a revision that keeps a released tile's abstract takes each signal pin's shape from it
+if {[info exists ::env(TILE_PINS)] && $::env(TILE_PINS) ne ""} {
+  set pin_reference $::env(TILE_PINS)
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set in [open $pin_reference]
+  set abstract [read $in]
+  close $in
+  set moved 0
+  foreach {match name body} [regexp -all -inline -line {^  PIN (\S+)\n((?:.*\n)*?)  END \1$} $abstract] {
+    if {![regexp {USE SIGNAL} $body] && ![regexp {USE CLOCK} $body]} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pin_reference is not a port"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach {line layer} [regexp -all -inline {LAYER (\S+) ;} $body] {}
+    foreach {line x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body] {
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+    $bpin setPlacementStatus FIRM
+    incr moved
+  }
+  puts "pins: $moved signal pins placed as in $pin_reference"
+}
+
 save_stage 1_floorplan

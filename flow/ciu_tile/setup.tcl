@@ -21,6 +21,10 @@ set spare_plan ""
 set groute_hold_margin 16
 set route_hold_margin ""
 
+# power recovery after the clock tree on the slack that setup repair leaves, none if empty: the share of
+# paths with slack that it may work on (%)
+set recover_power ""
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
@@ -47,7 +51,10 @@ read_libraries $corners
 # the weakest cells and the scan cells stay out of repair; clock gates may be sized
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 
-# the grade's own settings
+# the grade's own settings, and a revision's
 if {$grade != 800} {
   source flow/ciu_tile/grade_$grade.tcl
+}
+if {[info exists ::env(TILE_REVISION)] && $::env(TILE_REVISION) ne ""} {
+  source flow/ciu_tile/revision_$::env(TILE_REVISION).tcl
 }
