@@ -11,7 +11,7 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # trial clock tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 detailed_placement
 
 # port budgets now count from the tree's mean arrival
@@ -24,9 +24,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold
 repair_timing -setup
-if {$recover_power ne ""} {
-  repair_timing -recover_power $recover_power
-}
 detailed_placement
 
 # checks

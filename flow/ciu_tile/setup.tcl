@@ -21,9 +21,9 @@ set spare_plan ""
 set groute_hold_margin 16
 set route_hold_margin ""
 
-# power recovery after the clock tree on the slack that setup repair leaves, none if empty: the share of
-# paths with slack that it may work on (%)
-set recover_power ""
+# clock tree: its root cell and the cells it may build with
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # routing
 set signal_layers M2-M6
