@@ -29,3 +29,85 @@ tile-900c: tile-900 revision-c-sources
 tile-900c-ci: tile-900 revision-c-sources
 	$(MAKE) --no-print-directory tile-place tile-equivalence check-floorplan $(GRADE_900C)
 	$(SPARE_CHECK) --plan flow/ciu_tile/spares_900.json --def $(TILE_900C)/2_place.def
+
+# the top: revision B's final layout, whose DEF and GDS must hash as committed, with the new tile in each
+# tile's place
+# The variables name no TOP, so that the generic rules of a top never build into revision C's folder, whose
+# rules below start from revision B's final layout.
+GRADE_900C_TOP = $(GRADE_900C) TOP_REVISION=b \
+  TOP_GRADE='flow/ciu_top/grade_900.tcl flow/ciu_top/revision_b.tcl flow/ciu_top/trunk.tcl'
+
+.PHONY: top-900c top-900c-views own-checks-900c check-spares-900c handoff-900c
+
+top-900c: top-900b tile-900c
+	$(MAKE) --no-print-directory $(TOP_900C)/final/ciu_top.gds $(GRADE_900C_TOP)
+
+# The scan hops that the new tile's views leave short of setup at SS take the SLVT cell of the same size,
+# on revision B's routed database: no cell moves and no wire changes.
+TOP_900C_CHANGE := flow/ciu_top/vt_eco_900c.txt
+$(eval $(call stamp,$(TOP_900C)/stamps/vt_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/vt_eco.tcl $(TOP_900C_CHANGE) eco/base_900b.sha256,))
+$(TOP_900C)/7_vt_eco.odb: $(TOP_900C)/stamps/vt_eco
+	sha256sum -c eco/base_900b.sha256
+	$(call layout,flow/ciu_top/vt_eco.tcl,$(TOP_900C),vt_eco,BASE_DB=$(TOP_900B)/final/ciu_top.odb CHANGE=$(TOP_900C_CHANGE))
+
+$(eval $(call stamp,$(TOP_900C)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,7_vt_eco))
+$(TOP_900C)/final/ciu_top.odb: $(TOP_900C)/7_vt_eco.odb $(TOP_900C)/stamps/final
+	$(call layout,flow/ciu_top/final.tcl,$(TOP_900C),final,ROUTED=7_vt_eco)
+
+$(TOP_900C)/final/ciu_top.gds: $(TOP_900C)/final/ciu_top.odb $(TILE_900C)/final/ciu_tile.gds flow/ciu_top/merge_gds.py
+	@mkdir -p $(TOP_900C)/logs
+	python3 flow/ciu_top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_900C)/final/ciu_top.def --top ciu_top \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_900C)/views/ciu_tile.lef --gds $(CELL_GDS) \
+	  --blocks $(TILE_900C)/final/ciu_tile.gds --out $@ > $(TOP_900C)/logs/gds.log 2>&1 || { tail $(TOP_900C)/logs/gds.log; exit 1; }
+
+# the top's views and standalone constraints with the new tile; its abstract must equal release 1.1's
+$(eval $(call top_views,$(TOP_900C)))
+top-900c-views: top-900c eco-views
+	$(MAKE) --no-print-directory $(TOP_900C)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900C)/views/ciu_top_$(corner).checked) \
+	  $(addsuffix .checked,$(call standalone_sdcs,$(TOP_900C),ciu_top)) $(GRADE_900C_TOP)
+	python3 scripts/compare_abstracts.py $(TOP_900C)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef
+
+# the new tile's spares against the grade's tile plan, and the top's against revision B's
+check-spares-900c: top-900c
+	$(SPARE_CHECK) --plan flow/ciu_tile/spares_900.json --def $(TILE_900C)/final/ciu_tile.def
+	$(SPARE_CHECK) --plan flow/ciu_top/spares_900b.json --def $(TOP_900C)/final/ciu_top.def --macro-lef $(TILE_900C)/views/ciu_tile.lef
+
+# every own check of the grade's top on the new level, with the new tile's netlists and sign-off's parasitics
+own-checks-900c: top-900c revision-c-sources
+	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900C_TOP) CHECK_TOP=$(TOP_900C) CHECK_SOURCES=$(REVC_SRC) \
+	  CHECKS=$(CHECKS_900C) TOP_SYNTH=$(TOP_900B)/synth/ciu_top.v XPROP_TB=$(REVC_SRC)/tests/xprop/xprop_tb.sv \
+	  GATING_RUNS='$(GATING_RUNS) lock' || status=1; \
+	$(MAKE) --no-print-directory tile-check-bitslice $(GRADE_900C) BITSLICE_STAGE=final/ciu_tile || status=1; \
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_900C) || status=1; \
+	$(MAKE) --no-print-directory $(TOP_900C)/floorplan.checked $(GRADE_900C_TOP) || status=1; \
+	$(TRUNK_CHECK) --def $(TOP_900C)/final/ciu_top.def || status=1; \
+	$(MAKE) --no-print-directory check-spares-900c || status=1; \
+	$(MAKE) --no-print-directory top-900c-views || status=1; exit $$status
+
+$(TOP_900C)/floorplan.checked: $(TOP_900C)/final/ciu_top.odb
+	$(call layout,scripts/check_floorplan.tcl,$(TOP_900C),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
+	touch $@
+
+# mutants of the new gates' enables through the ports, and the white-box check on those that survive
+REVC_MUTANTS_OUT ?= build/revision_c_mutants
+
+.PHONY: revision-c-mutants
+revision-c-mutants: $(REVC_SRC)/patched
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' python3 scripts/gate_mutants.py --sources $(REVC_SRC) --design designs/ciu_top_900c.json \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(REVC_MUTANTS_OUT)
+
+# power by group and by register group from a level's sign-off run, with the registers' clock pin part from
+# a timing session on its final database, for example POWER_LEVEL=ciu_top_900b POWER_DB=build/ciu_top_900b/final/ciu_top.odb
+# POWER_MACROS=build/ciu_tile_900/views/ciu_tile_TT.lib
+POWER_LEVEL ?= ciu_tile_900
+POWER_DB ?= build/$(POWER_LEVEL)/final/ciu_tile.odb
+POWER_MACROS ?=
+POWER_OUT = build/power_breakdown/$(POWER_LEVEL)
+.PHONY: power-breakdown
+power-breakdown:
+	@$(call run_timing,scripts/power_groups.tcl,$(POWER_OUT)/power_groups.log,DB=$(POWER_DB) \
+	  SPEF=build/signoff/$(POWER_LEVEL)/parasitics/TT.spef PORTS=build/signoff/$(POWER_LEVEL)/power/ports.sdc \
+	  ACTIVITY=build/signoff/$(POWER_LEVEL)/activity/activity.tcl $(if $(POWER_MACROS),MACRO_LIBS='$(POWER_MACROS)') \
+	  OUT=$(POWER_OUT)/registers.tsv)
+	python3 scripts/power_breakdown.py build/signoff/$(POWER_LEVEL) --clock-pins $(POWER_OUT)/registers.tsv > $(POWER_OUT)/breakdown.rst
+	@head -40 $(POWER_OUT)/breakdown.rst

@@ -1,0 +1,129 @@
+include = ["signoff/ciu_top_900.limits.toml", "signoff/ciu_top_900_bumps.toml"]
+name = "ciu_top_900c"
+design = "designs/ciu_top_900c.json"
+
+[files]
+synth = "build/ciu_top_900b/synth/ciu_top.v"
+def = "build/ciu_top_900c/final/ciu_top.def"
+gds = "build/ciu_top_900c/final/ciu_top.gds"
+
+# scan is swapped in and the top's own chains 8 to 11 are stitched by the layout flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches chains 8 to 11 by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each of the top's chains ends on a lockup latch that opens at the falling edge, so that the tester takes its bit with half a period of hold"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave handles alike; TILE_ENABLE is the only writable register and takes HWDATA[11:0] and HWDATA[31]"
+
+# crossings between the compute clock and the fabric clock, all inside the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dispatch.g_tile[*].pin", "u_regs.acknowledge", "u_regs.compute_reset", "u_regs.enable_register", "u_regs.request"]
+reason = "two-stage synchronisers: the tile enable pins and the counter acknowledge and compute reset indication into hclk, the tile enable register and the counter request into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.counter_index"]
+to = ["u_regs.snapshot"]
+reason = "the counter index is held while a counter request is up, and the snapshot's clock gate opens only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+to = ["u_regs.read_data", "u_regs.counter_high"]
+reason = "the snapshot is held until the request falls, and the read data and high word registers take it only on the synchronised acknowledge"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ciu_top_func.sdc"]
+vars = { GRADE = "900" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ciu_top_shift.sdc"]
+vars = { GRADE = "900" }
+
+[[macro]]
+name = "ciu_tile"
+lef = "build/ciu_tile_900c/views/ciu_tile.lef"
+gds = "build/ciu_tile_900c/final/ciu_tile.gds"
+lib = { slow = "build/ciu_tile_900c/views/ciu_tile_SS.lib", typical = "build/ciu_tile_900c/views/ciu_tile_TT.lib", fast = "build/ciu_tile_900c/views/ciu_tile_FF.lib" }
+report = "build/signoff/ciu_tile_900c/report.json"
+
+# every port is driven by a four-times buffer and loaded with 3 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+# the compute reset comes with the traversal-unit interface
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.50]
+
+# the shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = ["rec_*", "root_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.0]
+
+# scan inputs come with the traversal-unit interface; the chains end on lockup latches that open at the
+# falling edge and only the tester reads them, so the scan outputs keep all but 100 ps of the period
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.1]
+
+# revision C's power goal at TT with the workload, the specification's: revision B's 93.2 mW less twelve
+# times the tile's saving
+[[goal]]
+figure = "power_mw"
+max = 87.5
+
+# revision B's routed layout with the scan hops' buffers swapped to SLVT cells of the same size: every
+# cell stays in its place and every wire, via and pin stays as it is
+[frozen]
+start = "build/ciu_top_900b/final/ciu_top.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+except = ["rebuffer7764", "load_slew30629", "load_slew31346", "load_slew9408", "load_slew18037", "load_slew18639", "rebuffer31373", "rebuffer31374", "rebuffer31375", "rebuffer31376", "load_slew9310", "rebuffer506"]
+reason = "the three scan hops from tile 2 to 3 and tile 3 to 4 that the new tile's views leave short of setup at SS take SLVT buffers in the same places, on the same wires"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 12
