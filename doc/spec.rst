@@ -1949,9 +1949,8 @@ eight clock gates in each tile    the tile's function at its ports and in its
 for registers that load in few    registers, outline, pins, obstructions,
 cycles but take every clock edge  slice sites, eight scan chains of 1,190
                                   flops and spare plan
-power recovery on the slack that  the grade's limits, clocks, modes and port
-setup repair leaves after the     budgets
-tile's clock tree
+the tile's clock tree takes no    the grade's limits, clocks, modes and port
+12x buffer below its root         budgets
 the tile's layout                 revision B's top layout, ``ID`` 0x43495503,
                                   bumps and abstract
 ================================  ==========================================
@@ -2020,10 +2019,16 @@ leaf buffers behind the new gates     -0.10 mW        the gated nets' buffers sw
                                                       the cycles their gate opens
 eight new gates and their feeds       +0.05 mW        2 um^2 of gate each, fed by the free
                                                       clock's leaf buffers
-power recovery after the clock tree   -0.10 mW        smaller cells on paths with slack,
-                                                      from the tile's +47.6 ps at SS
+free-running clock's buffers          -0.10 mW        0.66 mW at 1.3, 16% less in a
+                                                      placement estimate without the 12x
+                                                      buffer below the root
 total                                 -0.45 mW        6.25 mW at release 1.3
 ====================================  ==============  ====================================
+
+Power recovery by sizing on the slack that setup repair leaves was tried
+after the clock tree and taken out again, because the repairs after routing
+gave back more area and hold buffers than it saved (run record "Revision C of
+the 900 MHz grade").
 
 The goals follow with a margin for the new layout. Each tile must take at
 most 5.75 mW at TT with the workload, and the top at most 87.5 mW, which is
@@ -2041,3 +2046,12 @@ port path of the top can move. Revision B's worst setup at SS, +3.2 ps, is
 the scan hop from tile 3 to tile 4, which any change to the tile's clock or
 scan timing moves. A miss at the top is mended by a scripted ECO stage on
 revision B's routed database, never by a new top layout.
+
+With the new tile, sign-off at SS in the functional mode gives the scan hop
+from tile 3 to tile 4 on chain 0 -1.9 ps, chain 4 +5.9 ps and the hop from
+tile 2 to tile 3 on chain 0 +8.8 ps, and every other path more than 15 ps.
+The stage swaps the LVT buffers of these three hops (twelve cells) for the
+SLVT cells of the same size and pins. No cell moves, no wire, via or pin
+changes, and the ``[frozen]`` table of sign-off holds the base layers, pins,
+pin order, outline and every routing layer, with the twelve cells as its
+exceptions.
