@@ -1,14 +1,15 @@
 diff --git a/tests/whitebox/gate_bind.sv b/tests/whitebox/gate_bind.sv
-index 6987dc7..f56759d 100644
+index 6987dc7..aee45ed 100644
 --- a/tests/whitebox/gate_bind.sv
 +++ b/tests/whitebox/gate_bind.sv
-@@ -18,6 +18,69 @@ bind ciu_mac ciu_mac_gate_monitor u_gate_monitor (
+@@ -18,6 +18,72 @@ bind ciu_mac ciu_mac_gate_monitor u_gate_monitor (
    .stage_clk   (stage_clk)
  );
  
 +bind ciu_root_out ciu_root_out_gate_monitor #(.ORDER_DEPTH (ORDER_DEPTH), .COUNT_WIDTH (COUNT_WIDTH)) u_gate_monitor (
 +  .clk             (clk),
 +  .free_clk        (free_clk),
++  .run             (run),
 +  .rst_n           (rst_n),
 +  .scan_en         (scan_en),
 +  .accept_valid    (accept_valid),
@@ -29,6 +30,7 @@ index 6987dc7..f56759d 100644
 +  u_gate_monitor_0 (
 +  .clk                 (clk),
 +  .free_clk            (free_clk),
++  .run                 (run),
 +  .rst_n               (rst_n),
 +  .scan_en             (scan_en),
 +  .write_valid         (write_valid[0]),
@@ -51,6 +53,7 @@ index 6987dc7..f56759d 100644
 +  u_gate_monitor_1 (
 +  .clk                 (clk),
 +  .free_clk            (free_clk),
++  .run                 (run),
 +  .rst_n               (rst_n),
 +  .scan_en             (scan_en),
 +  .write_valid         (write_valid[1]),
@@ -73,7 +76,7 @@ index 6987dc7..f56759d 100644
    .gated_clk (gated_clk)
  );
 diff --git a/tests/whitebox/gate_monitor.sv b/tests/whitebox/gate_monitor.sv
-index cae799a..cfeeef6 100644
+index cae799a..57e06b5 100644
 --- a/tests/whitebox/gate_monitor.sv
 +++ b/tests/whitebox/gate_monitor.sv
 @@ -10,11 +10,11 @@ package ciu_gate_tally;
@@ -91,20 +94,21 @@ index cae799a..cfeeef6 100644
                                "output record", "event counter", "TILE_ENABLE", "read data", "snapshot"};
    int row_gates [ROWS];
    int row_cycles [ROWS];
-@@ -680,3 +680,253 @@ module ciu_gate_report;
+@@ -680,3 +680,281 @@ module ciu_gate_report;
    end
  
  endmodule
 +
 +// the tile's order and result pointer registers, each group on a gate of its own, against copies that
 +// run the same logic on the tile control clock: a gate closed in a cycle in which its group had to load
-+// leaves a register apart from its copy
++// leaves a register apart from its copy, and a gate that pulses outside its condition costs power
 +module ciu_root_out_gate_monitor #(
 +  parameter int ORDER_DEPTH = 36,
 +  parameter int COUNT_WIDTH = 6
 +) (
 +  input logic                   clk,
 +  input logic                   free_clk,
++  input logic                   run,
 +  input logic                   rst_n,
 +  input logic                   scan_en,
 +  input logic                   accept_valid,
@@ -132,6 +136,8 @@ index cae799a..cfeeef6 100644
 +  logic [COUNT_WIDTH-1:0] announced_copy;
 +  logic [WIDTH-1:0]       actual;
 +  logic [WIDTH-1:0]       copy;
++  logic [3:0]             expected;
++  logic                   judged;
 +  int                     pulses [4];
 +
 +  initial begin
@@ -189,6 +195,13 @@ index cae799a..cfeeef6 100644
 +    end
 +  end
 +
++  // each gate pulses exactly in the cycles that its condition gives, as it stood before the edge
++  always @(posedge free_clk) begin
++    judged = scan_en === 1'b0 && !$isunknown(rst_n) && (!rst_n || !$isunknown({run, accept_valid, announce, pull_finish}));
++    expected = {(accept_valid || announce || pull_finish) && run, pull_finish && run, announce && run, accept_valid && run}
++               | {4{!rst_n}};
++  end
++
 +  // every bit that its copy knows must agree after each edge, and in shift every gate must pulse
 +  always @(negedge free_clk) begin
 +    actual = {order, write_select, announce_select, pull_select, used, waiting, announced};
@@ -199,6 +212,10 @@ index cae799a..cfeeef6 100644
 +        ciu_gate_tally::row_pulses[ciu_gate_tally::TILE_ORDER] += pulses[g];
 +        if (pulses[g] == 0) begin
 +          ciu_gate_tally::row_closed[ciu_gate_tally::TILE_ORDER]++;
++        end
++        if (judged && pulses[g] != int'(expected[g])) begin
++          ciu_gate_tally::violation(rst_n !== 1'b1,
++            $sformatf("%m: group clock %0d pulsed %0d times at %0t where its condition gives %b", g, pulses[g], $realtime, expected[g]));
 +        end
 +      end
 +      for (int i = 0; i < WIDTH; i++) begin
@@ -223,6 +240,7 @@ index cae799a..cfeeef6 100644
 +) (
 +  input logic                     clk,
 +  input logic                     free_clk,
++  input logic                     run,
 +  input logic                     rst_n,
 +  input logic                     scan_en,
 +  input logic                     write_valid,
@@ -253,6 +271,8 @@ index cae799a..cfeeef6 100644
 +  logic [2:0]               count_copy [DEPTH];
 +  logic [WIDTH-1:0]         actual;
 +  logic [WIDTH-1:0]         copy;
++  logic [1:0]               expected;
++  logic                     judged;
 +  int                       pulses [2];
 +
 +  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
@@ -316,6 +336,12 @@ index cae799a..cfeeef6 100644
 +    pulses[1]++;
 +  end
 +
++  always @(posedge free_clk) begin
++    judged = scan_en === 1'b0 && !$isunknown(rst_n)
++             && (!rst_n || !$isunknown({run, write_valid, write_last, read_pop, done_pop}));
++    expected = {write_valid && write_last && run, (write_valid || read_pop || done_pop) && run} | {2{!rst_n}};
++  end
++
 +  always @(negedge free_clk) begin
 +    actual = {write_pointer, read_pointer, free_count, test_records, count_write_pointer, count_read_pointer, count_used};
 +    copy = {write_copy, read_copy, free_copy, records_copy, count_write_copy, count_read_copy, used_copy};
@@ -329,6 +355,11 @@ index cae799a..cfeeef6 100644
 +        ciu_gate_tally::row_pulses[ciu_gate_tally::TILE_ORDER] += pulses[g];
 +        if (pulses[g] == 0) begin
 +          ciu_gate_tally::row_closed[ciu_gate_tally::TILE_ORDER]++;
++        end
++        if (judged && pulses[g] != int'(expected[g])) begin
++          ciu_gate_tally::violation(rst_n !== 1'b1,
++            $sformatf("%m: %s clock pulsed %0d times at %0t where its condition gives %b", g ? "count" : "pointer",
++                      pulses[g], $realtime, expected[g]));
 +        end
 +      end
 +      for (int i = 0; i < WIDTH; i++) begin
