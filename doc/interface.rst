@@ -215,6 +215,14 @@ Register      Bits   Access  Reset  Meaning
 ID            31:0   RO      fixed  identification, 0x43495503, low byte the revision
 ============  =====  ======  =====  ======================================================
 
+Revision C
+~~~~~~~~~~
+
+Revision C of the 900 MHz grade (levels ``ciu_tile_900c`` and
+``ciu_top_900c``) changes only the tiles' clock gating and layout. Its
+registers, transfers, ports, records and ``ID`` (0x43495503) are those of
+revision B, so software sees no difference and cannot tell the two apart.
+
 Transfers
 ---------
 

@@ -565,6 +565,9 @@ register block clocks         ``TILE_ENABLE``, read data and               the r
                               ``COUNTER_HIGH``
 counter snapshot clock        ``snapshot``                                 the compute side first sees a counter request
                                                                            and ``rst_n`` is high
+order and pointer clocks,     root output's order and select rings and     the group can load and the tile is enabled, or
+eight a tile (revision C)     counters, result stores' pointers, counts    the tile is in reset (section Revision C of
+                              and count entries                            the 900 MHz grade)
 ============================  ===========================================  =============================================
 
 A tile that is disabled and out of reset therefore has no clock beyond its two
@@ -1965,10 +1968,13 @@ tile by group from sign-off's power of each instance and the workload's
 activity of each pin. The clock buffers take 1.10 mW, of which 0.51 mW is in
 the 59 leaf buffers of the free-running clock, the registers 2.18 mW, the
 hold buffers 0.25 mW and the logic the rest. Every register group behind a
-clock gate takes the clock in few cycles, but 393 registers take every edge.
+unit's clock gate takes the clock in few cycles, but 393 registers sit only
+behind the tile's control gate, which the workload holds open, so they take
+every edge.
 Their own power is 0.44 mW, and 316 of them, in the result stores' pointers
-and counts and in the root output's order and select rings, load a new value
-in under 3% of the workload's cycles.
+and counts and in the root output's order and select rings and counters,
+take a new value in under 7% of the workload's cycles (the busiest bit of
+each group).
 
 Clock gates
 ~~~~~~~~~~~
@@ -2002,10 +2008,19 @@ a write, a read or a count pop, and the count entries only on the last record
 of a test. The split recurrence, the MACs and the record path keep their
 gates and enables, so their three-cycle timing does not change.
 
+With the workload each tile accepts about 0.031 tests a cycle, so the write,
+announce and pull gates open in about 3% of cycles, the root output's count
+gate in up to 9%, each context's pointer gate in about 8% at two records a
+test, and each context's count gate in under 2%.
+
 The white-box check binds a copy of each gated group's release 1.1 logic on
 the tile's control clock beside the RTL and compares every bit after every
 edge, in reset too, so a gate that is closed while its group must load shows
-as a difference. In shift it requires a pulse of every gate in every cycle.
+as a difference. It also requires each new gate to pulse in exactly the
+cycles that its condition gives, so a gate that opens too often fails it as
+well. In shift it requires a pulse of every gate in every cycle. The bench
+never shifts at RTL, and the gate-level scan check covers the gates in
+shift.
 
 Plan and goals
 ~~~~~~~~~~~~~~
