@@ -489,13 +489,14 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 # tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
 # the routed tile and the project's own checks on both tops, then the 900 MHz grade's layouts, which must
 # be the base of release 1.3, its tile and top and every own check on the grade, the grade's metal-only
-# revision, whose layout must be release 1.4's, with its own checks, and last revision B of the grade's
-# top, whose layout must be the base committed for its next metal-only change. Every step runs, so that
+# revision, whose layout must be release 1.4's, with its own checks, revision B of the grade's top, whose
+# layout must be the base committed for its next metal-only change, and last revision C, the new tile
+# under revision B's top, whose layouts must hash as committed. Every step runs, so that
 # one miss does not hide the rest, and the target fails if any step failed. The own checks read each
 # level's sign-off parasitics, so each follows its level's run. Twelve jobs leave three of the machine's
 # fifteen cores to the rest.
 SIGNOFF_JOBS ?= 12
-signoff: tile top eco-final eco-patch eco-sources grade-900 metal top-900b
+signoff: tile top eco-final eco-patch eco-sources grade-900 metal top-900b top-900c
 	@failed=""; step() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	step signoff run signoff/ciu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile; \
 	step signoff run signoff/ciu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top; \
@@ -514,6 +515,10 @@ signoff: tile top eco-final eco-patch eco-sources grade-900 metal top-900b
 	step $(MAKE) --no-print-directory check-base-900b; \
 	step signoff run signoff/ciu_top_900b.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900b; \
 	step $(MAKE) --no-print-directory own-checks-900b; \
+	step $(MAKE) --no-print-directory check-base-900c; \
+	step signoff run signoff/ciu_tile_900c.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900c; \
+	step signoff run signoff/ciu_top_900c.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900c; \
+	step $(MAKE) --no-print-directory own-checks-900c; \
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -534,6 +539,7 @@ handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
 	$(MAKE) --no-print-directory handoff-900
 	$(MAKE) --no-print-directory handoff-metal
 	$(MAKE) --no-print-directory handoff-900b
+	$(MAKE) --no-print-directory handoff-900c
 
 # release 1.2: the 900 MHz grade
 # The grade runs the rules above in build folders of its own, from the sources of release 1.1, with

@@ -42,17 +42,12 @@ GRADE_900C_TOP = $(GRADE_900C) TOP_REVISION=b \
 top-900c: top-900b tile-900c
 	$(MAKE) --no-print-directory $(TOP_900C)/final/ciu_top.gds $(GRADE_900C_TOP)
 
-# The scan hops that the new tile's views leave short of setup at SS take the SLVT cell of the same size,
-# on revision B's routed database: no cell moves and no wire changes.
-TOP_900C_CHANGE := flow/ciu_top/vt_eco_900c.txt
-$(eval $(call stamp,$(TOP_900C)/stamps/vt_eco,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/vt_eco.tcl $(TOP_900C_CHANGE) eco/base_900b.sha256,))
-$(TOP_900C)/7_vt_eco.odb: $(TOP_900C)/stamps/vt_eco
+# With the new tile every path of revision B's layout keeps its slack positive, so the final views are
+# revision B's, copied after their hashes are checked.
+$(TOP_900C)/final/ciu_top.odb: eco/base_900b.sha256
 	sha256sum -c eco/base_900b.sha256
-	$(call layout,flow/ciu_top/vt_eco.tcl,$(TOP_900C),vt_eco,BASE_DB=$(TOP_900B)/final/ciu_top.odb CHANGE=$(TOP_900C_CHANGE))
-
-$(eval $(call stamp,$(TOP_900C)/stamps/final,$(FLOW_LIB) flow/ciu_top/setup.tcl flow/ciu_top/final.tcl,7_vt_eco))
-$(TOP_900C)/final/ciu_top.odb: $(TOP_900C)/7_vt_eco.odb $(TOP_900C)/stamps/final
-	$(call layout,flow/ciu_top/final.tcl,$(TOP_900C),final,ROUTED=7_vt_eco)
+	@mkdir -p $(@D)
+	cp $(foreach type,def odb v spef,$(TOP_900B)/final/ciu_top.$(type)) $(@D)/
 
 $(TOP_900C)/final/ciu_top.gds: $(TOP_900C)/final/ciu_top.odb $(TILE_900C)/final/ciu_tile.gds flow/ciu_top/merge_gds.py
 	@mkdir -p $(TOP_900C)/logs
@@ -84,6 +79,25 @@ own-checks-900c: top-900c revision-c-sources
 	$(MAKE) --no-print-directory check-spares-900c || status=1; \
 	$(MAKE) --no-print-directory top-900c-views || status=1; exit $$status
 
+# revision C's views for the chip, beside the released ones
+handoff-900c: top-900c-views
+	$(MAKE) --no-print-directory tile-sdc $(GRADE_900C)
+	rm -rf $(HANDOFF_900C) && mkdir -p $(HANDOFF_900C)
+	cp $(TOP_900C)/final/ciu_top.gds $(TOP_900C)/final/ciu_top.v $(TOP_900C)/final/ciu_top.spef $(HANDOFF_900C)/
+	cp $(TILE_900C)/final/ciu_tile.gds $(TILE_900C)/final/ciu_tile.v $(TILE_900C)/final/ciu_tile.spef $(HANDOFF_900C)/
+	cp $(TOP_900C)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900C)/views/ciu_top_$(corner).lib) $(HANDOFF_900C)/
+	cp $(TILE_900C)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900C)/views/ciu_tile_$(corner).lib) $(HANDOFF_900C)/
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900C),ciu_tile) $(call standalone_sdcs,$(TOP_900C),ciu_top)) $(HANDOFF_900C)/
+	ls -l $(HANDOFF_900C)
+
+# the final layouts of revision C, which a rebuild must give byte for byte
+BASE_900C := $(TILE_900C)/final/ciu_tile.def $(TILE_900C)/final/ciu_tile.gds $(TOP_900C)/final/ciu_top.def $(TOP_900C)/final/ciu_top.gds
+.PHONY: check-base-900c base-900c-hashes
+check-base-900c:
+	sha256sum -c eco/base_900c.sha256
+base-900c-hashes:
+	sha256sum $(BASE_900C) > eco/base_900c.sha256
+
 $(TOP_900C)/floorplan.checked: $(TOP_900C)/final/ciu_top.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP_900C),check_floorplan,BLOCK=ciu_top STAGE=final/ciu_top)
 	touch $@
@@ -111,3 +125,13 @@ power-breakdown:
 	  OUT=$(POWER_OUT)/registers.tsv)
 	python3 scripts/power_breakdown.py build/signoff/$(POWER_LEVEL) --clock-pins $(POWER_OUT)/registers.tsv > $(POWER_OUT)/breakdown.rst
 	@head -40 $(POWER_OUT)/breakdown.rst
+
+# the routed tile with its new clock gates and the registers behind them, for the run record
+.PHONY: pictures-900c
+pictures-900c: runs/ciu_tile_900c_gates.png
+runs/ciu_tile_900c_gates.png: $(TILE_900C)/final/ciu_tile.odb flow/picture.py
+	python3 flow/picture.py --def $(TILE_900C)/final/ciu_tile.def --lef $(CELL_LEFS) --out $@ --width 1200 \
+	  --group gates='^u_(root_out\.u_(write|announce|pull|count)_gate|result\.g_context.*\.u_(pointer|count)_gate)\.' \
+	    order='^u_root_out\.(order|write_select|announce_select|pull_select|used|waiting|announced)' \
+	    result='^u_result\.g_context.*\.(write_pointer|read_pointer|free_count|test_records|count_write_pointer|count_read_pointer|count_used|count)\b' \
+	    split='^u_split\.' builder='^u_poly_build\.' alignment='^u_align\.' record='^u_rec_buffer\.'

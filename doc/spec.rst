@@ -2062,11 +2062,12 @@ the scan hop from tile 3 to tile 4, which any change to the tile's clock or
 scan timing moves. A miss at the top is mended by a scripted ECO stage on
 revision B's routed database, never by a new top layout.
 
-With the new tile, sign-off at SS in the functional mode gives the scan hop
-from tile 3 to tile 4 on chain 0 -1.9 ps, chain 4 +5.9 ps and the hop from
-tile 2 to tile 3 on chain 0 +8.8 ps, and every other path more than 15 ps.
-The stage swaps the LVT buffers of these three hops (twelve cells) for the
-SLVT cells of the same size and pins. No cell moves, no wire, via or pin
-changes, and the ``[frozen]`` table of sign-off holds the base layers, pins,
-pin order, outline and every routing layer, with the twelve cells as its
-exceptions.
+With the signed-off tile, every path of revision B's layout keeps a positive
+slack. The worst is the scan hop from tile 3 to tile 4 on chain 1, +13.0 ps at
+SS in the functional mode, against +3.2 ps with release 1.3's tile, and hold
+at FF stays at +6.1 ps. The top's final views are therefore revision B's, and
+sign-off's ``[frozen]`` table holds its base layers, pins, pin order, outline
+and every routing layer, with no cell added, removed, resized or moved and no
+net rerouted. Where a later tile makes a path miss, the stage of choice swaps
+the cells of the failing path for another threshold of the same size and
+pins, which moves no cell and changes no wire.

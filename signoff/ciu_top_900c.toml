@@ -99,14 +99,12 @@ output_ns = [0.0, 0.1]
 figure = "power_mw"
 max = 87.5
 
-# revision B's routed layout with the scan hops' buffers swapped to SLVT cells of the same size: every
-# cell stays in its place and every wire, via and pin stays as it is
+# revision B's routed layout as it is: every cell in its place and every wire, via and pin unchanged
 [frozen]
 start = "build/ciu_top_900b/final/ciu_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["rebuffer7764", "load_slew30629", "load_slew31346", "load_slew9408", "load_slew18037", "load_slew18639", "rebuffer31373", "rebuffer31374", "rebuffer31375", "rebuffer31376", "load_slew9310", "rebuffer506"]
-reason = "the three scan hops from tile 2 to 3 and tile 3 to 4 that the new tile's views leave short of setup at SS take SLVT buffers in the same places, on the same wires"
+reason = "revision C changes only the tile, whose abstract equals release 1.3's, so revision B's top takes it as laid out"
 
 [[goal]]
 figure = "cells_added"
@@ -117,13 +115,13 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
 max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 12
