@@ -12,7 +12,9 @@ from pathlib import Path
 # then runs the bench and coverage of the metal-only revision and of revision B and the mutants of their
 # change, whose mutants of the whole top are left to make signoff. The third lane runs the tile's (three
 # jobs) and then the flows, whose sessions take six threads, the ECO's patch and the 900 MHz grade's
-# configurations and tile. The grade's RTL and bench are release 1.1's, which the second lane already runs.
+# configurations and tile. The grade's RTL and bench are release 1.1's, which the second lane already runs,
+# and then revision C's tile bench and white-box check; the third ends with revision C's tile, which takes
+# the grade's whole tile for its pins.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
@@ -34,6 +36,13 @@ LANES = [
         ("ECO top: lock, design, bench, coverage, mutants",
          ["signoff", "run", "signoff/ciu_top_eco.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
           "--out", "build/signoff/ci_top_eco"]),
+        ("revision C sources", ["make", "revision-c-sources"]),
+        ("revision C tile: lock, design, bench, coverage",
+         ["signoff", "run", "signoff/ciu_tile_900c.toml", "--only", "lock,design,bench,coverage", "-j", "6",
+          "--out", "build/signoff/ci_tile_900c"]),
+        ("revision C: white-box check of the new gates",
+         ["make", "check-whitebox", "CHECK_SOURCES=build/eco_900c/src", "CHECKS=build/ci_checks_900c",
+          "GATING_RUNS=tile_enable workload reset_compute lock"]),
     ],
     [
         ("model unit checks", ["python3", "model/test_model.py"]),
@@ -57,6 +66,7 @@ LANES = [
         ("trunk rule check on bad inputs", ["make", "check-trunk-tests"]),
         ("900 MHz tile flow through placement, equivalence, floorplan, spares, early sign-off",
          ["make", "tile-900-early"]),
+        ("revision C tile flow through placement, equivalence, floorplan, spares", ["make", "tile-900c-ci"]),
     ],
 ]
 
