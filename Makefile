@@ -883,10 +883,11 @@ trunk-timing:
 # the tester's description of every scan chain of a top, checked against the shift simulation's lengths
 # and polarities, for the integration notes
 SCAN_TOP ?= $(TOP_900B)
+SCAN_TILE ?= $(TILE_900)
 scan-table:
 	python3 scripts/scan_table.py --top ciu_top --platform $(PLATFORM_DIR) --order $(TILE_ORDER) \
 	  $(if $(wildcard $(SCAN_CHECKS)/scan/ciu_top.args),--plusargs $(SCAN_CHECKS)/scan/ciu_top.args) \
-	  $(SCAN_TOP)/final/ciu_top.v $(TILE_900)/final/ciu_tile.v
+	  $(SCAN_TOP)/final/ciu_top.v $(SCAN_TILE)/final/ciu_tile.v
 
 # release 1.6: revision C of the grade, a power recovery in the tile
 include revision_c.mk

@@ -34,7 +34,7 @@ tile-900c-ci: tile-900 revision-c-sources
 # tile's place
 # The variables name no TOP, so that the generic rules of a top never build into revision C's folder, whose
 # rules below start from revision B's final layout.
-GRADE_900C_TOP = $(GRADE_900C) TOP_REVISION=b \
+GRADE_900C_TOP = $(GRADE_900C) TOP_REVISION=b TILE_VIEWS=$(TILE_900C)/views \
   TOP_GRADE='flow/ciu_top/grade_900.tcl flow/ciu_top/revision_b.tcl flow/ciu_top/trunk.tcl'
 
 .PHONY: top-900c top-900c-views own-checks-900c check-spares-900c handoff-900c

@@ -531,3 +531,64 @@ Chain  First flop, after scan-in                                        Last flo
 10     ``u_rec_in.u_fifo.g_entry[1].word[134]$_DFF_P_``                 ``u_return.g_count[8].u_counts.g_entry[8].word[2]$_DFF_P_``
 11     ``u_regs.enable_register[11]$_SDFF_PP1_``                        ``u_regs.enable_register[4]$_SDFF_PP1_``
 =====  ===============================================================  ===============================================================
+
+Revision C
+----------
+
+Revision C of the 900 MHz grade places a new tile (level ``ciu_tile_900c``)
+under revision B's routed top (level ``ciu_top_900c``). The tile has eight more
+clock gates and another clock tree, in release 1.3's outline with its abstract
+unchanged, so the top's layout is revision B's, byte for byte, and only the
+tile's layout and views differ. The specification, section Revision C of the
+900 MHz grade, gives the change.
+
+Software sees no difference. Registers, transfers and ``ID`` (0x43495503) are
+those of revision B (interface description, section Revision C).
+
+``make handoff`` writes revision C's views to ``build/handoff_900c`` beside the
+released ones, as for revision B. The top's abstract equals release 1.1's, and
+the tile's LEF equals release 1.3's. The tile's Liberty views differ from
+release 1.3's in their timing, so a chip that timed revision B must time the
+tiles again with the new views. At the top the worst setup slack at SS is now
++13.0 ps (a scan hop from tile 3 to tile 4) against +3.2 ps, and the worst hold
+at FF stays +6.1 ps. The power at TT with the workload is given in the run
+record "Revision C of the 900 MHz grade".
+
+The chains have the lengths, inversions and lockup latches of revision B, but
+the tile's own stitch starts and ends on other flops. The tables below were
+printed by ``scripts/scan_table.py`` from the final netlists of revision C's
+top and tile.
+
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+Chain  Scan-in          Scan-out          Clock  Flops   Latches  Inversions  Scan-out bit   Lockup latch               Opens at
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+0      ``scan_in[0]``   ``scan_out[0]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_0``  falling edge
+1      ``scan_in[1]``   ``scan_out[1]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_1``  falling edge
+2      ``scan_in[2]``   ``scan_out[2]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_2``  falling edge
+3      ``scan_in[3]``   ``scan_out[3]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_3``  falling edge
+4      ``scan_in[4]``   ``scan_out[4]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_4``  falling edge
+5      ``scan_in[5]``   ``scan_out[5]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_5``  falling edge
+6      ``scan_in[6]``   ``scan_out[6]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_6``  falling edge
+7      ``scan_in[7]``   ``scan_out[7]``   clk    14,280  12       14,280      as shifted in  ``u_tile6/scan_lockup_7``  falling edge
+8      ``scan_in[8]``   ``scan_out[8]``   clk    2,220   1        2,220       as shifted in  ``scan_lockup_8``          falling edge
+9      ``scan_in[9]``   ``scan_out[9]``   clk    2,220   1        2,220       as shifted in  ``scan_lockup_9``          falling edge
+10     ``scan_in[10]``  ``scan_out[10]``  clk    2,221   1        2,221       complement     ``scan_lockup_10``         falling edge
+11     ``scan_in[11]``  ``scan_out[11]``  hclk   101     1        101         complement     ``scan_lockup_11``         falling edge
+=====  ===============  ================  =====  ======  =======  ==========  =============  =========================  ============
+
+=====  ===============================================================  ================================================================
+Chain  First flop, after scan-in                                        Last flop, before the lockup latch
+=====  ===============================================================  ================================================================
+0      ``u_tile0/u_rec_buffer.beat_data_q[1]$_DFF_P_``                  ``u_tile6/u_rec_buffer.beat_data_q[140]$_DFF_P_``
+1      ``u_tile0/u_rec_buffer.beat_data_q[47]$_DFF_P_``                 ``u_tile6/u_rec_buffer.beat_data_q[132]$_DFF_P_``
+2      ``u_tile0/u_rec_buffer.beat_data_q[217]$_DFF_P_``                ``u_tile6/u_rec_buffer.beat_data_q[312]$_DFF_P_``
+3      ``u_tile0/u_rec_buffer.beat_data_q[394]$_DFF_P_``                ``u_tile6/u_poly_queue.g_entry[0].data[154]$_DFF_P_``
+4      ``u_tile0/u_result.g_context[0].g_record[3].value[19]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[1].value[13]$_DFF_P_``
+5      ``u_tile0/u_result.g_context[0].g_record[5].value[12]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[15].value[30]$_DFF_P_``
+6      ``u_tile0/u_result.g_context[0].g_record[3].value[28]$_DFF_P_``  ``u_tile6/u_result.g_context[0].g_record[5].value[23]$_DFF_P_``
+7      ``u_tile0/u_result.g_context[0].g_record[3].value[14]$_DFF_P_``  ``u_tile6/u_root_out.root_data[7]$_DFF_P_``
+8      ``u_regs.u_enable_sync.stage1[5]$_SDFF_PP1_``                    ``u_west_beat.q[74]$_DFF_P_``
+9      ``u_west_beat.q[44]$_DFF_P_``                                    ``u_rec_in.u_fifo.g_entry[0].word[283]$_DFF_P_``
+10     ``u_rec_in.u_fifo.g_entry[1].word[134]$_DFF_P_``                 ``u_return.g_count[8].u_counts.g_entry[8].word[2]$_DFF_P_``
+11     ``u_regs.enable_register[11]$_SDFF_PP1_``                        ``u_regs.enable_register[4]$_SDFF_PP1_``
+=====  ===============================================================  ================================================================

@@ -2065,9 +2065,10 @@ revision B's routed database, never by a new top layout.
 With the signed-off tile, every path of revision B's layout keeps a positive
 slack. The worst is the scan hop from tile 3 to tile 4 on chain 1, +13.0 ps at
 SS in the functional mode, against +3.2 ps with release 1.3's tile, and hold
-at FF stays at +6.1 ps. The top's final views are therefore revision B's, and
-sign-off's ``[frozen]`` table holds its base layers, pins, pin order, outline
-and every routing layer, with no cell added, removed, resized or moved and no
-net rerouted. Where a later tile makes a path miss, the stage of choice swaps
+at FF stays at +6.1 ps. The top's final views are therefore revision B's, copied
+after their hashes are checked, so its final DEF is revision B's byte for
+byte and no cell or wire changes. Sign-off's ``[frozen]`` check takes no
+start that equals the final layout, so the top has no ``[frozen]`` table, and
+the build's hash check holds the layout instead. Where a later tile makes a path miss, the stage of choice swaps
 the cells of the failing path for another threshold of the same size and
 pins, which moves no cell and changes no wire.

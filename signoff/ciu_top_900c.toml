@@ -98,30 +98,3 @@ output_ns = [0.0, 0.1]
 [[goal]]
 figure = "power_mw"
 max = 87.5
-
-# revision B's routed layout as it is: every cell in its place and every wire, via and pin unchanged
-[frozen]
-start = "build/ciu_top_900b/final/ciu_top.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "revision C changes only the tile, whose abstract equals release 1.3's, so revision B's top takes it as laid out"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0

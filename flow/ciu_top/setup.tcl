@@ -47,7 +47,12 @@ if {![info exists corners]} {
   set corners {ss ff}
 }
 read_libraries $corners
-set tile_views [dict get {800 build/ciu_tile 900 build/ciu_tile_900} $grade]/views
+# a revision whose tile differs from its grade's names the tile's views in TILE_VIEWS
+if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS) ne ""} {
+  set tile_views $::env(TILE_VIEWS)
+} else {
+  set tile_views [dict get {800 build/ciu_tile 900 build/ciu_tile_900} $grade]/views
+}
 read_lef $tile_views/ciu_tile.lef
 foreach corner $corners {
   read_liberty -corner $corner $tile_views/ciu_tile_[string toupper $corner].lib
