@@ -648,3 +648,90 @@ lock's cases.
      - low
      - 4 um; the margin is now against sign-off's parasitics (66 ps).
      - Specification.
+
+Revision C
+----------
+
+Revision C of the grade was reviewed from the requirements, the specification
+with its section on revision C, the interface description and the change's
+RTL alone. Each of the eight gates was worked for a register that must load
+while its gate is closed, in reset, with the tile disabled, with an accept, an
+announcement and a pull in the same cycle, at the last pull of a test and at
+pointer wrap, in both contexts, and the patched and unpatched root output and
+result stores were run side by side on random stimulus for 0.8 million cycles
+with no register apart. No finding was high for the function. The review
+found no fault in the enables in reset and in scan shift, in the register
+counts behind each gate (72, 36, 36 and 18 in the root output, 29 and 48 per
+context in the result stores), or in the split loop, on which no new enable
+sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R57
+     - The plan's savings added up to 0.45 mW a tile, which gives 5.80 mW
+       against the goal of 5.75 mW, and 87.8 mW at the top against 87.5 mW.
+     - high
+     - The goals stay the specification's. The clock tree without 12x
+       buffers was added to the plan, and the routed tile was measured at
+       5.705 mW (-0.545 mW).
+     - Tile sign-off, power goal; top sign-off, power goal.
+   * - R58
+     - Hold and setup between the new gated branches and the rest of the
+       tile had no figure, and the hold buffers no line in the plan.
+     - medium
+     - Sign-off times every path of the routed tile at SS and FF in both
+       modes; the run record gives the worst slacks and the hold buffers
+       (3,404 against 3,260, +0.023 mW).
+     - Tile sign-off, slack; run record, before and after.
+   * - R59
+     - The claim that the split loop's three-cycle timing does not change
+       had no figure, although the control clock's tree changes.
+     - medium
+     - The claim is replaced by the tile's setup slack at SS, +52.4 ps
+       against +47.6 ps, with the slice check on the routed tile.
+     - Tile sign-off, slack; slice check; split recurrence assertion in the
+       bench.
+   * - R60
+     - The top's mend covered setup at SS in the functional mode only, and
+       named no mend for a hold miss.
+     - medium
+     - The top's sign-off in both modes at all corners and the project's flat
+       timing with insertion and skew are in the run record: +13.0 ps setup
+       at SS and +6.1 ps hold at FF on revision B's unchanged layout, so no
+       stage is needed. A hold miss would take a slower threshold of the same
+       footprint.
+     - Top sign-off; own flat timing.
+   * - R61
+     - The white-box monitors found missed loads but not a gate that opens
+       too often, which changes only the power that the revision rests on.
+     - medium
+     - Each new gate must now pulse in exactly the cycles that its condition
+       gives. A gate held open now fails the check, and the mutants of the
+       change that only widen a gate are caught by it.
+     - White-box check; revision C mutants.
+   * - R62
+     - The 316 registers were said to load in under 3% of cycles, but the
+       root output's counters and the free counts change in about 6%, and no
+       gate's expected duty was given.
+     - low
+     - Under 7% (busiest bit), and each gate's duty is in the specification.
+     - Gating tally of the workload run.
+   * - R63
+     - A disabled tile saves nothing from the new gates, whose eight clock
+       pins still toggle, so its power could rise.
+     - low
+     - No run with disabled tiles was made; listed as open.
+     - None.
+   * - R64
+     - Revision C keeps revision B's ``ID``, and the interface description
+       did not say so.
+     - low
+     - The interface description has a section on revision C.
+     - Specification.

@@ -101,6 +101,17 @@ rev B B3, sign-off                       final   n/r       n/r       -7.4      3
 rev B B5, input hold margin 21 ps        final   +3.2      0         +6.1      349       0     6,474    revision_b
 rev B, clean make signoff, 4ccb5e6       final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
 rev B, release sign-off, 2f57a98         final   +3.2      0         +6.1      349       0     6,474    signoff_clean_1_5
+tile 900c, gates, flow's pins            route   +48.3     0         +0.4      n/r       0     6,214    revision_c
+tile 900c, gates, flow's pins            final   n/r       n/r       n/r       n/r       n/r   n/r      revision_c
+tile 900c, release 1.3's pins, recovery  clock   +15.0     0         +2.9      n/r       n/a   6,176    revision_c
+tile 900c, release 1.3's pins, recovery  route   +30.2     0         +2.5      n/r       0     6,242    revision_c
+tile 900c, release 1.3's pins, recovery  final   +35.0     0         +5.4      n/r       0     6,306    revision_c
+tile 900c, release 1.3's pins            route   +38.4     0         -5.9      n/r       0     6,184    revision_c
+tile 900c, no 12x clock buffer           route   +42.1     0         -2.6      n/r       0     6,210    revision_c
+tile 900c, no 12x clock buffer           final   +52.4     0         +5.9      n/r       0     6,275    revision_c
+top 900c, tile with recovery             final   -1.9      n/r       +6.1      n/r       n/r   6,474    revision_c
+top 900c, SLVT hops, final tile         final   +13.0     0         +6.1      n/r       0     6,474    revision_c
+top 900c, revision B's layout            final   +13.0     0         +6.1      n/r       0     6,474    revision_c
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -133,6 +144,17 @@ Records
 
 ``workload_fifo_depth.rst``
    The workload's throughput against the result FIFO depth and the number of MAC units.
+
+``power_breakdown.rst``
+   Release 1.3's tile and revision B's top by group and by register group, with the share of cycles in
+   which each group's clock is open and in which it loads.
+
+``revision_c.rst``
+   Revision C of the grade: the new clock gates, the tile's layouts and their power, the top's scan hops
+   and the figures before and after.
+
+``port_hold_1_0.rst``
+   Why the own flat timing and sign-off differed on release 1.0's port hold at FF.
 
 ``mutants.rst``
    The mutant runs of both levels, the cases and bench phases added for them and the survivors.

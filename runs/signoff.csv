@@ -37,6 +37,25 @@ ciu_tile_900,setup_slack_ns,0.047609
 ciu_tile_900,synth_cells,30874
 ciu_tile_900,timed_endpoints,38440
 ciu_tile_900,wire_length_um,182756
+ciu_tile_900c,bench_cycles,10941
+ciu_tile_900c,bench_records_per_test,2.181
+ciu_tile_900c,bench_splits_per_test,20.24
+ciu_tile_900c,bench_tests_per_cycle,0.3762
+ciu_tile_900c,bench_tests_per_cycle_whole_run,0.3656
+ciu_tile_900c,bench_workload_end_ns,10918.2
+ciu_tile_900c,bench_workload_start_ns,1458.4
+ciu_tile_900c,cell_area_um2,6275.44
+ciu_tile_900c,core_area_um2,10919.3
+ciu_tile_900c,die_area_um2,11384.6
+ciu_tile_900c,excepted_endpoints,0
+ciu_tile_900c,exceptions,2
+ciu_tile_900c,hold_slack_ns,0.005889
+ciu_tile_900c,period_ns,1.111
+ciu_tile_900c,power_mw,5.70535
+ciu_tile_900c,setup_slack_ns,0.052432
+ciu_tile_900c,synth_cells,30507
+ciu_tile_900c,timed_endpoints,38456
+ciu_tile_900c,wire_length_um,184147
 ciu_top,bench_cycles,10941
 ciu_top,bench_records_per_test,2.181
 ciu_top,bench_splits_per_test,20.24
@@ -117,6 +136,26 @@ ciu_top_900b,setup_slack_ns,0.003158
 ciu_top_900b,synth_cells,17027
 ciu_top_900b,timed_endpoints,38668
 ciu_top_900b,wire_length_um,705567
+ciu_top_900c,bench_cycles,10941
+ciu_top_900c,bench_records_per_test,2.181
+ciu_top_900c,bench_splits_per_test,20.24
+ciu_top_900c,bench_tests_per_cycle,0.3762
+ciu_top_900c,bench_tests_per_cycle_whole_run,0.3656
+ciu_top_900c,bench_workload_end_ns,10918.2
+ciu_top_900c,bench_workload_start_ns,1458.4
+ciu_top_900c,cell_area_um2,6474.5
+ciu_top_900c,core_area_um2,174590
+ciu_top_900c,die_area_um2,176862
+ciu_top_900c,excepted_endpoints,492
+ciu_top_900c,exceptions,10
+ciu_top_900c,hold_slack_ns,0.006064
+ciu_top_900c,max_delays_ns,1.111
+ciu_top_900c,period_ns,1.111
+ciu_top_900c,power_mw,86.6984
+ciu_top_900c,setup_slack_ns,0.012994
+ciu_top_900c,synth_cells,17027
+ciu_top_900c,timed_endpoints,38668
+ciu_top_900c,wire_length_um,705567
 ciu_top_eco,bench_cycles,10941
 ciu_top_eco,bench_records_per_test,2.181
 ciu_top_eco,bench_splits_per_test,20.24
