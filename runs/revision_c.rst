@@ -200,6 +200,22 @@ tile first, since the top's check of levels reads the tile's run
 The tile's final DEF and GDS were built twice with the same hashes
 (``eco/base_900c.sha256``), and the top's final DEF equals revision B's.
 
+Commit fe796be was then cloned into a new folder with an empty build folder,
+and with an empty environment but for ``PATH``, ``HOME`` and ``PYTHON_EXE``
+it ran ``make top-900c``, ``make check-base-900c`` and the two sign-offs at
+eight jobs, beside the landing checks of a second clone. ``make top-900c``
+built every level that it needs (the 800 MHz tile, release 1.0's top, the ECO'd
+top and its abstract, the grade's tile, revision B's top and revision C) in
+16.5 minutes. Revision B's and revision C's final DEF and GDS equal the
+committed hashes, and both sign-offs passed with their recorded figures, in
+76 minutes from the clone::
+
+    SIGNOFF PASS ciu_tile_900c: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ciu_top_900c: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The whole ``make signoff`` of all nine levels and ``make handoff`` were not
+run from a clean checkout, so release 1.6 is not recorded.
+
 What failed on the way
 ----------------------
 
@@ -233,4 +249,4 @@ Not checked
   white-box check. The gate-level scan shift check covers the gates in shift,
   but it was not run on those mutants.
 - ``make signoff`` and ``make handoff`` were not run from a clean checkout
-  with revision C.
+  with revision C. ``make handoff-900c`` ran in the development build.

@@ -110,8 +110,10 @@ tile 900c, release 1.3's pins            route   +38.4     0         -5.9      n
 tile 900c, no 12x clock buffer           route   +42.1     0         -2.6      n/r       0     6,210    revision_c
 tile 900c, no 12x clock buffer           final   +52.4     0         +5.9      n/r       0     6,275    revision_c
 top 900c, tile with recovery             final   -1.9      n/r       +6.1      n/r       n/r   6,474    revision_c
-top 900c, SLVT hops, final tile         final   +13.0     0         +6.1      n/r       0     6,474    revision_c
+top 900c, SLVT hops, final tile          final   +13.0     0         +6.1      n/r       0     6,474    revision_c
 top 900c, revision B's layout            final   +13.0     0         +6.1      n/r       0     6,474    revision_c
+tile 900c, clean clone, fe796be          final   +52.4     0         +5.9      n/r       0     6,275    revision_c
+top 900c, clean clone, fe796be           final   +13.0     0         +6.1      n/r       0     6,474    revision_c
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
