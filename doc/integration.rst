@@ -117,8 +117,8 @@ models give the same arrival in their arcs.
 
 Both resets are active low and synchronous to their own clock, so each must be
 driven from a register on that clock. ``rst_n`` must stay low for at least 16
-``clk`` cycles and ``ahb_hresetn`` for at least 4 ``hclk`` cycles, with the
-clock running. At power-up both are applied with both clocks running, and they
+``clk`` cycles and ``ahb_hresetn`` for at least 4 ``hclk`` cycles. Both clocks
+must run while either reset is low. At power-up both are applied with both clocks running, and they
 may be released in either order. Either reset may later be applied alone at
 any time, and the interface document (section Resets) says what each does to
 the other domain. A counter read completes only while ``clk`` runs. After scan
@@ -222,7 +222,11 @@ Throughput
 ----------
 
 The block sustains 0.36 tests a cycle, 288 million tests a second at 800 MHz,
-on a workload that averages 20 splits and at most 2.78 root records a test.
+on a workload that averages 20 splits and at most 2.78 root records a test,
+with the split counts in the shares and random order that the specification
+gives (section Throughput). Test lengths that come in runs, or repeat with a
+period that divides 12 or 24, can bring the rate down to about 0.28 tests a
+cycle.
 That figure is the specification's target, and the README gives the measured
 one. A workload with S splits and R records a test on average, with N of the
 twelve tiles enabled, is bounded by the smallest of these rates, less what
@@ -286,7 +290,9 @@ abstract in outline and every pin, with its layer and shape, and the grade's
 die, rows, tile places and clock entry buffers to the routed 1.1 top. A chip
 floorplanned for one grade therefore takes the other. ``make handoff``
 collects the grade's views in ``build/handoff_900``, with the same files as
-for release 1.1.
+for release 1.1. The grade also runs at any longer ``clk`` period, 1.25 ns
+included; a counter read's wait states, given in the interface description for
+periods up to 1.25 ns, grow with longer ones.
 
 Only timing and power differ. The traversal-unit budgets apply to ``rst_n``,
 ``rec_*``, ``root_ready`` and ``scan_in[0]`` to ``scan_in[10]`` (inputs) and to

@@ -60,7 +60,8 @@ A record is taken at a rising edge of ``clk`` at which ``rec_valid`` and
 rule on ``rec_valid`` and ``rec_data`` in other cycles, so a record that is
 offered and withdrawn before it is taken is never seen.
 
-``rec_ready`` is low while the two-entry input FIFO is full. A record offered
+``rec_ready`` is low while the two-entry input FIFO is full, and high at every
+other time once it has risen after a compute reset. A record offered
 then waits at the port and is taken in the first cycle in which ``rec_ready``
 is high again. Records can be taken one a cycle into the FIFO, and leave it for
 the tiles at one every two cycles.
@@ -110,7 +111,8 @@ When a bit is cleared, the dispatcher stops choosing the tile. A record whose
 first beat has already gone to the tile is completed there, and every test
 that the tile holds, running or finished, returns its records in order. The
 tile's ``enable`` pin falls once the tile has been drained for 16 consecutive
-cycles (the specification, section Tile enable and drain), and ``STATUS`` bit t
+cycles after the cleared bit reaches the compute domain (the specification,
+section Tile enable and drain), and ``STATUS`` bit t
 follows two to three ``hclk`` cycles later. Software that must know that the
 tile has stopped polls ``STATUS``. A tile that holds finished tests keeps its
 pin high until they have been pulled, however long ``root_ready`` is held low.
@@ -292,8 +294,9 @@ wait states while ``clk`` runs.
 When a counter update and the snapshot fall on the same ``clk`` edge, the
 snapshot takes the value before the update, and the update appears in the next
 read. All 32 bits come from one edge. A read therefore returns a value that
-includes every handshake made before its address phase and none made after its
-last cycle. Reads of two counters are taken at different edges, so during
+includes every handshake at a ``clk`` edge before the ``hclk`` edge that
+samples its address phase and none made after its last cycle. Reads of two
+counters are taken at different edges, so during
 traffic their values are not consistent with each other.
 
 The snapshot register loads only on a new request while the compute domain is
@@ -362,13 +365,15 @@ The 4 ``hclk`` cycles of ``ahb_hresetn`` (10 ns) are long enough for the
 compute side to see the request fall within three ``clk`` cycles and to drop
 its acknowledge on the next edge (5 ns in all). The acknowledge is therefore
 low before the fabric side's synchroniser leaves reset, and the first counter
-read after the reset starts with the handshake idle.
+read after the reset starts with the handshake idle. Both clocks must run
+while either reset is low.
 
 No port accepts a transfer while the logic behind it is in reset.
 
 - After every ``clk`` edge at which ``rst_n`` is sampled low, ``rec_ready`` and
   ``root_valid`` are low. A record taken at the first such edge is cleared with
-  every other test.
+  every other test, and neither it nor a root record taken at that edge is
+  counted.
 - ``rec_ready`` is still low at the first edge at which ``rst_n`` is sampled
   high, and stays low until every tile has left reset. It rises within 16
   ``clk`` cycles after ``rst_n`` rises. ``root_valid`` stays low until a new
@@ -450,6 +455,9 @@ several events in one cycle            all are counted. SPLITS adds up to twelve
 counter read, start of a compute       order free between OKAY with a count from before the reset
 reset                                  and ERROR
 counter read, end of a compute reset   ERROR while ``STATUS`` bit 16 still reads 1, then OKAY
+counter read in the first two          order free: ERROR after up to 16 wait states, or OKAY with a
+``hclk`` cycles after a fabric         count from after the compute reset
+reset, during a compute reset
 counter read, another counter read     the second waits for the first acknowledge to fall
                                        (up to 11 wait states)
 counter read, fabric reset             the read is abandoned, and the first read after the reset

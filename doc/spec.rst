@@ -229,15 +229,21 @@ Precision
 
 The model is exact by definition. Against a float64 evaluation of f, the
 alignment's step is 2^(E-144), between 2^-18 and 2^-17 of the largest ``|D|``
-or ``|r|``. Root intervals agree with a float64 evaluation of f whenever the
-radius is at least 1/64 of the distance ``|P - O|`` of the segment from the
-ray origin. Agreement here means that every float64 sign change of f, sampled
-on a grid of 4,096 steps, falls in a root interval (one change each) or a
-cluster interval, within 2^-10 in t. The traversal unit keeps this ratio by
-moving the origin close to the segment. Below it, roots can land on the wrong
-side of an interval boundary by about 0.001 to 0.003 in t. The figure comes
-from the model's statistics script over 2,000 clean cases for each power of
-two from 2^-3 to 2^-12, all of which agreed down to 2^-6.
+or ``|r|``. Where every radius is at least 1/64 of the largest distance
+``|P_i - O|`` of a control point from the ray origin, root intervals agree
+with a float64 evaluation of f, except at grazing contacts, where f stays
+within about 2^-18 of its largest coefficient of zero around its sign
+changes. There a root can be missed or given to the next interval. Agreement
+means that every float64 sign change of f, sampled on a grid of 4,096 steps,
+falls in a root interval (one change each) or a cluster interval, within
+2^-10 in t. The traversal unit keeps this ratio by moving the origin close to
+the segment. Below it, roots can land on the wrong side of an interval
+boundary by about 0.001 to 0.003 in t. The ratio comes from the model's
+statistics script, which takes 2,000 random cases for each power of two from
+2^-3 to 2^-12, all of them clean: the curve passes within 0.7 of the radius
+(hits) or no nearer than 1.4 of it (misses), and ``|f|`` at both ends is at
+least 0.3 r^2. All of them agreed down to 2^-6. Grazing contacts are too rare
+to show in a run of that size.
 
 Tile
 ----
@@ -405,7 +411,8 @@ Tile enable and drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 The ``enable`` pin of tile t falls only when its register bit is 0 and the tile
-has been drained for 16 consecutive cycles: every credit is back, no beat is
+has been drained for 16 consecutive cycles after the cleared bit reaches the
+compute domain: every credit is back, no beat is
 in flight, no order FIFO entry names the tile, and no pulled record is still on
 its way to the output FIFO. The 16 cycles exceed the longest pull to output
 FIFO latency, so a record pulled in the last cycle has arrived before the
@@ -863,7 +870,12 @@ Throughput
 
 The block must sustain 0.36 tests a cycle on a workload that averages 20
 splits a test, so each tile must average one test every 12 / 0.36 = 33.3
-cycles.
+cycles. The workload takes even split counts from 0 to 30 in fixed shares
+(per 100 tests: 2 each for 0 to 6, 3 each for 8 and 10, then 4, 5, 6, 8, 9 and
+10 for 12 to 22, and 11 each for 24 to 30) in random order. Tiles are chosen
+round robin and records leave in receipt order, so test lengths that come in
+runs, or repeat with a period that divides 12 or 24, send the long tests to
+the same tiles and can bring the rate down to about 0.28 tests a cycle.
 
 ========================  =====================================  ===================  =======
 Resource                  Capacity                               Need                 Load
