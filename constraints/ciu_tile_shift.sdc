@@ -43,5 +43,5 @@ set_output_delay {*}$outside -max 300 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # mode
-# scan_en is held high in the shift mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree is timed at the shift period from the pin to every scan enable
+# and clock gate test enable; the shift paths are the scan inputs of the same registers

@@ -59,8 +59,9 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# the tester settles scan_en long before it pulses the clocks, so it takes no outside delay
-set_input_delay {*}$compute -max 0 $scan_enable
+# scan_en comes with the scan inputs, and it must reach every scan enable and clock gate test enable, in
+# the tiles too, before the next edge
+set_input_delay {*}$compute -max $record_input_budget $scan_enable
 set_input_delay {*}$compute -min 0 $scan_enable
 set_input_delay {*}$compute -max $record_input_budget $scan_inputs
 set_input_delay {*}$compute -min 0 $scan_inputs
@@ -74,5 +75,5 @@ set_output_delay {*}$fabric -max 100 $fabric_scan_output
 set_output_delay {*}$fabric -min 0 $fabric_scan_output
 
 # mode
-# scan_en is held high in the shift mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree is timed at the shift period; the shift paths are the scan
+# inputs of the same registers

@@ -49,3 +49,9 @@ driver = "BUFx4_ASAP7_75t_L"
 name = ["scan_out*"]
 output_ns = [0.0, 0.3]
 load_ff = 3
+
+# power and drop take the activity of the sustained window that the bench prints, between the
+# completions of the first and the last tenth of the workload's tests, which its throughput figure uses
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

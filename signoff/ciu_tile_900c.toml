@@ -57,3 +57,9 @@ load_ff = 3
 [[goal]]
 figure = "power_mw"
 max = 5.75
+
+# power and drop take the activity of the sustained window that the bench prints, between the
+# completions of the first and the last tenth of the workload's tests, which its throughput figure uses
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

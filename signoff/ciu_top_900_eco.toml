@@ -94,6 +94,13 @@ input_ns = [0.0, 0.50]
 name = ["scan_out*"]
 output_ns = [0.0, 0.1]
 
+# scan_en comes with the scan inputs, and its tree must reach every scan enable and clock gate test enable
+# before the next edge: the shift mode times it at the shift period
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+
 # the revision in metal and vias on the grade's committed base, as the specification's section Metal-only
 # revision derives them
 [frozen]
@@ -127,3 +134,9 @@ max = 100
 [[goal]]
 figure = "power_mw"
 max = 98
+
+# power and drop take the activity of the sustained window that the bench prints, between the
+# completions of the first and the last tenth of the workload's tests, which its throughput figure uses
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -93,8 +93,21 @@ input_ns = [0.0, 0.50]
 name = ["scan_out*"]
 output_ns = [0.0, 0.1]
 
+# scan_en comes with the scan inputs, and its tree must reach every scan enable and clock gate test enable
+# before the next edge: the shift mode times it at the shift period
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+
 # the grade's power at TT with the workload, from release 1.1's 81.9 mW scaled by the clock and about 6%
 # for faster cells
 [[goal]]
 figure = "power_mw"
 max = 98
+
+# power and drop take the activity of the sustained window that the bench prints, between the
+# completions of the first and the last tenth of the workload's tests, which its throughput figure uses
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
