@@ -11,6 +11,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE_RTL := $(call design_files,designs/ciu_tile.json)
 # the top takes the tile as a hardened block, by its views
 TOP_RTL := $(filter-out rtl/tile/%,$(call design_files,designs/ciu_top.json))
+# sign-off's run of a level is named after its build folder
+signoff_run = build/signoff/$(notdir $(1))
 FLOW_LIB := flow/common.tcl flow/checks.tcl flow/scan.tcl
 # a speed grade's own settings, none for the 800 MHz grade
 TILE_GRADE := $(wildcard flow/ciu_tile/grade_$(GRADE).tcl)
@@ -227,41 +229,81 @@ top-check-floorplan: $(TOP)/2_place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP),check_floorplan,BLOCK=ciu_top STAGE=2_place)
 
 # constraints that stand alone, for each level, mode and corner: the port budgets as numbers at the routed
-# layout's clock arrival, each file read back into the layout and its port slack held to the source's
+# layout's clock arrival, each file read back into the layout and its port slack held to the source's.
+# Both sessions read the parasitics that the level's sign-off extracted at that corner, and the budgets
+# count from the reference registers of sign-off's own constraints in that mode and corner, so the hand-off
+# views carry the clock arrival that sign-off judged.
 VIEW_CORNERS := SS TT FF
 SDC_MODES := func shift
 lower = $(subst F,f,$(subst S,s,$(subst T,t,$(1))))
 sdc_mode = $(word 1,$(subst _, ,$(1)))
-sdc_corner = $(call lower,$(word 2,$(subst _, ,$(1))))
+sdc_tag = $(word 2,$(subst _, ,$(1)))
+sdc_corner = $(call lower,$(call sdc_tag,$(1)))
 standalone_sdcs = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/sdc/$(2)_$(mode)_$(corner)))
+# $(call signoff_spef,BUILD_DIR,CORNER) and $(call signoff_sdc,BUILD_DIR,MODE,CORNER), corners in capitals
+signoff_spef = $(call signoff_run,$(1))/parasitics/$(2).spef
+signoff_sdc = $(call signoff_run,$(1))/timing/$(2)/$(3)/effective.sdc
+# $(call signoff_inputs,BUILD_DIR,MODE_CORNER): what the standalone sessions read of the level's sign-off
+signoff_inputs = SPEF=$(call signoff_spef,$(1),$(call sdc_tag,$(2))) \
+  SIGNOFF_SDC=$(call signoff_sdc,$(1),$(call sdc_mode,$(2)),$(call sdc_tag,$(2))) SDC_DIR=$(1)/sdc
 tile-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TILE),ciu_tile))
 top-sdc: $(addsuffix .checked,$(call standalone_sdcs,$(TOP),ciu_top))
 .SECONDARY: $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile))
 
 $(eval $(call stamp,$(TILE)/stamps/sdc,$(FLOW_LIB) flow/ciu_tile/setup.tcl $(TILE_GRADE) flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_tile_func.sdc constraints/ciu_tile_shift.sdc,))
-$(TILE)/sdc/ciu_tile_%.sdc: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/sdc
-	$(call layout,flow/standalone_sdc.tcl,$(TILE),sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
+$(TILE)/sdc/ciu_tile_%.sdc: $(TILE)/final/ciu_tile.odb $(TILE)/stamps/sdc $(call signoff_run,$(TILE))/report.json
+	@$(call signed_off,$(TILE),ciu_tile)
+	$(call layout,flow/standalone_sdc.tcl,$(TILE),sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*) $(call signoff_inputs,$(TILE),$*))
 $(TILE)/sdc/ciu_tile_%.checked: $(TILE)/sdc/ciu_tile_%.sdc
-	$(call layout,flow/check_sdc.tcl,$(TILE),check_sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*))
+	$(call layout,flow/check_sdc.tcl,$(TILE),check_sdc_$*,BLOCK=ciu_tile MODE=$(call sdc_mode,$*) VIEW_CORNER=$(call sdc_corner,$*) $(call signoff_inputs,$(TILE),$*))
 	touch $@
+
+# the tile's timing models for the hand-off, from the routed tile with sign-off's parasitics of each
+# corner, each timed as the one cell of a chip netlist against sign-off's port slack of the tile, made
+# pessimistic where it is not and timed again
+# $(call model_margin,VIEWS_DIR,BUILD_DIR,BLOCK,CORNER): the raw model's slack, and the model with margins
+define model_margin
+	$(call layout,flow/ciu_top/model_timing.tcl,$(2),model_measure_$(4),BLOCK=$(3) VIEW_CORNER=$(call lower,$(4)) SDC_DIR=$(2)/sdc VIEWS_DIR=$(1)/raw MEASURE=1)
+	python3 flow/handoff/margin_lib.py --lib $(1)/raw/$(3)_$(4).lib --slack $(1)/raw/model_timing/$(3)_$(4).slack \
+	  --sdc $(2)/sdc/$(3)_func_$(4).sdc --out $(1)/$(3)_$(4).lib
+endef
+$(TILE)/handoff/raw/ciu_tile_%.lib: $(TILE)/final/ciu_tile.odb flow/handoff/tile_model.tcl $(call signoff_run,$(TILE))/report.json
+	@$(call signed_off,$(TILE),ciu_tile)
+	$(call layout,flow/handoff/tile_model.tcl,$(TILE),handoff_model_$*,VIEW_CORNER=$(call lower,$*) SPEF=$(call signoff_spef,$(TILE),$*) OUT_DIR=$(TILE)/handoff/raw)
+$(TILE)/handoff/ciu_tile_%.lib: $(TILE)/handoff/raw/ciu_tile_%.lib $(TILE)/sdc/ciu_tile_func_%.checked flow/ciu_top/model_timing.tcl flow/handoff/margin_lib.py
+	$(call model_margin,$(TILE)/handoff,$(TILE),ciu_tile,$*)
+$(TILE)/handoff/ciu_tile_%.checked: $(TILE)/handoff/ciu_tile_%.lib
+	$(call layout,flow/ciu_top/model_timing.tcl,$(TILE),handoff_model_timing_$*,BLOCK=ciu_tile VIEW_CORNER=$(call lower,$*) SDC_DIR=$(TILE)/sdc VIEWS_DIR=$(TILE)/handoff)
+	touch $@
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TILE)/handoff/ciu_tile_$(corner).lib $(TILE)/handoff/raw/ciu_tile_$(corner).lib)
+tile-handoff-views: $(foreach corner,$(VIEW_CORNERS),$(TILE)/handoff/ciu_tile_$(corner).checked) tile-sdc
 
 # the top's standalone constraints and views, for release 1.0's top and for the ECO'd top of 1.1
 # $(call top_views,BUILD_DIR)
 define top_views
 $$(eval $$(call stamp,$(1)/stamps/sdc,$$(FLOW_LIB) flow/ciu_top/setup.tcl $$(TOP_GRADE) flow/standalone_sdc.tcl flow/check_sdc.tcl constraints/ciu_top_func.sdc constraints/ciu_top_shift.sdc,))
-$(1)/sdc/ciu_top_%.sdc: $(1)/final/ciu_top.odb $(1)/stamps/sdc $$(foreach corner,$$(VIEW_CORNERS),$$(TILE)/views/ciu_tile_$$(corner).lib)
-	$$(call layout,flow/standalone_sdc.tcl,$(1),sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*))
+$(1)/sdc/ciu_top_%.sdc: $(1)/final/ciu_top.odb $(1)/stamps/sdc $$(foreach corner,$$(VIEW_CORNERS),$$(TILE)/views/ciu_tile_$$(corner).lib) \
+  $$(call signoff_run,$(1))/report.json
+	@$$(call signed_off,$(1),ciu_top)
+	$$(call layout,flow/standalone_sdc.tcl,$(1),sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*) $$(call signoff_inputs,$(1),$$*))
 $(1)/sdc/ciu_top_%.checked: $(1)/sdc/ciu_top_%.sdc
-	$$(call layout,flow/check_sdc.tcl,$(1),check_sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*))
+	$$(call layout,flow/check_sdc.tcl,$(1),check_sdc_$$*,BLOCK=ciu_top MODE=$$(call sdc_mode,$$*) VIEW_CORNER=$$(call sdc_corner,$$*) $$(call signoff_inputs,$(1),$$*))
 	touch $$@
 .SECONDARY: $$(addsuffix .sdc,$$(call standalone_sdcs,$(1),ciu_top))
 
+# the models read both levels' netlists and parasitics as their sign-off runs wrote them
 $$(eval $$(call stamp,$(1)/stamps/views,$$(FLOW_LIB) flow/ciu_top/setup.tcl $$(TOP_GRADE) flow/ciu_top/views.tcl flow/ciu_top/abstract.tcl flow/ciu_top/model_timing.tcl scripts/check_abstract.py,))
-$(1)/views/ciu_top_%.lib: $(1)/final/ciu_top.odb $$(TILE)/final/ciu_tile.odb $(1)/sdc/ciu_top_func_%.checked $(1)/stamps/views
-	$$(call layout,flow/ciu_top/views.tcl,$(1),views_$$*,VIEW_CORNER=$$(call lower,$$*) TILE_DIR=$$(TILE))
-.SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/ciu_top_$$(corner).lib)
+$(1)/views/raw/ciu_top_%.lib: $(1)/final/ciu_top.odb $$(TILE)/final/ciu_tile.odb $(1)/sdc/ciu_top_func_%.checked $(1)/stamps/views \
+  $$(call signoff_run,$$(TILE))/report.json
+	@$$(call signed_off,$$(TILE),ciu_tile)
+	$$(call layout,flow/ciu_top/views.tcl,$(1),views_$$*,VIEW_CORNER=$$(call lower,$$*) SDC_DIR=$(1)/sdc VIEWS_DIR=$(1)/views/raw \
+	  TOP_NETLIST=$$(call signoff_run,$(1))/layout/final.v TOP_SPEF=$$(call signoff_spef,$(1),$$*) \
+	  TILE_NETLIST=$$(call signoff_run,$$(TILE))/layout/final.v TILE_SPEF=$$(call signoff_spef,$$(TILE),$$*))
+$(1)/views/ciu_top_%.lib: $(1)/views/raw/ciu_top_%.lib flow/handoff/margin_lib.py
+	$$(call model_margin,$(1)/views,$(1),ciu_top,$$*)
+.SECONDARY: $$(foreach corner,$$(VIEW_CORNERS),$(1)/views/ciu_top_$$(corner).lib $(1)/views/raw/ciu_top_$$(corner).lib)
 $(1)/views/ciu_top_%.checked: $(1)/views/ciu_top_%.lib
-	$$(call layout,flow/ciu_top/model_timing.tcl,$(1),model_timing_$$*,VIEW_CORNER=$$(call lower,$$*))
+	$$(call layout,flow/ciu_top/model_timing.tcl,$(1),model_timing_$$*,BLOCK=ciu_top VIEW_CORNER=$$(call lower,$$*) SDC_DIR=$(1)/sdc VIEWS_DIR=$(1)/views)
 	touch $$@
 
 # the south pins stay below the west block, whose east edge is 41.08 um from the die's
@@ -362,7 +404,7 @@ signoff/ciu_top_eco_frozen.toml: $(TOP_ECO)/7_counter_eco.odb flow/ciu_top/froze
 # whose parasitics are then estimated from its placement.
 include tools/checks.mk
 
-.PHONY: own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox check-reset-overlap eco-check-floorplan
+.PHONY: check-scan-enable-tests own-checks check-flat-timing check-vt check-scan check-xprop check-whitebox check-reset-overlap eco-check-floorplan
 
 # CHECK_TOP and CHECK_SOURCES name the top and the sources that the checks read: the 1.0 top by default,
 # the ECO'd top and the patched copy for release 1.1
@@ -373,8 +415,6 @@ TILE_STAGE ?= final
 TOP_STAGE ?= final
 # $(call stage_files,BUILD_DIR,STAGE,BLOCK)
 stage_files = $(if $(filter final,$(2)),$(1)/final/$(3),$(1)/$(2))
-# sign-off's run of a level is named after its build folder
-signoff_run = build/signoff/$(notdir $(1))
 # $(call timing_netlist,BUILD_DIR,STAGE)
 timing_netlist = $(if $(filter final,$(2)),$(call signoff_run,$(1))/layout/final.v,$(1)/$(2).v)
 # $(call stage_spef,BUILD_DIR,STAGE,BLOCK,CORNER)
@@ -469,16 +509,29 @@ check-reset-overlap: $(WHITEBOX_FILES) tests/probes/reset_overlap_tb.sv
 	@$(call run_simulation,reset_overlap_tb,$(WHITEBOX_FILES) tests/probes/reset_overlap_tb.sv,$(CHECKS)/probes/reset_overlap.log,,probe: pass.*)
 
 # one session a corner and mode, each after a session of the top alone that finds the registers its port
-# budgets count from
+# budgets count from; FLAT_SDC_DIR takes changed constraints for a check's bad input
+FLAT_CORNERS ?= ss tt ff
+FLAT_MODES ?= func shift
+FLAT_SDC_DIR ?= constraints
 check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETLIST) $(foreach corner,SS TT FF,$(call TILE_SPEF,$(corner)) $(call TOP_SPEF,$(corner))) \
   $(TILE)/views/ciu_tile_SS.lib $(TILE)/views/ciu_tile_TT.lib $(TILE)/views/ciu_tile_FF.lib
 	@$(if $(filter final,$(TILE_STAGE)),$(call signed_off,$(TILE),ciu_tile),true)
 	@$(if $(filter final,$(TOP_STAGE)),$(call signed_off,$(CHECK_TOP),ciu_top),true)
-	@mkdir -p $(CHECKS)/flat; failed=0; for corner in ss tt ff; do for mode in func shift; do \
+	@mkdir -p $(CHECKS)/flat; failed=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  flat=$(CHECKS)/flat/$${corner}_$$mode; tag=$$(echo $$corner | tr a-z A-Z); \
-	  { $(call run_timing,scripts/top_reference.tcl,$$flat.reference.log,CORNER=$$corner TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(call TOP_SPEF,$$tag) TILE_LIB=$(TILE)/views/ciu_tile_$$tag.lib SDC=constraints/ciu_top_$$mode.sdc OUT=$$flat.reference) && \
-	  $(call run_timing,scripts/flat_timing.tcl,$$flat.log,CORNER=$$corner MODE=$$mode REFERENCE=$$flat.reference TOP_NETLIST=$(TOP_TIMING_NETLIST) TILE_NETLIST=$(TILE_TIMING_NETLIST) TOP_SPEF=$(call TOP_SPEF,$$tag) TILE_SPEF=$(call TILE_SPEF,$$tag) SDC=constraints/ciu_top_$$mode.sdc PARASITICS='$(PARASITICS)' REPORT=$$flat.rpt); } || failed=1; \
+	  { $(call run_timing,scripts/top_reference.tcl,$$flat.reference.log,CORNER=$$corner TOP_NETLIST=$(TOP_TIMING_NETLIST) TOP_SPEF=$(call TOP_SPEF,$$tag) TILE_LIB=$(TILE)/views/ciu_tile_$$tag.lib SDC=$(FLAT_SDC_DIR)/ciu_top_$$mode.sdc OUT=$$flat.reference) && \
+	  $(call run_timing,scripts/flat_timing.tcl,$$flat.log,CORNER=$$corner MODE=$$mode REFERENCE=$$flat.reference TOP_NETLIST=$(TOP_TIMING_NETLIST) TILE_NETLIST=$(TILE_TIMING_NETLIST) TOP_SPEF=$(call TOP_SPEF,$$tag) TILE_SPEF=$(call TILE_SPEF,$$tag) SDC=$(FLAT_SDC_DIR)/ciu_top_$$mode.sdc PARASITICS='$(PARASITICS)' REPORT=$$flat.rpt); } || failed=1; \
 	done; done; exit $$failed
+
+# the flat check's timing of scan_en on a bad input: with scan_en changing 9.9 ns after the edge at SS in
+# the shift mode, release 1.0's top must miss, at a path from scan_en
+SCAN_ENABLE_BAD := build/scan_enable_bad
+check-scan-enable-tests:
+	@mkdir -p $(SCAN_ENABLE_BAD)
+	sed 's/-max $$record_input_budget $$scan_enable/-max 9900 $$scan_enable/' constraints/ciu_top_shift.sdc > $(SCAN_ENABLE_BAD)/ciu_top_shift.sdc
+	grep -q -- '-max 9900 $$scan_enable' $(SCAN_ENABLE_BAD)/ciu_top_shift.sdc
+	! $(MAKE) --no-print-directory check-flat-timing FLAT_CORNERS=ss FLAT_MODES=shift FLAT_SDC_DIR=$(SCAN_ENABLE_BAD) CHECKS=$(SCAN_ENABLE_BAD)
+	grep 'FAILS: setup slack .* from scan_en, from scan_en to' $(SCAN_ENABLE_BAD)/flat/ss_shift.log
 
 $(CHECKS)/estimate/ciu_tile_%.spef: $(TILE)/%.odb $(TILE)/%.v scripts/estimated_spef.tcl
 	@$(call run_timing,scripts/estimated_spef.tcl,$(CHECKS)/estimate/ciu_tile_$*.log,BLOCK=ciu_tile DATABASE=$< SPEF=$@ BUILD_DIR=$(CHECKS)/estimate)
@@ -523,19 +576,31 @@ signoff: tile top eco-final eco-patch eco-sources grade-900 metal top-900b top-9
 	echo "make signoff: every step passed"
 
 # hand-off views for chip integration
-# The platform has one set of extraction rules, so one SPEF of each level serves every corner.
-HANDOFF := build/handoff
+# $(call collect_handoff,HANDOFF_DIR,TOP_DIR,TILE_DIR): both levels' layouts and abstracts, the netlists
+# and each corner's parasitics as their sign-off runs wrote and extracted them, the timing models and
+# standalone constraints written from those parasitics, after both runs are shown to have read the
+# layouts as they are now
+define collect_handoff
+	@$(call signed_off,$(2),ciu_top)
+	@$(call signed_off,$(3),ciu_tile)
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(2)/final/ciu_top.gds $(2)/views/ciu_top.lef $(3)/final/ciu_tile.gds $(3)/views/ciu_tile.lef $(1)/
+	cp $(call signoff_run,$(2))/layout/final.v $(1)/ciu_top.v
+	cp $(call signoff_run,$(3))/layout/final.v $(1)/ciu_tile.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(call signoff_spef,$(2),$$corner) $(1)/ciu_top_$$corner.spef && \
+	  cp $(call signoff_spef,$(3),$$corner) $(1)/ciu_tile_$$corner.spef && \
+	  cp $(2)/views/ciu_top_$$corner.lib $(3)/handoff/ciu_tile_$$corner.lib $(1)/ || exit 1; \
+	done
+	cp $(addsuffix .sdc,$(call standalone_sdcs,$(3),ciu_tile) $(call standalone_sdcs,$(2),ciu_top)) $(1)/
+	ls -l $(1)
+endef
+
 # Release 1.1 hands off the ECO'd top; its abstract must have the pins of release 1.0's.
 HANDOFF := build/handoff
 HANDOFF_TOP := $(TOP_ECO)
-handoff: tile eco-final top-views eco-views tile-sdc eco-sdc
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(HANDOFF_TOP)/final/ciu_top.gds $(HANDOFF_TOP)/final/ciu_top.v $(HANDOFF_TOP)/final/ciu_top.spef $(HANDOFF)/
-	cp $(TILE)/final/ciu_tile.gds $(TILE)/final/ciu_tile.v $(TILE)/final/ciu_tile.spef $(HANDOFF)/
-	cp $(HANDOFF_TOP)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/views/ciu_top_$(corner).lib) $(HANDOFF)/
-	cp $(TILE)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ciu_tile_$(corner).lib) $(HANDOFF)/
-	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE),ciu_tile) $(call standalone_sdcs,$(HANDOFF_TOP),ciu_top)) $(HANDOFF)/
-	ls -l $(HANDOFF)
+handoff: tile eco-final top-views eco-views tile-handoff-views eco-sdc
+	$(call collect_handoff,$(HANDOFF),$(HANDOFF_TOP),$(TILE))
 	$(MAKE) --no-print-directory handoff-900
 	$(MAKE) --no-print-directory handoff-metal
 	$(MAKE) --no-print-directory handoff-900b
@@ -620,13 +685,8 @@ own-checks-900: top-900 eco-sources
 
 # the grade's views for the chip, beside release 1.1's
 handoff-900: top-900-views
-	rm -rf $(HANDOFF_900) && mkdir -p $(HANDOFF_900)
-	cp $(TOP_900)/final/ciu_top.gds $(TOP_900)/final/ciu_top.v $(TOP_900)/final/ciu_top.spef $(HANDOFF_900)/
-	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_900)/
-	cp $(TOP_900)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900)/views/ciu_top_$(corner).lib) $(HANDOFF_900)/
-	cp $(TILE_900)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900)/views/ciu_tile_$(corner).lib) $(HANDOFF_900)/
-	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_900),ciu_top)) $(HANDOFF_900)/
-	ls -l $(HANDOFF_900)
+	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_900)
+	$(call collect_handoff,$(HANDOFF_900),$(TOP_900),$(TILE_900))
 
 # routed pictures of the grade, and placed ones with the spare islands first in the legend
 .PHONY: pictures-900
@@ -776,15 +836,9 @@ check-spares-metal: metal
 
 # the views for the chip: the revision's top beside the grade's tile
 handoff-metal: metal eco-views
-	$(MAKE) --no-print-directory metal-views metal-masks tile-sdc $(GRADE_900)
-	rm -rf $(HANDOFF_METAL) && mkdir -p $(HANDOFF_METAL)
-	cp $(TOP_METAL)/final/ciu_top.gds $(TOP_METAL)/final/ciu_top.v $(TOP_METAL)/final/ciu_top.spef $(HANDOFF_METAL)/
-	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_METAL)/
-	cp $(TOP_METAL)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_METAL)/views/ciu_top_$(corner).lib) $(HANDOFF_METAL)/
-	cp $(TILE_900)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900)/views/ciu_tile_$(corner).lib) $(HANDOFF_METAL)/
-	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_METAL),ciu_top)) $(HANDOFF_METAL)/
+	$(MAKE) --no-print-directory metal-views metal-masks tile-handoff-views $(GRADE_900)
+	$(call collect_handoff,$(HANDOFF_METAL),$(TOP_METAL),$(TILE_900))
 	cp $(TOP_METAL)/masks.txt $(HANDOFF_METAL)/
-	ls -l $(HANDOFF_METAL)
 
 # the mask comparison on a small layout and on changed copies of it, each bad one failing
 check-masks-tests:
@@ -846,14 +900,8 @@ own-checks-900b: top-900b revision-b-sources
 	$(MAKE) --no-print-directory top-900b-views || status=1; exit $$status
 
 handoff-900b: top-900b-views
-	$(MAKE) --no-print-directory tile-sdc $(GRADE_900)
-	rm -rf $(HANDOFF_900B) && mkdir -p $(HANDOFF_900B)
-	cp $(TOP_900B)/final/ciu_top.gds $(TOP_900B)/final/ciu_top.v $(TOP_900B)/final/ciu_top.spef $(HANDOFF_900B)/
-	cp $(TILE_900)/final/ciu_tile.gds $(TILE_900)/final/ciu_tile.v $(TILE_900)/final/ciu_tile.spef $(HANDOFF_900B)/
-	cp $(TOP_900B)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900B)/views/ciu_top_$(corner).lib) $(HANDOFF_900B)/
-	cp $(TILE_900)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900)/views/ciu_tile_$(corner).lib) $(HANDOFF_900B)/
-	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900),ciu_tile) $(call standalone_sdcs,$(TOP_900B),ciu_top)) $(HANDOFF_900B)/
-	ls -l $(HANDOFF_900B)
+	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_900)
+	$(call collect_handoff,$(HANDOFF_900B),$(TOP_900B),$(TILE_900))
 
 # the routed top's M6 and M7, the trunk's wiring over the placed cells with the islands, and the placed
 # top with the new islands
@@ -880,6 +928,21 @@ trunk-timing:
 	  grep '^trunk:' build/trunk_timing/$(TRUNK_LEVEL)_$$corner.log; done
 	python3 scripts/spef_nets.py build/signoff/$(TRUNK_LEVEL)/parasitics/SS.spef --nets 'clock_(entry|trunk|htree).*'
 
+# the clock arrival that the hand-off constraints of revision B carry, from sign-off's parasitics, against
+# the arrival from the flow's extraction, which gives the 160 nm trunk its width, at the same reference
+# registers: the difference is the margin of the integration notes' port budgets for revisions B and C
+.PHONY: trunk-arrival trunk-arrival-sessions
+trunk-arrival: top-900b-views
+	$(MAKE) --no-print-directory trunk-arrival-sessions $(GRADE_900B)
+trunk-arrival-sessions: $(TOP)/trunk_arrival/ciu_top_func_SS.sdc $(TOP)/trunk_arrival/ciu_top_func_FF.sdc
+	@for tag in SS FF; do \
+	  grep -h '^sdc: ciu_top func' $(TOP)/logs/sdc_func_$$tag.log | sed 's/^/sign-off extraction: /'; \
+	  grep -h '^sdc: ciu_top func' $(TOP)/logs/trunk_arrival_$$tag.log | sed 's/^/flow extraction:     /'; \
+	done
+$(TOP)/trunk_arrival/ciu_top_func_%.sdc: $(TOP)/final/ciu_top.odb $(TOP)/sdc/ciu_top_func_%.sdc flow/standalone_sdc.tcl
+	$(call layout,flow/standalone_sdc.tcl,$(TOP),trunk_arrival_$*,BLOCK=ciu_top MODE=func VIEW_CORNER=$(call lower,$*) \
+	  SPEF=$(TOP)/final/ciu_top.spef SIGNOFF_SDC=$(call signoff_sdc,$(TOP),func,$*) SDC_DIR=$(TOP)/trunk_arrival)
+
 # the tester's description of every scan chain of a top, checked against the shift simulation's lengths
 # and polarities, for the integration notes
 SCAN_TOP ?= $(TOP_900B)
@@ -891,3 +954,24 @@ scan-table:
 
 # release 1.6: revision C of the grade, a power recovery in the tile
 include revision_c.mk
+
+# sign-off's early run of the levels that CI does not place, each on its synthesized netlist: release
+# 1.1's top on the patched netlist that its sign-off reads, the grade's top, revision 0x02 and revision B
+# on theirs, revision C's top on revision B's, which it shares, and revision C's tile on its placement
+.PHONY: eco-early top-900-early metal-early top-900b-early top-900c-early tile-900c-early early-levels
+eco-early: eco-patch
+	signoff run signoff/ciu_top_eco.toml --early $(TOP_ECO)/patched/ciu_top.v
+top-900-early: tile-900
+	$(MAKE) --no-print-directory top-synth $(GRADE_900)
+	signoff run signoff/ciu_top_900.toml --early $(TOP_900)/synth/ciu_top.v
+metal-early: tile-900 metal-sources
+	$(MAKE) --no-print-directory $(TOP_METAL)/synth/ciu_top.v $(GRADE_900)
+	signoff run signoff/ciu_top_900_eco.toml --early $(TOP_METAL)/synth/ciu_top.v
+top-900b-early: tile-900 revision-b-sources
+	$(MAKE) --no-print-directory top-synth $(GRADE_900B)
+	signoff run signoff/ciu_top_900b.toml --early $(TOP_900B)/synth/ciu_top.v
+tile-900c-early: tile-900c-ci
+	signoff run signoff/ciu_tile_900c.toml --early $(TILE_900C)/2_place.def
+top-900c-early: top-900b-early tile-900c
+	signoff run signoff/ciu_top_900c.toml --early $(TOP_900B)/synth/ciu_top.v
+early-levels: eco-early top-900-early metal-early top-900b-early tile-900c-early top-900c-early

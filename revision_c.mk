@@ -81,14 +81,8 @@ own-checks-900c: top-900c revision-c-sources
 
 # revision C's views for the chip, beside the released ones
 handoff-900c: top-900c-views
-	$(MAKE) --no-print-directory tile-sdc $(GRADE_900C)
-	rm -rf $(HANDOFF_900C) && mkdir -p $(HANDOFF_900C)
-	cp $(TOP_900C)/final/ciu_top.gds $(TOP_900C)/final/ciu_top.v $(TOP_900C)/final/ciu_top.spef $(HANDOFF_900C)/
-	cp $(TILE_900C)/final/ciu_tile.gds $(TILE_900C)/final/ciu_tile.v $(TILE_900C)/final/ciu_tile.spef $(HANDOFF_900C)/
-	cp $(TOP_900C)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900C)/views/ciu_top_$(corner).lib) $(HANDOFF_900C)/
-	cp $(TILE_900C)/views/ciu_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_900C)/views/ciu_tile_$(corner).lib) $(HANDOFF_900C)/
-	cp $(addsuffix .sdc,$(call standalone_sdcs,$(TILE_900C),ciu_tile) $(call standalone_sdcs,$(TOP_900C),ciu_top)) $(HANDOFF_900C)/
-	ls -l $(HANDOFF_900C)
+	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_900C)
+	$(call collect_handoff,$(HANDOFF_900C),$(TOP_900C),$(TILE_900C))
 
 # the final layouts of revision C, which a rebuild must give byte for byte
 BASE_900C := $(TILE_900C)/final/ciu_tile.def $(TILE_900C)/final/ciu_tile.gds $(TOP_900C)/final/ciu_top.def $(TOP_900C)/final/ciu_top.gds

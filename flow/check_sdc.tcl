@@ -6,11 +6,13 @@ source flow/checks.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set name ${block}_${mode}_[string toupper $corner]
 
+# SPEF: sign-off's parasitics at this corner, which the writing session read; SDC_DIR: the written files
+set sdc_dir $::env(SDC_DIR)
 read_db $build_dir/final/$block.odb
-read_spef $build_dir/final/$block.spef
-read_sdc $build_dir/sdc/$name.sdc
+read_spef $::env(SPEF)
+read_sdc $sdc_dir/$name.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final/$block.spef
+read_spef $::env(SPEF)
 check_queries
 if {[llength [info commands at_mean_arrival]] > 0} {
   check_failed "$name.sdc loads the sign-off command's procedures"
@@ -18,7 +20,7 @@ if {[llength [info commands at_mean_arrival]] > 0} {
 
 # port slack against the source constraints
 # the worst slack through each port, in ps, as the writing session recorded it from the source constraints
-set in [open $build_dir/sdc/$name.slack]
+set in [open $sdc_dir/$name.slack]
 set expected [split [string trim [read $in]] \n]
 close $in
 set limit 0.01

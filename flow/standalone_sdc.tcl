@@ -5,22 +5,52 @@ source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set source_sdc constraints/${block}_$mode.sdc
 set tag [string toupper $corner]
+# SPEF: the parasitics that sign-off extracted at this corner; SIGNOFF_SDC: its constraints as it read them
+# in this mode and corner, whose reference registers the budgets count from; SDC_DIR: where to write
+set spef $::env(SPEF)
+set sdc_dir $::env(SDC_DIR)
 
 read_db $build_dir/final/$block.odb
-read_spef $build_dir/final/$block.spef
+read_spef $spef
+
+# sign-off's reference register of each clock, which the source constraints' procedure would choose in
+# sign-off's timer; this timer's arrivals differ from its in the last digits, which can move the choice
+set references {}
+set in [open $::env(SIGNOFF_SDC)]
+foreach line [split [read $in] \n] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> - clock pin]} {
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      error "standalone_sdc: two reference registers on $clock in $::env(SIGNOFF_SDC)"
+    }
+    dict set references $clock $pin
+  }
+}
+close $in
+proc signoff_reference {clock} {
+  if {![dict exists $::references $clock]} {
+    error "standalone_sdc: no reference register on $clock in $::env(SIGNOFF_SDC)"
+  }
+  return [list -clock $clock -reference_pin [get_pins [dict get $::references $clock]]]
+}
 
 # the budgets count from the routed tree, as at sign-off
+set in [open $source_sdc]
+set source [read $in]
+close $in
+file mkdir $sdc_dir
+set name ${block}_${mode}_$tag
+set out [open $sdc_dir/$name.source.sdc w]
+puts -nonewline $out [regsub -all {\[at_mean_arrival (\w+)\]} $source {[signoff_reference \1]}]
+close $out
 set ::clock_tree_built 1
-read_sdc $source_sdc
+read_sdc $sdc_dir/$name.source.sdc
 set_propagated_clock [all_clocks]
 # a load set after the parasitics is timed only once they are read again
-read_spef $build_dir/final/$block.spef
+read_spef $spef
 
 # port slack with the source constraints
 # the worst slack through each port, in ps, for the check of the written file
-file mkdir $build_dir/sdc
-set name ${block}_${mode}_$tag
-set out [open $build_dir/sdc/$name.slack w]
+set out [open $sdc_dir/$name.slack w]
 foreach port [lsort [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]] {
   set found [get_ports $port]
   puts $out "$port [get_property $found slack_max] [get_property $found slack_min]"
@@ -30,12 +60,9 @@ close $out
 # clock arrivals
 # Budgets on the late side count from the late arrival at the register nearest the mean, and those on
 # the early side from its early arrival, which is what the source's reference pin gives.
-set in [open $source_sdc]
-set source [read $in]
-close $in
 set arrivals {}
 foreach {line variable clock} [regexp -all -inline {set (\w+) \[at_mean_arrival (\w+)\]} $source] {
-  set reference [lindex [at_mean_arrival $clock] 3]
+  set reference [lindex [signoff_reference $clock] 3]
   set early [get_property $reference arrival_min_rise]
   set late [get_property $reference arrival_max_rise]
   set mean [mean_clock_arrival $clock]
@@ -68,9 +95,10 @@ proc common_path_credit {port side} {
 }
 
 # standalone constraints
-set out [open $build_dir/sdc/$name.sdc w]
+set out [open $sdc_dir/$name.sdc w]
 set credit_noted 0
-puts $out "# written by flow/standalone_sdc.tcl from $source_sdc on the routed layout at $tag"
+puts $out "# written by flow/standalone_sdc.tcl from $source_sdc on the routed layout at $tag, with the parasitics"
+puts $out "# and reference registers of its sign-off"
 foreach line [split [string trimright $source] \n] {
   if {[regexp {^\s*source\s+\S*/sdc\.tcl} $line]} {
     continue

@@ -230,6 +230,59 @@ if {$mode eq "func"} {
   puts "flat: $corner $mode setup to scan inputs [path_text [worst_path max -from $registers -to [get_pins -quiet -filter "lib_pin_name == SI" $data_pins]]], not judged in this mode"
 }
 
+# scan enable
+# In the shift mode scan_en is free, and its tree is timed at the shift period from the pin to the scan
+# enable of every scan flip-flop and the test enable of every clock gate, the tiles' included. Every such
+# pin must be reached from scan_en and timed. The tester's window follows from the worst slacks: the
+# constraints let scan_en change at the reference register's clock arrival.
+if {$mode eq "shift"} {
+  set scan_cells [concat [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *] $gates]
+  set scan_enables [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == SE"]
+  set reached 0
+  set untimed {}
+  foreach pin $scan_enables {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || [string match -nocase *inf* $slack]} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      incr reached
+    }
+  }
+  puts [format "flat: %s %s scan_en reaches %d of %d scan and test enables, %d untimed" $corner $mode $reached \
+    [llength $scan_enables] [llength $untimed]]
+  if {[llength $scan_enables] == 0} {
+    miss "no scan or test enable found"
+  }
+  if {$reached != [llength $scan_enables]} {
+    miss "scan_en reaches $reached of [llength $scan_enables] scan and test enables"
+  }
+  if {[llength $untimed] > 0} {
+    miss "[llength $untimed] scan or test enables are not timed, first [lindex $untimed 0]"
+  }
+  judge "from scan_en" max -from [get_ports scan_en]
+  judge "from scan_en" min -from [get_ports scan_en]
+  # the window in which the tester may change scan_en, against a clk edge at the pin: no later than the
+  # worst setup path's start plus its slack, and no earlier than the worst hold path's start less its slack
+  set window {}
+  foreach delay {max min} {
+    set end [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$end eq ""} {
+      miss "no [dict get {max setup min hold} $delay] path from scan_en"
+      continue
+    }
+    set start [get_property [lindex [get_property $end points] 0] arrival]
+    dict set window $delay [expr {$delay eq "max" ? $start + [get_property $end slack] : $start - [get_property $end slack]}]
+  }
+  if {[dict size $window] == 2} {
+    set period [get_property [get_clocks clk] period]
+    puts [format "flat: %s %s scan_en may change from %.1f ps to %.1f ps after a clk edge at its pin, %.1f ps before the next" \
+      $corner $mode [dict get $window min] [dict get $window max] [expr {$period - [dict get $window max]}]]
+  }
+}
+
 # compute clock
 # insertion and skew are the tree's own at this corner, so the derates come off first
 unset_timing_derate
