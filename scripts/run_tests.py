@@ -14,7 +14,8 @@ from pathlib import Path
 # jobs) and then the flows, whose sessions take six threads, the ECO's patch and the 900 MHz grade's
 # configurations and tile. The grade's RTL and bench are release 1.1's, which the second lane already runs,
 # and then revision C's tile bench and white-box check; the third ends with revision C's tile, which takes
-# the grade's whole tile for its pins.
+# the grade's whole tile for its pins. Every level has sign-off's early run: the placed tiles and 1.0 top on
+# their placement, the tops that CI does not place on their synthesized netlists.
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
@@ -55,6 +56,7 @@ LANES = [
         ("top flow through placement, floorplan", ["make", "top-place", "top-check-floorplan"]),
         ("top early sign-off", ["make", "top-early"]),
         ("ECO patch: synthesis, changed points, patched netlist", ["make", "eco-patch"]),
+        ("ECO top early sign-off on its patched netlist", ["make", "eco-early"]),
         ("900 MHz tile: lock, design",
          ["signoff", "run", "signoff/ciu_tile_900.toml", "--only", "lock,design", "-j", "3",
           "--out", "build/signoff/ci_tile_900"]),
@@ -66,7 +68,12 @@ LANES = [
         ("trunk rule check on bad inputs", ["make", "check-trunk-tests"]),
         ("900 MHz tile flow through placement, equivalence, floorplan, spares, early sign-off",
          ["make", "tile-900-early"]),
+        ("900 MHz top early sign-off on its synthesized netlist", ["make", "top-900-early"]),
+        ("revision 0x02 early sign-off on its synthesized netlist", ["make", "metal-early"]),
+        ("revision B early sign-off on its synthesized netlist", ["make", "top-900b-early"]),
         ("revision C tile flow through placement, equivalence, floorplan, spares", ["make", "tile-900c-ci"]),
+        ("revision C tile early sign-off", ["make", "tile-900c-early"]),
+        ("revision C top early sign-off on revision B's synthesized netlist", ["make", "top-900c-early"]),
     ],
 ]
 
