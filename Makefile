@@ -278,6 +278,20 @@ $(TILE)/handoff/ciu_tile_%.checked: $(TILE)/handoff/ciu_tile_%.lib
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TILE)/handoff/ciu_tile_$(corner).lib $(TILE)/handoff/raw/ciu_tile_$(corner).lib)
 tile-handoff-views: $(foreach corner,$(VIEW_CORNERS),$(TILE)/handoff/ciu_tile_$(corner).checked) tile-sdc
 
+# both hand-off checks on bad inputs: the tile's raw model at FF, which gives some ports more slack than
+# sign-off's timing, must fail the model check, and its FF constraints must fail their check when it reads
+# the flow's own parasitics instead of sign-off's
+.PHONY: check-handoff-tests handoff-test-raw-model handoff-test-flow-spef
+check-handoff-tests: $(TILE)/handoff/raw/ciu_tile_FF.lib $(TILE)/sdc/ciu_tile_func_FF.checked
+	! $(MAKE) --no-print-directory handoff-test-raw-model
+	grep 'more slack than sign-off' $(TILE)/logs/handoff_test_raw_model.log | head -3
+	! $(MAKE) --no-print-directory handoff-test-flow-spef
+	grep 'port slack differs' $(TILE)/logs/handoff_test_flow_spef.log
+handoff-test-raw-model:
+	$(call layout,flow/ciu_top/model_timing.tcl,$(TILE),handoff_test_raw_model,BLOCK=ciu_tile VIEW_CORNER=ff SDC_DIR=$(TILE)/sdc VIEWS_DIR=$(TILE)/handoff/raw)
+handoff-test-flow-spef:
+	$(call layout,flow/check_sdc.tcl,$(TILE),handoff_test_flow_spef,BLOCK=ciu_tile MODE=func VIEW_CORNER=ff SPEF=$(TILE)/final/ciu_tile.spef SDC_DIR=$(TILE)/sdc)
+
 # the top's standalone constraints and views, for release 1.0's top and for the ECO'd top of 1.1
 # $(call top_views,BUILD_DIR)
 define top_views
@@ -540,7 +554,8 @@ $(CHECKS)/estimate/ciu_top_%.spef: $(CHECK_TOP)/%.odb $(CHECK_TOP)/%.v scripts/e
 
 # sign-off of every level from its sources: the tile first, since the top's check of levels reads the
 # tile's own run, then the 1.0 top, which must be the released layout, the ECO'd top, the slice check on
-# the routed tile and the project's own checks on both tops, then the 900 MHz grade's layouts, which must
+# the routed tile, the project's own checks on both tops and the hand-off and scan enable checks on bad
+# inputs, then the 900 MHz grade's layouts, which must
 # be the base of release 1.3, its tile and top and every own check on the grade, the grade's metal-only
 # revision, whose layout must be release 1.4's, with its own checks, revision B of the grade's top, whose
 # layout must be the base committed for its next metal-only change, and last revision C, the new tile
@@ -558,6 +573,8 @@ signoff: tile top eco-final eco-patch eco-sources grade-900 metal top-900b top-9
 	step $(MAKE) --no-print-directory tile-check-bitslice BITSLICE_STAGE=final/ciu_tile; \
 	step $(MAKE) --no-print-directory own-checks; \
 	step $(MAKE) --no-print-directory own-checks-eco; \
+	step $(MAKE) --no-print-directory check-handoff-tests; \
+	step $(MAKE) --no-print-directory check-scan-enable-tests; \
 	step $(MAKE) --no-print-directory check-base-900; \
 	step signoff run signoff/ciu_tile_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_tile_900; \
 	step signoff run signoff/ciu_top_900.toml -j $(SIGNOFF_JOBS) --out build/signoff/ciu_top_900; \
