@@ -60,9 +60,12 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # scan_en comes with the scan inputs, and it must reach every scan enable and clock gate test enable, in
-# the tiles too, before the next edge
+# the tiles too, before the next edge. The register block's are on hclk, and the tester changes scan_en a
+# whole shift period before their next edge too, so those paths are bound by the shift period, not by the
+# crossings' bound above.
 set_input_delay {*}$compute -max $record_input_budget $scan_enable
 set_input_delay {*}$compute -min 0 $scan_enable
+set_max_delay 10000 -ignore_clock_latency -from $scan_enable -to [get_clocks hclk]
 set_input_delay {*}$compute -max $record_input_budget $scan_inputs
 set_input_delay {*}$compute -min 0 $scan_inputs
 # the chains end on lockup latches that open at the falling edge, and only the tester reads scan_out,
