@@ -701,8 +701,12 @@ own-checks-900: top-900 eco-sources
 	$(MAKE) --no-print-directory top-900-views || status=1; exit $$status
 
 # the grade's views for the chip, beside release 1.1's
-handoff-900: top-900-views
+# the grade's tile's hand-off models and constraints, from its sign-off
+.PHONY: tile-900-handoff-views
+tile-900-handoff-views: tile-900
 	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_900)
+
+handoff-900: top-900-views tile-900-handoff-views
 	$(call collect_handoff,$(HANDOFF_900),$(TOP_900),$(TILE_900))
 
 # routed pictures of the grade, and placed ones with the spare islands first in the legend
@@ -852,8 +856,8 @@ check-spares-metal: metal
 	  --change $(METAL_CHANGE)
 
 # the views for the chip: the revision's top beside the grade's tile
-handoff-metal: metal eco-views
-	$(MAKE) --no-print-directory metal-views metal-masks tile-handoff-views $(GRADE_900)
+handoff-metal: metal eco-views tile-900-handoff-views
+	$(MAKE) --no-print-directory metal-views metal-masks $(GRADE_900)
 	$(call collect_handoff,$(HANDOFF_METAL),$(TOP_METAL),$(TILE_900))
 	cp $(TOP_METAL)/masks.txt $(HANDOFF_METAL)/
 
@@ -916,8 +920,7 @@ own-checks-900b: top-900b revision-b-sources
 	$(MAKE) --no-print-directory check-spares-900b || status=1; \
 	$(MAKE) --no-print-directory top-900b-views || status=1; exit $$status
 
-handoff-900b: top-900b-views
-	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_900)
+handoff-900b: top-900b-views tile-900-handoff-views
 	$(call collect_handoff,$(HANDOFF_900B),$(TOP_900B),$(TILE_900))
 
 # the routed top's M6 and M7, the trunk's wiring over the placed cells with the islands, and the placed

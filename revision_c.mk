@@ -80,8 +80,12 @@ own-checks-900c: top-900c revision-c-sources
 	$(MAKE) --no-print-directory top-900c-views || status=1; exit $$status
 
 # revision C's views for the chip, beside the released ones
-handoff-900c: top-900c-views
+# the new tile's hand-off models and constraints, from its sign-off
+.PHONY: tile-900c-handoff-views
+tile-900c-handoff-views: tile-900c
 	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_900C)
+
+handoff-900c: top-900c-views tile-900c-handoff-views
 	$(call collect_handoff,$(HANDOFF_900C),$(TOP_900C),$(TILE_900C))
 
 # the final layouts of revision C, which a rebuild must give byte for byte
