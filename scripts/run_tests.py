@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the project's landing checks in two lanes side by side, and prints each check's output when it
-ends, one verdict line per check and a closing count."""
+"""Runs the project's landing checks: the patched sources first, then four lanes side by side. Prints each
+check's output when it ends, one verdict line per check and a closing count."""
 
 import subprocess
 import sys
@@ -8,36 +8,39 @@ import threading
 import time
 from pathlib import Path
 
-# The benches and mutants of the two tops take longest, so each has a lane and six jobs; the first lane
-# then runs the bench and coverage of the metal-only revision and of revision B and the mutants of their
-# change, whose mutants of the whole top are left to make signoff. The third lane runs the tile's (three
-# jobs) and then the flows, whose sessions take six threads, the ECO's patch and the 900 MHz grade's
-# configurations and tile. The grade's RTL and bench are release 1.1's, which the second lane already runs,
-# and then revision C's tile bench and white-box check; the third ends with revision C's tile, which takes
-# the grade's whole tile for its pins. Every level has sign-off's early run: the placed tiles and 1.0 top on
-# their placement, the tops that CI does not place on their synthesized netlists.
+# Every revision's sources are patched copies, which several lanes read, so they are made first, one after
+# the other. The benches and mutants of the two tops take longest, so each has a lane and six jobs; the
+# first lane then runs the bench and coverage of the metal-only revision and of revision B and the mutants
+# of their change, whose mutants of the whole top are left to make signoff, and the second revision C's
+# tile bench and white-box check. The third lane runs the tile's (three jobs) and then the 800 MHz flows,
+# whose sessions take six threads, the ECO's patch and the 900 MHz grade's configurations; the fourth the
+# 900 MHz grade's tile and revision C's, which takes the grade's whole tile for its pins. Every level has
+# sign-off's early run: the placed tiles and 1.0 top on their placement, the tops that CI does not place on
+# their synthesized netlists.
+PROLOGUE = [
+    ("ECO sources", ["make", "eco-sources"]),
+    ("revision sources", ["make", "metal-sources"]),
+    ("revision B sources", ["make", "revision-b-sources"]),
+    ("revision C sources", ["make", "revision-c-sources"]),
+]
 LANES = [
     [
         ("top: lock, design, bench, coverage, mutants",
          ["signoff", "run", "signoff/ciu_top.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
           "--out", "build/signoff/ci_top"]),
-        ("revision sources", ["make", "metal-sources"]),
         ("revision top: lock, design, bench, coverage",
          ["signoff", "run", "signoff/ciu_top_900_eco.toml", "--only", "lock,design,bench,coverage", "-j", "6",
           "--out", "build/signoff/ci_top_900_eco"]),
         ("revision: mutants of the change through the ports", ["make", "metal-mutants"]),
-        ("revision B sources", ["make", "revision-b-sources"]),
         ("revision B top: lock, design, bench, coverage",
          ["signoff", "run", "signoff/ciu_top_900b.toml", "--only", "lock,design,bench,coverage", "-j", "6",
           "--out", "build/signoff/ci_top_900b"]),
         ("revision B: mutants of the change through the ports", ["make", "revision-b-mutants"]),
     ],
     [
-        ("ECO sources", ["make", "eco-sources"]),
         ("ECO top: lock, design, bench, coverage, mutants",
          ["signoff", "run", "signoff/ciu_top_eco.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "6",
           "--out", "build/signoff/ci_top_eco"]),
-        ("revision C sources", ["make", "revision-c-sources"]),
         ("revision C tile: lock, design, bench, coverage",
          ["signoff", "run", "signoff/ciu_tile_900c.toml", "--only", "lock,design,bench,coverage", "-j", "6",
           "--out", "build/signoff/ci_tile_900c"]),
@@ -66,6 +69,8 @@ LANES = [
         ("spare check on bad inputs", ["make", "check-spares-tests"]),
         ("mask comparison on bad inputs", ["make", "check-masks-tests"]),
         ("trunk rule check on bad inputs", ["make", "check-trunk-tests"]),
+    ],
+    [
         ("900 MHz tile flow through placement, equivalence, floorplan, spares, early sign-off",
          ["make", "tile-900-early"]),
         ("900 MHz top early sign-off on its synthesized netlist", ["make", "top-900-early"]),
@@ -103,6 +108,7 @@ def main():
     only = set(sys.argv[1:])
     LOGS.mkdir(parents=True, exist_ok=True)
     start = time.time()
+    run_lane(PROLOGUE, only)
     lanes = [threading.Thread(target=run_lane, args=(steps, only)) for steps in LANES]
     for lane in lanes:
         lane.start()
