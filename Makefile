@@ -684,7 +684,7 @@ tile-900-early: tile-900-ci
 	signoff run signoff/ciu_tile_900.toml --early $(TILE_900)/2_place.def
 
 # the grade's top keeps the outline, the tile places, the clock entry and every pin of release 1.1
-top-900-views: top-900 eco-views
+top-900-views: top-900 $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory top-views tile-sdc top-sdc $(GRADE_900)
 	python3 scripts/compare_abstracts.py $(TOP_900)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef
 	python3 scripts/compare_floorplans.py $(TOP_900)/final/ciu_top.def $(TOP_ECO)/final/ciu_top.def
@@ -824,7 +824,7 @@ runs/ciu_top_900_eco_registers.png: $(TOP_METAL)/final/ciu_top.odb flow/picture.
 	  --window 0 0 60 45 --nets $$(tr '\n' ' ' < $(TOP_METAL)/metal/changed_nets.txt) \
 	  --group spares='^spare_' registers='^u_regs\.'
 else
-metal-synth metal-points metal-route metal-final metal-check-floorplan metal-views metal-masks pictures-metal: grade-900 metal-sources eco-views
+metal-synth metal-points metal-route metal-final metal-check-floorplan metal-views metal-masks pictures-metal: grade-900 metal-sources $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory $@ $(GRADE_900)
 endif
 
@@ -836,7 +836,7 @@ metal: grade-900 metal-sources
 # chains, four-state reset and white-box checks of the revision's sources, the slice check of the tile,
 # the floorplan check, the spare check against the change record, the masks against the base's and the
 # abstract against release 1.1's
-own-checks-metal: metal eco-views
+own-checks-metal: metal $(TOP_ECO)/views/ciu_top.lef
 	@status=0; $(MAKE) --no-print-directory own-checks $(GRADE_900) CHECK_TOP=$(TOP_METAL) CHECK_SOURCES=$(METAL_SRC) \
 	  CHECKS=$(CHECKS_METAL) TOP_SYNTH=$(TOP_METAL)/patched/ciu_top.v XPROP_TB=$(METAL_SRC)/tests/xprop/xprop_tb.sv \
 	  GATING_RUNS='$(GATING_RUNS) lock' || status=1; \
@@ -856,7 +856,7 @@ check-spares-metal: metal
 	  --change $(METAL_CHANGE)
 
 # the views for the chip: the revision's top beside the grade's tile
-handoff-metal: metal eco-views tile-900-handoff-views
+handoff-metal: metal $(TOP_ECO)/views/ciu_top.lef tile-900-handoff-views
 	$(MAKE) --no-print-directory metal-views metal-masks $(GRADE_900)
 	$(call collect_handoff,$(HANDOFF_METAL),$(TOP_METAL),$(TILE_900))
 	cp $(TOP_METAL)/masks.txt $(HANDOFF_METAL)/
@@ -888,7 +888,7 @@ top-900b: tile-900 revision-b-sources $(TOP_ECO)/views/ciu_top.lef
 	cmp $(TOP_900B)/reports/bumps.toml signoff/ciu_top_900_bumps.toml
 
 # the new top keeps the outline, the tile places, the clock entry and every pin of release 1.1
-top-900b-views: top-900b eco-views
+top-900b-views: top-900b $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory top-views top-sdc $(GRADE_900B)
 	python3 scripts/compare_abstracts.py $(TOP_900B)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef
 	python3 scripts/compare_floorplans.py $(TOP_900B)/final/ciu_top.def $(TOP_ECO)/final/ciu_top.def

@@ -57,7 +57,7 @@ $(TOP_900C)/final/ciu_top.gds: $(TOP_900C)/final/ciu_top.odb $(TILE_900C)/final/
 
 # the top's views and standalone constraints with the new tile; its abstract must equal release 1.1's
 $(eval $(call top_views,$(TOP_900C)))
-top-900c-views: top-900c eco-views
+top-900c-views: top-900c $(TOP_ECO)/views/ciu_top.lef
 	$(MAKE) --no-print-directory $(TOP_900C)/views/ciu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_900C)/views/ciu_top_$(corner).checked) \
 	  $(addsuffix .checked,$(call standalone_sdcs,$(TOP_900C),ciu_top)) $(GRADE_900C_TOP)
 	python3 scripts/compare_abstracts.py $(TOP_900C)/views/ciu_top.lef $(TOP_ECO)/views/ciu_top.lef

@@ -59,12 +59,12 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# scan_en comes with the scan inputs, and it must reach every scan enable and clock gate test enable, in
-# the tiles too, before the next edge. The register block's are on hclk, and the tester changes scan_en a
-# whole shift period before their next edge too, so those paths are bound by the shift period, not by the
-# crossings' bound above.
-set_input_delay {*}$compute -max $record_input_budget $scan_enable
-set_input_delay {*}$compute -min 0 $scan_enable
+# the tester changes scan_en between 1 ns and 2 ns after a compute clock edge, apart from the edges, and it
+# must reach every scan enable and clock gate test enable, in the tiles too, before the next edge. The
+# register block's are on hclk, and the tester changes scan_en a whole shift period before their next edge
+# too, so those paths are bound by the shift period, not by the crossings' bound above.
+set_input_delay {*}$compute -max 2000 $scan_enable
+set_input_delay {*}$compute -min 1000 $scan_enable
 set_max_delay 10000 -ignore_clock_latency -from $scan_enable -to [get_clocks hclk]
 set_input_delay {*}$compute -max $record_input_budget $scan_inputs
 set_input_delay {*}$compute -min 0 $scan_inputs

@@ -89,12 +89,13 @@ input_ns = [0.0, 0.56]
 name = ["scan_out*"]
 output_ns = [0.0, 0.1]
 
-# scan_en comes with the scan inputs, and its tree must reach every scan enable and clock gate test enable
-# before the next edge: the shift mode times it at the shift period
+# the tester changes scan_en between 1 ns and 2 ns after a compute clock edge, and its tree must reach
+# every scan enable and clock gate test enable before the next edge: the shift mode times it at the shift
+# period
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 0.56]
+input_ns = [1.0, 2.0]
 
 # power and drop take the activity of the sustained window that the bench prints, between the
 # completions of the first and the last tenth of the workload's tests, which its throughput figure uses

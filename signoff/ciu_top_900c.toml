@@ -93,12 +93,13 @@ input_ns = [0.0, 0.50]
 name = ["scan_out*"]
 output_ns = [0.0, 0.1]
 
-# scan_en comes with the scan inputs, and its tree must reach every scan enable and clock gate test enable
-# before the next edge: the shift mode times it at the shift period
+# the tester changes scan_en between 1 ns and 2 ns after a compute clock edge, and its tree must reach
+# every scan enable and clock gate test enable before the next edge: the shift mode times it at the shift
+# period
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 0.50]
+input_ns = [1.0, 2.0]
 
 # revision C's power goal at TT with the workload, the specification's: revision B's 93.2 mW less twelve
 # times the tile's saving
