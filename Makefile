@@ -542,7 +542,7 @@ check-flat-timing: $(TILE_DB) $(TOP_DB) $(TILE_TIMING_NETLIST) $(TOP_TIMING_NETL
 SCAN_ENABLE_BAD := build/scan_enable_bad
 check-scan-enable-tests:
 	@mkdir -p $(SCAN_ENABLE_BAD)
-	sed 's/-max $$record_input_budget $$scan_enable/-max 9900 $$scan_enable/' constraints/ciu_top_shift.sdc > $(SCAN_ENABLE_BAD)/ciu_top_shift.sdc
+	sed 's/-max 2000 $$scan_enable/-max 9900 $$scan_enable/' constraints/ciu_top_shift.sdc > $(SCAN_ENABLE_BAD)/ciu_top_shift.sdc
 	grep -q -- '-max 9900 $$scan_enable' $(SCAN_ENABLE_BAD)/ciu_top_shift.sdc
 	! $(MAKE) --no-print-directory check-flat-timing FLAT_CORNERS=ss FLAT_MODES=shift FLAT_SDC_DIR=$(SCAN_ENABLE_BAD) CHECKS=$(SCAN_ENABLE_BAD)
 	grep 'FAILS: setup slack .* from scan_en, from scan_en to' $(SCAN_ENABLE_BAD)/flat/ss_shift.log
@@ -919,6 +919,11 @@ own-checks-900b: top-900b revision-b-sources
 	$(MAKE) --no-print-directory check-trunk-900b || status=1; \
 	$(MAKE) --no-print-directory check-spares-900b || status=1; \
 	$(MAKE) --no-print-directory top-900b-views || status=1; exit $$status
+
+# the scan enable check's bad input on revision B's top
+.PHONY: check-scan-enable-tests-900b
+check-scan-enable-tests-900b: top-900b
+	$(MAKE) --no-print-directory check-scan-enable-tests $(GRADE_900B)
 
 handoff-900b: top-900b-views tile-900-handoff-views
 	$(call collect_handoff,$(HANDOFF_900B),$(TOP_900B),$(TILE_900))
