@@ -7,8 +7,9 @@ An input's setup and hold constraints grow by the excess on their side. An outpu
 for both sides, and a longer delay takes setup slack and gives hold slack, so its delay moves by an
 amount that leaves both sides at or below the block's; where no amount does, the port is reported and
 the script fails. Every shift carries MARGIN ps more, which covers the rounding of the tables to
-0.01 ps, and a delay's shift is divided by the constraints' early cell derate and its effect on the other
-side taken at the late one, since the timer scales the tables by them.
+0.01 ps. A delay's shift is divided by the cell derate of its side, late for setup and early for hold,
+and its effect on the other side is taken at that side's derate, since the timer scales the tables by
+them.
 
 Usage: margin_lib.py --lib RAW.lib --slack RAW.slack --sdc CONSTRAINTS.sdc --out MODEL.lib [--margin 0.02]
 """
@@ -81,14 +82,15 @@ def plan(ports, directions, margin, early, late):
         # between the setup excess and the hold excess's negative, each with the margin
         if not ((over_max or 0) > 0 or (over_min or 0) > 0):
             continue
+        # the timer scales the delay by the late derate for setup and by the early one for hold
         if (over_max or 0) > 0:
-            shift = up((over_max + margin) / early)
-            if over_min is not None and over_min + late * shift > 0:
+            shift = up((over_max + margin) / late)
+            if over_min is not None and over_min + early * shift > -margin / 2:
                 impossible.append(port)
                 continue
         else:
             shift = -up((over_min + margin) / early)
-            if over_max is not None and over_max - late * shift > 0:
+            if over_max is not None and over_max - late * shift > -margin / 2:
                 impossible.append(port)
                 continue
         shifts.setdefault(port, {})["delay"] = shift
