@@ -616,7 +616,7 @@ endef
 # Release 1.1 hands off the ECO'd top; its abstract must have the pins of release 1.0's.
 HANDOFF := build/handoff
 HANDOFF_TOP := $(TOP_ECO)
-handoff: tile eco-final top-views eco-views tile-handoff-views eco-sdc
+handoff: tile eco-final $(TOP)/views/ciu_top.lef eco-views tile-handoff-views eco-sdc
 	$(call collect_handoff,$(HANDOFF),$(HANDOFF_TOP),$(TILE))
 	$(MAKE) --no-print-directory handoff-900
 	$(MAKE) --no-print-directory handoff-metal
