@@ -12,64 +12,67 @@ what changed from release 1.0.
 Views
 -----
 
-The Makefile builds every view from the routed databases of both levels, and
-``make handoff`` collects them in ``build/handoff``. The README lists its
-targets and the state of sign-off. Views are never committed.
+The Makefile builds every view from the routed databases of both levels and
+the parasitics that each level's sign-off extracted, and ``make handoff``
+collects them in ``build/handoff``. The README lists its targets and the
+state of sign-off. Views are never committed.
 
 =================================  =======  ======================================  ==========================================
 File                               Corner   Made by                                 Checked
 =================================  =======  ======================================  ==========================================
 ``ciu_top.gds``                    all      ``make eco-final``, the ECO'd top's     sign-off's DRC and LVS of the ECO'd top
-                                            layout with the tile's own GDS in each  (run record "Clean sign-off and release
-                                            tile                                    1.1")
-``ciu_tile.gds``                   all      ``make tile``                           sign-off's DRC and LVS of the tile (same)
+                                            layout with the tile's own GDS in each
+                                            tile
+``ciu_tile.gds``                   all      ``make tile``                           sign-off's DRC and LVS of the tile
 ``ciu_top.lef``                    all      ``make eco-views``, the router's        outline, all 1,015 signal pins against
                                             abstract of the ECO'd top, M8 and M9    the routed layout, their edges and
                                             rewritten to the grid                   layers, M1 to M7 blocked, M8 straps, M9
-                                                                                    supply pins (run record "Views of the
-                                                                                    top and standalone constraints"), and
-                                                                                    outline and every pin equal to release
-                                                                                    1.0's abstract
-``ciu_top_SS.lib``, ``_TT``,       SS, TT,  ``make eco-views``, written from the    each port's slack as one cell of a chip
-``_FF``                            FF       ECO'd top with every tile flat, one     netlist against the routed block's (same
-                                            session a corner                        run record)
-``ciu_tile.lef``,                  SS, TT,  ``make tile``, from the routed tile     read by the top's layout and its
-``ciu_tile_*.lib``                 FF                                               sign-off; no check of their own
-``ciu_top.v``, ``ciu_tile.v``      all      the final step of each level, scan      written from the databases that sign-off
-                                            stitched                                passed; no check of the files themselves
-``ciu_top.spef``,                  all      the final step of each level            read by the flat timing check and by
-``ciu_tile.spef``                                                                   the views above; sign-off extracts its
-                                                                                    own
+                                                                                    supply pins, and outline and every pin
+                                                                                    equal to release 1.0's abstract
+``ciu_tile.lef``                   all      ``make tile``, from the routed tile     read by the top's layout and its sign-off
+``ciu_top.v``, ``ciu_tile.v``      all      each level's sign-off, from its final   sign-off's checks of the level
+                                            DEF, scan stitched
+``ciu_top_<corner>.spef``,         SS, TT,  each level's sign-off, its extraction   sign-off's timing of the level
+``ciu_tile_<corner>.spef``         FF       at that corner
+``ciu_top_<corner>.lib``           SS, TT,  ``make eco-views``, written from the    each port's slack as one cell of a chip
+                                   FF       ECO'd top with every tile flat, with    netlist against sign-off's timing of the
+                                            the sign-off netlists and parasitics    routed block with the hand-off
+                                            of both levels, one session a corner    constraints: no port has more slack, on
+                                                                                    either side
+``ciu_tile_<corner>.lib``          SS, TT,  ``make tile-handoff-views``, from the   as for the top
+                                   FF       routed tile with its sign-off
+                                            parasitics
 ``<level>_<mode>_<corner>.sdc``    SS, TT,  ``make tile-sdc eco-sdc``, from the     each port's slack against the source
-                                   FF       source constraints and the routed       constraints' in the routed layout
-                                            layout's clock arrival                  (run record "Views of the top and
-                                                                                    standalone constraints")
+                                   FF       source constraints at the clock         constraints', both on sign-off's
+                                            arrival of sign-off's parasitics and    parasitics
+                                            reference registers
 =================================  =======  ======================================  ==========================================
 
-The platform has one set of extraction rules, so one SPEF of each level
-serves every corner.
-
-The timing models of the top describe the functional mode, with ``scan_en``
-left free so that the scan arcs are kept at the functional period. The
-tiles are read flat when the models are written, so arcs through them come
-from their routed layout and parasitics. The models are written without port
-drivers, so the chip's own cells drive the
-pins. Each output pin also carries the wire capacitance of its net inside
-the block (3.85 fF at ``ahb_hrdata[11]``), which a chip's timer adds to the
-load a second time, so outputs read up to 12.5 ps later than in the routed
-block at SS. The scan inputs read up to 2.9 ps more hold slack than in the
-routed block.
+The timing models of both levels describe the functional mode, with
+``scan_en`` left free so that the scan arcs are kept at the functional period.
+The tiles are read flat when the top's models are written, so arcs through
+them come from their routed layout and parasitics. The models are written
+without port drivers, so the chip's own cells drive the pins. Each model is
+first timed as the one cell of a chip netlist against sign-off's timing of
+the routed block, port by port, and every arc of a port that gave more slack
+on either side is shifted by that amount and 0.02 ps, divided by the 0.95
+early derate: a longer setup or hold constraint for an input, a longer or
+shorter delay for an output. The written model is then timed again and may
+give no port more slack than the block. Each output pin also carries the wire
+capacitance of its net inside the block, which a chip's timer adds to the
+load a second time, so outputs read later than in the routed block.
 
 The source constraints in the repository place the port budgets at the mean
 clock arrival of the block's registers through a procedure of the sign-off
 command, so they cannot be read without it. The hand-off constraints carry
 the same clocks, uncertainties, derates, exceptions, drivers and loads, with
-every port delay written as a number at that arrival in the routed layout,
-one file for each level, mode and corner. The output delays also keep the
-credit for the clock path that the reference register shares with the
-launching registers, so that a port can carry a delay of its own. Each file
-names its reference register. The driver lines are skipped where
-``::timing_view`` is set, for writing timing views.
+every port delay written as a number at the clock arrival of the reference
+register that sign-off's own constraints chose for that mode and corner, on
+sign-off's parasitics, one file for each level, mode and corner. The output
+delays also keep the credit for the clock path that the reference register
+shares with the launching registers, so that a port can carry a delay of its
+own. Each file names its reference register. The driver lines are skipped
+where ``::timing_view`` is set, for writing timing views.
 
 Instantiation
 -------------
@@ -103,17 +106,18 @@ top and the tiles.
 ==========================================  ===========  ===========
 Compute clock, flat over both levels        SS           FF
 ==========================================  ===========  ===========
-insertion delay, latest register            516.4 ps     363.3 ps
-skew over 121,000 registers                 58.0 ps      57.0 ps
-mean arrival at the top's own registers     486.8 ps     341.7 ps
+insertion delay, latest register            532.4 ps     378.5 ps
+skew over 121,000 registers                 64.1 ps      64.6 ps
+mean arrival at the top's own registers     502.4 ps     355.8 ps
 ==========================================  ===========  ===========
 
-These are the project's flat timing check on the ECO'd layout, without
-derates for the first two rows, and the hand-off constraints' arrival for the
-third (run record "Release 1.1 counter ECO"). The port budgets count from the mean arrival at the top's own
-registers (see Port budgets), so the chip's tree must deliver ``clk`` to the
-traversal unit's registers at the pin's arrival plus that mean. The Liberty
-models give the same arrival in their arcs.
+These are the project's flat timing check on the ECO'd layout with sign-off's
+parasitics of both levels, without derates, for the first two rows, and the
+hand-off constraints' arrival, also on sign-off's parasitics, for the third
+(run record "Checks restored at every level"). The port budgets count from the
+mean arrival at the top's own registers (see Port budgets), so the chip's tree
+must deliver ``clk`` to the traversal unit's registers at the pin's arrival
+plus that mean. The Liberty models give the same arrival in their arcs.
 
 Both resets are active low and synchronous to their own clock, so each must be
 driven from a register on that clock. ``rst_n`` must stay low for at least 16
@@ -148,30 +152,24 @@ Ports                                    Clock  Input delay   Output delay
 ``scan_out[0]`` to ``scan_out[10]``      clk                  100 ps
 ``scan_in[11]``                          hclk   1,100 ps
 ``scan_out[11]``                         hclk                 100 ps
-``scan_en``                              clk    0
+``scan_en``, shift mode                  clk    560 ps
 =======================================  =====  ============  =============
 
-The arrival is that of the register nearest the mean over the block's own
-registers, the tiles' left out. Late-side budgets count from its late
-arrival and early-side ones from its early arrival. In the router's timer,
-with the top's parasitics, the clocks arrive as follows.
+The arrival is that of the register that sign-off's own constraints choose,
+the one nearest the mean over the block's own registers, the tiles' left out.
+Late-side budgets count from its late arrival and early-side ones from its
+early arrival. With the parasitics that sign-off extracts, the clocks arrive
+as follows at release 1.1's top, and the hand-off constraints hold these
+arrivals as numbers (run record "Checks restored at every level").
 
-=====  ======  ============  ==============================================  ===========
-Clock  Corner  Mean arrival  Reference register                              Early, late
-=====  ======  ============  ==============================================  ===========
-clk    SS      486.6 ps      ``g_column[5].u_data.q[63]``                    452.1, 521.0
-clk    FF      341.5 ps      ``u_dispatch.g_tile[7].wake_count[1]``          318.1, 364.9
-hclk   SS      83.7 ps       ``u_regs.counter_index[1]``                     76.9, 90.5
-hclk   FF      49.8 ps       ``u_regs.read_data[1]``                         45.7, 53.6
-=====  ======  ============  ==============================================  ===========
-
-The hand-off constraints hold these arrivals as numbers. Sign-off's own
-session, with parasitics that it extracts itself, reads the mean arrival of
-``clk`` as 502.1 ps at SS and 355.6 ps at FF, and picks other reference
-registers. Its output slacks are up to 60 ps larger than with the hand-off
-constraints, partly because its reference register shares more of the clock
-tree with the launching registers, and its input slacks differ by up to
-13 ps either way (run record "Views of the top and standalone constraints").
+=====  ======  ============  ========================================================  ===========
+Clock  Corner  Mean arrival  Reference register                                        Early, late
+=====  ======  ============  ========================================================  ===========
+clk    SS      502.4 ps      ``u_dispatch.g_tile[0].wake_count[3]``                    468.1, 536.8
+clk    FF      355.8 ps      ``u_return.g_count[0].u_counts.g_entry[14].word[1]``      330.2, 381.4
+hclk   SS      85.9 ps       ``u_regs.read_data[1]``                                   78.0, 93.1
+hclk   FF      51.5 ps       ``u_regs.read_data[1]``                                   47.2, 55.5
+=====  ======  ============  ========================================================  ===========
 
 Power grid
 ----------
@@ -187,22 +185,38 @@ sustained workload's activity, 2% in the top's grid and 1% inside a tile. The
 drop in the package and bumps is outside this budget.
 
 ==================================  ==============  ==============
-Power and drop, workload at TT      ``ciu_top``     ``ciu_tile``
+Power and drop, sustained window    ``ciu_top``     ``ciu_tile``
+at TT
 ==================================  ==============  ==============
-total power, tiles included         81.9 mW         5.49 mW
+total power, tiles included         84.41 mW        5.659 mW
 leakage                             0.84 mW         0.053 mW
-static drop, share                  1.74%, 2%       0.27%, 1%
+static drop, share                  1.76%, 2%       0.27%, 1%
 ==================================  ==============  ==============
 
 The figures are sign-off's for the ECO'd top and the tile, with the activity
-of the bench's sustained workload run and the bumps above as feed points. The block's leakage is the
-top's own 0.198 mW and twelve tiles'. Leakage at SS, and power at any corner
-other than TT, were not measured.
+of the bench's workload run between the completions of its first and its last
+tenth of tests, and the bumps above as feed points (run record "Checks
+restored at every level"). The block's leakage is the top's own 0.198 mW and
+twelve tiles'. Leakage at SS, and power at any corner other than
+TT, were not measured.
 
 Scan
 ----
 
 The block has twelve chains, all shifted with ``scan_en`` high at 100 MHz.
+The tester changes ``scan_en`` between 1 ns and 2 ns after a rising ``clk``
+edge, counted from the clock's arrival at the block's registers (section Port
+budgets), so that it settles before the next edge at every scan enable and
+clock gate test enable, in the tiles too. Sign-off times that window in the
+shift mode, and the project's flat check times it through the tiles'
+netlists. Against the edge at the ``clk`` pin, the flat check allows a
+change from 0.43 ns to 9.46 ns after an edge on release 1.1's top at SS (0.34
+ns to 9.72 ns at FF), and from 0.45 ns to 8.43 ns on revision B's top (8.45 ns
+on revision C's), so ``scan_en`` must settle at the pin at least 0.54 ns
+before the next edge at 800 MHz and 1.57 ns at the 900 MHz grade, at SS. The
+hand-off constraints give the tester's window as input delays from the edge
+at the pin at each corner, for example 1.50 ns to 2.57 ns at SS on revisions B
+and C (run record "Checks restored at every level").
 
 ========  ======  =========================================================
 Chains    Clock   Contents
@@ -299,30 +313,32 @@ Only timing and power differ. The traversal-unit budgets apply to ``rst_n``,
 ``rec_ready`` and ``root_*`` (outputs).
 
 ====================================  ======================  ======================
-Figure                                800 MHz (release 1.1)   900 MHz (release 1.3)
+Figure                                800 MHz (release 1.1)   900 MHz (revision B)
 ====================================  ======================  ======================
 ``clk`` period in ``func``            1.25 ns                 1.111 ns
 traversal-unit input delay            560 ps                  500 ps
 traversal-unit output delay           500 ps                  450 ps
 ``clk`` to ``hclk`` crossing bound    1,250 ps                1,111 ps
 ``hclk``, AHB-Lite and scan outputs   unchanged               unchanged
-mean ``clk`` arrival, own registers   486.8 ps SS, 341.7 FF   488.2 ps SS, 341.2 FF
-flat insertion, latest register       516.4 ps SS             512.8 ps SS
-flat skew over every register         58.0 ps SS              48.8 ps SS
-power at TT, workload                 81.9 mW                 93.1 mW
-energy a test, workload               285 pJ                  288 pJ
-static drop at the top                1.74%                   1.99%
+mean ``clk`` arrival, own registers   502.4 ps SS, 355.8 FF   535.2 ps SS, 378.0 FF
+flat insertion, latest register       532.4 ps SS             557.9 ps SS
+flat skew over every register         64.1 ps SS              73.5 ps SS
+power at TT, sustained window         84.41 mW                96.19 mW
+energy a test, sustained window       280.5 pJ                284.3 pJ
+static drop at the top                1.76%                   2.03%
 ====================================  ======================  ======================
 
-The arrivals come from the hand-off constraints of each grade, the insertion
-and skew from the project's flat timing check, and power, energy and drop
-from each grade's sign-off (run records "900 MHz grade" and "Spare cells and
-hold by need"). Release 1.2's layouts of the grade gave 494.6 ps and 346.5 ps,
-523.7 ps, 50.0 ps, 95.9 mW, 297 pJ and 2.02%. The energy is the
-workload's energy over its 4,000 tests. The grade's timing models and
-constraints are written from its own routed layout and hold the 900 MHz
-period and budgets as numbers. The models are within 2.2 ps of the routed
-block at every port and corner (release 1.2: 3.7 ps).
+The arrivals come from the hand-off constraints of each grade's top, on
+sign-off's parasitics, the insertion and skew from the project's flat timing
+check, and power, energy and drop from each top's sign-off on the workload's
+sustained window, the energy over the window's 3,200 tests (run record
+"Checks restored at every level"). Release 1.3's and release 1.4's tops of the
+grade were not signed off again with the window; on the whole workload run
+they took 93.1 mW, 288 pJ a test and 1.99% (run record "Spare cells and hold
+by need"). The grade's timing models and constraints are written from its own
+routed layout and sign-off's parasitics and hold the 900 MHz period and
+budgets as numbers. No model gives any port more slack than sign-off's timing
+of the routed block.
 
 The tiles of the two grades are not interchangeable: each grade's top was
 closed with its own tile, whose views are in the grade's folder. Resets,
@@ -404,9 +420,9 @@ Scan test of revision 0x02
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tester shifts with ``scan_en`` high and ``clk`` and ``hclk`` at a period
-of 10 ns or more, the specification's shift mode (100 MHz). ``scan_en`` must
-be high before the first shift edge and stay high until the last, because the
-shift mode's timing takes it as constant. It also opens every clock gate.
+of 10 ns or more, the specification's shift mode (100 MHz). ``scan_en`` rises
+and falls in the window that section Scan gives. It also opens every clock
+gate.
 Every flop shifts at the rising edge of its chain's clock, and no chain mixes
 the two clocks. The shift simulation runs both clocks in phase from one source
 and leaves every other input unknown, the resets included.
@@ -486,15 +502,21 @@ tells the two revisions apart by the low byte of ``ID`` alone. Drivers written
 for levels without ``LOCK`` need the change given for revision 0x02.
 
 ``make handoff`` writes revision B's views to ``build/handoff_900b`` beside
-the released ones: the GDS, netlist and SPEF of both levels, the top's
-abstract (equal to release 1.1's in outline and 1,017 pins), the Liberty
-views of both levels at SS, TT and FF, and the standalone constraints. The
-SPEF and the top's timing views come from the flow's extraction, which gives
-the 160 nm trunk its width's resistance; sign-off's extraction gives it that
-of a 32 nm wire and reads the tiles' clock up to 40 ps later at SS (run record
-"Revision B of the grade's top"). The chip's timing of the top should allow
-for that difference until an extraction that follows the trunk's width is
-agreed.
+the released ones: the GDS of both levels, their netlists and SPEF at each
+corner as sign-off wrote them, the top's abstract (equal to release 1.1's in
+outline and 1,017 pins), the timing models of both levels at SS, TT and FF,
+and the standalone constraints. The SPEF, models and constraints come from
+sign-off's extraction, which gives the 160 nm trunk the resistance of a 32 nm
+wire. With the flow's extraction, which gives the trunk its width, the clock
+reaches revision B's reference registers earlier, by 52.4 ps (early arrival)
+and 63.1 ps (late) at SS and by 71.1 ps and 83.9 ps at FF; part of that is the
+two extractions' other differences, and ``hclk`` moves by 0.2 ps at most
+(``make trunk-arrival``, run record "Checks restored at every level"). Until
+an extraction that follows the trunk's width is agreed, the chip's timing of
+revisions B and C should keep 71.1 ps more hold margin than the views ask at
+the ``clk`` outputs at FF, and 63.1 ps more setup margin at the ``clk``
+inputs at SS, where the block's registers may see the clock that much
+earlier.
 
 The chains are tested as those of revision 0x02 (section Revision 0x02, Scan
 test of revision 0x02), and their lengths, inversions and lockup latches are
@@ -557,8 +579,10 @@ the tile's LEF equals release 1.3's. The tile's Liberty views differ from
 release 1.3's in their timing, so a chip that timed revision B must time the
 tiles again with the new views. At the top the worst setup slack at SS is now
 +13.0 ps (a scan hop from tile 3 to tile 4) against +3.2 ps, and the worst hold
-at FF stays +6.1 ps. The power at TT with the workload is given in the run
-record "Revision C of the 900 MHz grade".
+at FF stays +6.1 ps. At TT on the sustained workload window the top takes
+89.65 mW (revision B: 96.19 mW), each tile 5.904 mW (release 1.3: 6.448 mW),
+with a static drop of 2.01% at the top and 0.21% in a tile (run record
+"Checks restored at every level"). The trunk margin of revision B applies.
 
 The chains have the lengths, inversions and lockup latches of revision B, but
 the tile's own stitch starts and ends on other flops. The tables below were

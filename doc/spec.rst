@@ -1233,12 +1233,19 @@ Scan enable in repair
 
 The flow leaves ``scan_en`` free at every stage, so that its repairs see the
 hold of the shift paths. At the grade's top it leaves the setup of paths from
-``scan_en`` out of repair. Sign-off holds ``scan_en`` at 0 in the functional
-mode and times it at the 10 ns shift period in the shift mode, where it has
-over 4 ns to spare. Timed at 1.111 ns, its 800 um tree to the far tiles missed
-by up to 664 ps after global routing's buffering, and the setup repair, which
-works from the worst end, stopped there and left real paths unrepaired. The
-constraints that sign-off reads do not change.
+``scan_en`` out of repair: timed at 1.111 ns, its 800 um tree to the far tiles
+missed by up to 664 ps after global routing's buffering, and the setup repair,
+which works from the worst end, stopped there and left real paths unrepaired.
+
+Sign-off holds ``scan_en`` at 0 in the functional mode. In the shift mode the
+constraints leave it free and time its tree at the 10 ns period, from the pin
+to every scan enable and clock gate test enable. At a top the tester changes
+``scan_en`` between 1 ns and 2 ns after a ``clk`` edge at the registers, and
+its paths to the register block's ``hclk`` registers are bound by the shift
+period, as a crossing must be bound. At a tile it arrives within the tile's
+input budget. Sign-off times each level with the tiles as their timing views,
+and the project's flat check times the whole tree through the tiles'
+netlists (run record "Checks restored at every level").
 
 Hold repair
 ~~~~~~~~~~~
@@ -2060,7 +2067,12 @@ the 900 MHz grade").
 The goals follow with a margin for the new layout. Each tile must take at
 most 5.75 mW at TT with the workload, and the top at most 87.5 mW, which is
 revision B's 93.2 mW less twelve times the tile's saving of 0.5 mW, with 0.3
-mW left for the top's own cells.
+mW left for the top's own cells. These figures are of the whole workload run.
+Sign-off now takes the sustained window, where release 1.3's tile takes 6.448
+mW and the new tile 5.904 mW, and revision B's top 96.19 mW and revision C's
+89.65 mW: the savings are those of the whole run, 0.544 mW a tile and 6.54 mW
+at the top, but the goals, which stay as set, are missed (run record "Checks
+restored at every level").
 
 Top
 ~~~
