@@ -114,6 +114,13 @@ top 900c, SLVT hops, final tile          final   +13.0     0         +6.1      n
 top 900c, revision B's layout            final   +13.0     0         +6.1      n/r       0     6,474    revision_c
 tile 900c, clean clone, fe796be          final   +52.4     0         +5.9      n/r       0     6,275    revision_c
 top 900c, clean clone, fe796be           final   +13.0     0         +6.1      n/r       0     6,474    revision_c
+tile, window and scan_en                 final   +51.9     0         +9.9      n/r       0     6,530    checks_restored
+tile 900, window and scan_en             final   +47.6     0         +5.1      n/r       0     6,599    checks_restored
+tile 900c, window and scan_en            final   +52.4     0         +5.9      n/r       0     6,275    checks_restored
+top 900b, window and scan_en             final   +3.2      0         +6.1      n/r       0     6,474    checks_restored
+top 900c, window and scan_en             final   +13.0     0         +6.1      n/r       0     6,474    checks_restored
+ECO, window and scan_en                  final   +65.9     0         +4.0      n/r       0     6,328    checks_restored
+top 1.0, window and scan_en              final   +62.6     0         +1.7      n/r       0     6,215    checks_restored
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.
@@ -146,6 +153,11 @@ Records
 
 ``workload_fifo_depth.rst``
    The workload's throughput against the result FIFO depth and the number of MAC units.
+
+``checks_restored.rst``
+   Sign-off of every level with power and drop on the sustained window and ``scan_en`` timed in the
+   shift mode, the hand-off views from sign-off's parasitics with their margins, revision B's clock
+   arrival under both extractions, and sign-off's early run of every level in CI.
 
 ``power_breakdown.rst``
    Release 1.3's tile and revision B's top by group and by register group, with the share of cycles in
