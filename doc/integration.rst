@@ -269,8 +269,9 @@ README names. ``make signoff`` builds both levels from the RTL, the 1.0 top
 and then the ECO'd top, and both levels of the 900 MHz grade, and runs the
 whole sign-off of every level, the slice checks and the own checks on every
 top. ``make handoff`` then writes the ECO'd top's abstract and timing models and
-the hand-off constraints, collects every file of the table above in
-``build/handoff``, and does the same for the grade in ``build/handoff_900``. The flow is deterministic at its pinned thread count, so a
+the hand-off constraints from each level's sign-off run, collects every file
+of the table above in ``build/handoff``, and does the same for the grade in
+``build/handoff_900`` and its revisions beside it. The flow is deterministic at its pinned thread count, so a
 rebuild gives the same layout.
 
 Release 1.1
