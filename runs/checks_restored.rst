@@ -217,4 +217,5 @@ The landing checks moved to a prologue that patches every revision's sources, th
 grade's tile and the early runs of its tops in a lane of their own: on a clean clone of commit 2db10d3 with an empty HOME, beside a
 whole sign-off of release 1.0's top at 12 jobs, 33 passed and 0 failed in 1,973 s (32.9 minutes); the
 three-lane run of commit 95e675d had taken 2,567 s beside a sign-off, with 1,931, 1,722 and 2,567 s in
-its lanes. No run of the landing checks alone was made with the early runs of every level.
+its lanes. Alone, on a clean clone of commit 961dcd8 with an empty HOME, 33 passed and 0 failed in 1,345 s (22.4
+minutes; 22.5 with the package step), over the 20 minutes aimed at.
