@@ -334,9 +334,9 @@ sign-off's parasitics, the insertion and skew from the project's flat timing
 check, and power, energy and drop from each top's sign-off on the workload's
 sustained window, the energy over the window's 3,200 tests (run record
 "Checks restored at every level"). Release 1.3's and release 1.4's tops of the
-grade were not signed off again with the window; on the whole workload run
-they took 93.1 mW, 288 pJ a test and 1.99% (run record "Spare cells and hold
-by need"). The grade's timing models and constraints are written from its own
+grade take 96.06 mW, 284.0 pJ a test and 2.01% on the same window, and their
+hand-off constraints carry a mean ``clk`` arrival of 507.9 ps at SS and
+358.3 ps at FF (same record). The grade's timing models and constraints are written from its own
 routed layout and sign-off's parasitics and hold the 900 MHz period and
 budgets as numbers. No model gives any port more slack than sign-off's timing
 of the routed block.

@@ -16,17 +16,19 @@ constraints, one at a time. Figures are sign-off's; power and drop at TT on the 
 energy over the window's 3,200 tests. In brackets the figures of the last committed run, on the whole
 workload run.
 
-==================  =======  =======  =========  ========  ===================  ===============  ==================
-Level               Verdict  Minutes  Setup SS   Hold FF   Power (mW)           Drop             Timed endpoints
-==================  =======  =======  =========  ========  ===================  ===============  ==================
-``ciu_tile``        PASS     15       +51.9      +9.9      5.659 (5.489)        0.27% (0.27%)    48,057 (38,440)
-``ciu_tile_900``    PASS     16       +47.6      +5.1      6.448 (6.250)        0.24% (0.24%)    48,057 (38,440)
-``ciu_tile_900c``   OPEN     18       +52.4      +5.9      5.904 (5.705)        0.21% (0.21%)    48,081 (38,456)
-``ciu_top_900b``    PASS     38       +3.2       +6.1      96.19 (93.24)        2.03% (2.01%)    45,988 (38,668)
-``ciu_top_900c``    OPEN     41       +13.0      +6.1      89.65 (86.70)        2.01% (2.00%)    45,988 (38,668)
-``ciu_top_eco``     PASS     39       +65.9      +4.0      84.41 (81.90)        1.76% (1.74%)    45,983 (38,664)
-``ciu_top``         PASS     49       +62.6      +1.7      84.33 (81.83)        1.75% (1.74%)    45,338 (38,148)
-==================  =======  =======  =========  ========  ===================  ===============  ==================
+====================  =======  =======  =========  ========  ===================  ===============  ==================
+Level                 Verdict  Minutes  Setup SS   Hold FF   Power (mW)           Drop             Timed endpoints
+====================  =======  =======  =========  ========  ===================  ===============  ==================
+``ciu_tile``          PASS     15       +51.9      +9.9      5.659 (5.489)        0.27% (0.27%)    48,057 (38,440)
+``ciu_tile_900``      PASS     16       +47.6      +5.1      6.448 (6.250)        0.24% (0.24%)    48,057 (38,440)
+``ciu_tile_900c``     OPEN     18       +52.4      +5.9      5.904 (5.705)        0.21% (0.21%)    48,081 (38,456)
+``ciu_top_900``       PASS     39       +22.9      +5.1      96.06 (93.12)        2.01% (1.99%)    45,983 (38,664)
+``ciu_top_900_eco``   PASS     34       +22.9      +5.1      96.06 (93.12)        2.01% (1.99%)    45,988 (38,668)
+``ciu_top_900b``      PASS     38       +3.2       +6.1      96.19 (93.24)        2.03% (2.01%)    45,988 (38,668)
+``ciu_top_900c``      OPEN     41       +13.0      +6.1      89.65 (86.70)        2.01% (2.00%)    45,988 (38,668)
+``ciu_top_eco``       PASS     39       +65.9      +4.0      84.41 (81.90)        1.76% (1.74%)    45,983 (38,664)
+``ciu_top``           PASS     49       +62.6      +1.7      84.33 (81.83)        1.75% (1.74%)    45,338 (38,148)
+====================  =======  =======  =========  ========  ===================  ===============  ==================
 
 
 The first whole runs of two tops failed and were stopped, and the constraints were changed before the
@@ -46,11 +48,11 @@ runs above:
   tester a window of 1 ns to 2 ns after the edge at the registers (``input_ns = [1.0, 2.0]`` at every
   top), and no layout changed. Its power and drop had passed in that run.
 
-Release 1.3's and release 1.4's tops (``ciu_top_900``, ``ciu_top_900_eco``) were not signed off again:
-with one whole sign-off at a time, about 40 minutes a top, they did not fit the session after the two
-stopped runs. Their committed figures stand on the whole run with ``scan_en`` held in the shift mode, and
-their hand-off views (``make handoff-900``, ``handoff-metal``) need their sign-off runs, which the build
-does not hold. Revision B supersedes both at the grade.
+Release 1.3's and release 1.4's tops (``ciu_top_900``, ``ciu_top_900_eco``) were signed off in a later
+session of the same build and sources (commit cd58e91's, with ``signoff/pending`` then still holding a
+row for them), after ``make grade-900 metal`` found every stage up to date and ``check-base-900`` and
+``check-metal-900`` found their final DEF and GDS equal to the committed hashes. Both passed the first
+time, with no change to constraints or layout.
 
 The 800 MHz tile's models written from its sign-off extraction differ from the views that the tops'
 layouts and sign-off read, which the flow's extraction wrote, by up to 7.6 ps in the first entry of an
@@ -63,8 +65,12 @@ port hold at FF now +1.7 ps at ``rec_data[142]``, as in sign-off, so its pending
 1.1's (``own-checks-eco``; registers +49.6/+6.3 ps, edges +230.8/+27.5 ps, ports +65.7/+4.0 ps,
 insertion 532.4 ps SS), revision B's (``own-checks-900b``; +47.5/+5.1, +160.4/+28.6, +47.6/+8.6 ps) and
 revision C's (``own-checks-900c``; +48.6/+5.9, +135.8/+10.1, +47.6/+8.6 ps, insertion 557.9 ps SS, skew
-83.9 ps SS). ``make handoff`` wrote ``build/handoff`` and then failed at the grade's levels, whose
-sign-off runs the build does not hold; ``handoff-900b`` and ``handoff-900c`` ran.
+83.9 ps SS), and, after their runs, release 1.3's (``own-checks-900``; +47.5/+5.1, +166.5/+23.4,
++25.7/+5.1 ps, insertion 528.7 ps SS, skew 51.6 ps SS) and release 1.4's (``own-checks-metal``, the
+same figures, and the masks against release 1.3's changed on M2 to M5 and V1 to V4 only). ``make
+handoff`` then wrote all five hand-off folders (``build/handoff``, ``_900``, ``_900_eco``, ``_900b``,
+``_900c``) and ended without error, 35 s with every view in place; before those two runs it had failed
+at the grade's levels.
 
 Power and drop on the sustained window
 --------------------------------------
@@ -75,6 +81,10 @@ workload's tests to that of the last tenth, the window of the throughput figure.
 "activity is counted from 1458.4 to 10918.2 ns of the run's 12383.8" at the 900 MHz grade (1639.4 to
 12273.1 ns at 800 MHz). Power rises by 3.1% to 3.3% at each level, as the test rate in the window is
 higher than over the whole run (0.3762 against 0.3656 tests a cycle).
+
+Energy a test is the top's power times the window's length over the window's 3,200 tests: 280.2 pJ at
+release 1.0's top, 280.5 pJ at release 1.1's (10,633.7 ns), 284.0 pJ at release 1.3's and 1.4's, 284.3
+pJ at revision B's and 265.0 pJ at revision C's (9,459.8 ns).
 
 Revision C's goals were set on the whole run (specification, section Revision C of the 900 MHz grade).
 On the window the new tile takes 5.904 mW against 5.75, and release 1.3's tile 6.448 mW, so the saving
@@ -100,6 +110,10 @@ change ``scan_en`` against a ``clk`` edge at the pin.
 Top                   Enables timed     Setup at SS      Hold at FF      Change after a clk edge at
                                                                          the pin, SS (FF)
 ====================  ================  ===============  ==============  ==========================
+``ciu_top_900``       122,711 of        +6,019.9 ps      +1,041.9 ps     0.35 to 8.58 ns (0.29 to
+                      123,129                                            9.29 ns)
+``ciu_top_900_eco``   122,712 of        +6,015.3 ps      +1,041.9 ps     0.35 to 8.57 ns (0.29 to
+                      123,129                                            9.28 ns)
 ``ciu_top_900b``      122,712 of        +5,850.0 ps      +1,007.0 ps     0.45 to 8.43 ns (0.35 to
                       123,154                                            9.24 ns)
 ``ciu_top_900c``      122,808 of        +5,862.0 ps      +1,007.0 ps     0.45 to 8.45 ns (0.35 to
@@ -108,7 +122,8 @@ Top                   Enables timed     Setup at SS      Hold at FF      Change 
                       122,711                                            9.72 ns)
 ====================  ================  ===============  ==============  ==========================
 
-The enables left untimed are the 442 of the unused spare flops, whose inputs are tied. The worst setup
+The enables left untimed are those of the unused spare flops, whose inputs are tied: 442 at
+revisions B and C, 418 at release 1.3's top and 417 at release 1.4's, whose change uses one. The worst setup
 is at a clock gate's test enable in tile 5 (``u_tile5/u_align.u_issue_gate.u_icg/SE``), the worst hold
 at the dispatcher's order FIFO (``u_dispatch.u_order.g_entry[41].word[0]``). The first version of the
 check counted the enables that OpenSTA's fanout search reached from the pin, and stopped at the top's
@@ -139,16 +154,18 @@ check allowed 5 ps).
 Largest excess of a raw model over sign-off's port slack, on the setup and the hold side, at SS, TT and
 FF, and after the margins (every level's own checks or hand-off targets):
 
-==================  ========================  ========================  ========================  ==========
-Level               SS                        TT                        FF                        After
-==================  ========================  ========================  ========================  ==========
-``ciu_tile``        +0.49, +0.62 ps           +0.41, +0.60 ps           +0.43, +0.62 ps           -0.02 ps
-``ciu_tile_900``    +0.87, +1.12 ps           +0.81, +1.09 ps           +0.78, +1.10 ps           -0.02 ps
-``ciu_tile_900c``   +0.36, +0.48 ps           +0.33, +0.45 ps           +0.31, +0.44 ps           -0.02 ps
-``ciu_top_900b``    +7.25, +6.44 ps           +4.07, +5.09 ps           +2.65, +3.91 ps           0.00 ps
-``ciu_top_900c``    +3.81, +6.33 ps           +2.22, +4.75 ps           +1.40, +3.64 ps           0.00 ps
-``ciu_top_eco``     +2.16, +7.03 ps           +1.50, +5.06 ps           +0.96, +4.28 ps           0.00 ps
-==================  ========================  ========================  ========================  ==========
+====================  ========================  ========================  ========================  ==========
+Level                 SS                        TT                        FF                        After
+====================  ========================  ========================  ========================  ==========
+``ciu_tile``          +0.49, +0.62 ps           +0.41, +0.60 ps           +0.43, +0.62 ps           -0.02 ps
+``ciu_tile_900``      +0.87, +1.12 ps           +0.81, +1.09 ps           +0.78, +1.10 ps           -0.02 ps
+``ciu_tile_900c``     +0.36, +0.48 ps           +0.33, +0.45 ps           +0.31, +0.44 ps           -0.02 ps
+``ciu_top_900``       +7.75, +6.02 ps           +4.52, +4.67 ps           +2.78, +3.66 ps           0.00 ps
+``ciu_top_900_eco``   +7.76, +6.04 ps           +4.52, +4.68 ps           +2.78, +3.66 ps           0.00 ps
+``ciu_top_900b``      +7.25, +6.44 ps           +4.07, +5.09 ps           +2.65, +3.91 ps           0.00 ps
+``ciu_top_900c``      +3.81, +6.33 ps           +2.22, +4.75 ps           +1.40, +3.64 ps           0.00 ps
+``ciu_top_eco``       +2.16, +7.03 ps           +1.50, +5.06 ps           +0.96, +4.28 ps           0.00 ps
+====================  ========================  ========================  ========================  ==========
 
 At the tops the largest excesses are at the scan inputs (``scan_in[1]`` setup, ``scan_in[5]`` hold); at
 the tiles at the scan outputs' hold and the beat inputs' setup. "0.00 ps" after the margins is a port
@@ -178,7 +195,8 @@ The constraints released before counted the record inputs' minimum delay from an
 318.1 ps at FF; sign-off's timing counts from 330.2 ps in this timer, so a chip that closed hold against
 the old views launched record data about 12 ps earlier than sign-off assumed. The new constraints and
 models carry sign-off's arrival. Revision B's and C's tops: 535.2 ps mean at SS (496.6, 574.4) and
-378.0 ps at FF (352.0, 405.5).
+378.0 ps at FF (352.0, 405.5); release 1.3's and 1.4's tops: 507.9 ps at SS (468.5, 547.2) and 358.3 ps
+at FF (331.8, 384.8).
 
 Revision B's and revision C's trunk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

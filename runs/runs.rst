@@ -121,6 +121,8 @@ top 900b, window and scan_en             final   +3.2      0         +6.1      n
 top 900c, window and scan_en             final   +13.0     0         +6.1      n/r       0     6,474    checks_restored
 ECO, window and scan_en                  final   +65.9     0         +4.0      n/r       0     6,328    checks_restored
 top 1.0, window and scan_en              final   +62.6     0         +1.7      n/r       0     6,215    checks_restored
+top 900, window and scan_en              final   +22.9     0         +5.1      n/r       0     6,457    checks_restored
+rev 0x02, window and scan_en             final   +22.9     0         +5.1      n/r       0     6,457    checks_restored
 =======================================  ======  ========  ========  ========  ========  ====  =======  ==============
 
 n/r: not recorded in that run. DRC waits for routing.

@@ -86,15 +86,15 @@ ciu_top_900,bench_workload_start_ns,1458.4
 ciu_top_900,cell_area_um2,6457.42
 ciu_top_900,core_area_um2,174590
 ciu_top_900,die_area_um2,176862
-ciu_top_900,excepted_endpoints,492
+ciu_top_900,excepted_endpoints,798
 ciu_top_900,exceptions,10
 ciu_top_900,hold_slack_ns,0.0051
-ciu_top_900,max_delays_ns,1.111
+ciu_top_900,max_delays_ns,11.111
 ciu_top_900,period_ns,1.111
-ciu_top_900,power_mw,93.1226
+ciu_top_900,power_mw,96.064
 ciu_top_900,setup_slack_ns,0.022861
 ciu_top_900,synth_cells,17082
-ciu_top_900,timed_endpoints,38664
+ciu_top_900,timed_endpoints,45983
 ciu_top_900,wire_length_um,711964
 ciu_top_900_eco,bench_cycles,10941
 ciu_top_900_eco,bench_records_per_test,2.181
@@ -106,15 +106,15 @@ ciu_top_900_eco,bench_workload_start_ns,1458.4
 ciu_top_900_eco,cell_area_um2,6457.42
 ciu_top_900_eco,core_area_um2,174590
 ciu_top_900_eco,die_area_um2,176862
-ciu_top_900_eco,excepted_endpoints,492
+ciu_top_900_eco,excepted_endpoints,801
 ciu_top_900_eco,exceptions,10
 ciu_top_900_eco,hold_slack_ns,0.0051
-ciu_top_900_eco,max_delays_ns,1.111
+ciu_top_900_eco,max_delays_ns,11.111
 ciu_top_900_eco,period_ns,1.111
-ciu_top_900_eco,power_mw,93.1233
+ciu_top_900_eco,power_mw,96.0646
 ciu_top_900_eco,setup_slack_ns,0.022861
 ciu_top_900_eco,synth_cells,17098
-ciu_top_900_eco,timed_endpoints,38668
+ciu_top_900_eco,timed_endpoints,45988
 ciu_top_900_eco,wire_length_um,712329
 ciu_top_900b,bench_cycles,10941
 ciu_top_900b,bench_records_per_test,2.181
