@@ -10,13 +10,14 @@ from pathlib import Path
 
 # Every revision's sources are patched copies, which several lanes read, so they are made first, one after
 # the other. The benches and mutants of the two tops take longest, so each has a lane and six jobs; the
-# first lane then runs the bench and coverage of the metal-only revision and of revision B and the mutants
-# of their change, whose mutants of the whole top are left to make signoff, and the second revision C's
-# tile bench and white-box check. The third lane runs the tile's (three jobs) and then the 800 MHz flows,
-# whose sessions take six threads, the ECO's patch and the 900 MHz grade's configurations; the fourth the
-# 900 MHz grade's tile and revision C's, which takes the grade's whole tile for its pins. Every level has
-# sign-off's early run: the placed tiles and 1.0 top on their placement, the tops that CI does not place on
-# their synthesized netlists.
+# first lane then runs the bench and coverage of the metal-only revision and the mutants of its change,
+# whose mutants of the whole top are left to make signoff, and the second revision C's tile bench. The
+# third lane runs the tile's (three jobs) and then the 800 MHz flows, whose sessions take six threads, the
+# ECO's patch and the 900 MHz grade's configurations; the fourth the 900 MHz grade's tile and revision C's,
+# which takes the grade's whole tile for its pins, the early runs of the grade's tops, and last revision
+# B's bench and the mutants of its change and revision C's white-box check, so that the four lanes end
+# close together. Every level has sign-off's early run: the placed tiles and 1.0 top on their placement,
+# the tops that CI does not place on their synthesized netlists.
 PROLOGUE = [
     ("ECO sources", ["make", "eco-sources"]),
     ("revision sources", ["make", "metal-sources"]),
@@ -32,10 +33,6 @@ LANES = [
          ["signoff", "run", "signoff/ciu_top_900_eco.toml", "--only", "lock,design,bench,coverage", "-j", "6",
           "--out", "build/signoff/ci_top_900_eco"]),
         ("revision: mutants of the change through the ports", ["make", "metal-mutants"]),
-        ("revision B top: lock, design, bench, coverage",
-         ["signoff", "run", "signoff/ciu_top_900b.toml", "--only", "lock,design,bench,coverage", "-j", "6",
-          "--out", "build/signoff/ci_top_900b"]),
-        ("revision B: mutants of the change through the ports", ["make", "revision-b-mutants"]),
     ],
     [
         ("ECO top: lock, design, bench, coverage, mutants",
@@ -44,9 +41,6 @@ LANES = [
         ("revision C tile: lock, design, bench, coverage",
          ["signoff", "run", "signoff/ciu_tile_900c.toml", "--only", "lock,design,bench,coverage", "-j", "6",
           "--out", "build/signoff/ci_tile_900c"]),
-        ("revision C: white-box check of the new gates",
-         ["make", "check-whitebox", "CHECK_SOURCES=build/eco_900c/src", "CHECKS=build/ci_checks_900c",
-          "GATING_RUNS=tile_enable workload reset_compute lock"]),
     ],
     [
         ("model unit checks", ["python3", "model/test_model.py"]),
@@ -79,6 +73,13 @@ LANES = [
         ("revision C tile flow through placement, equivalence, floorplan, spares", ["make", "tile-900c-ci"]),
         ("revision C tile early sign-off", ["make", "tile-900c-early"]),
         ("revision C top early sign-off on revision B's synthesized netlist", ["make", "top-900c-early"]),
+        ("revision B top: lock, design, bench, coverage",
+         ["signoff", "run", "signoff/ciu_top_900b.toml", "--only", "lock,design,bench,coverage", "-j", "6",
+          "--out", "build/signoff/ci_top_900b"]),
+        ("revision B: mutants of the change through the ports", ["make", "revision-b-mutants"]),
+        ("revision C: white-box check of the new gates",
+         ["make", "check-whitebox", "CHECK_SOURCES=build/eco_900c/src", "CHECKS=build/ci_checks_900c",
+          "GATING_RUNS=tile_enable workload reset_compute lock"]),
     ],
 ]
 
