@@ -211,9 +211,10 @@ clock gate test enable, in the tiles too. Sign-off times that window in the
 shift mode, and the project's flat check times it through the tiles'
 netlists. Against the edge at the ``clk`` pin, the flat check allows a
 change from 0.43 ns to 9.46 ns after an edge on release 1.1's top at SS (0.34
-ns to 9.72 ns at FF), and from 0.45 ns to 8.43 ns on revision B's top (8.45 ns
-on revision C's), so ``scan_en`` must settle at the pin at least 0.54 ns
-before the next edge at 800 MHz and 1.57 ns at the 900 MHz grade, at SS. The
+ns to 9.72 ns at FF), from 0.45 ns to 8.43 ns on revision B's top (8.45 ns
+on revision C's) and from 0.35 ns to 8.58 ns on release 1.3's (8.57 ns on
+release 1.4's), so ``scan_en`` must settle at the pin at least 0.54 ns before
+the next edge at 800 MHz and 1.57 ns at the 900 MHz grade, at SS. The
 hand-off constraints give the tester's window as input delays from the edge
 at the pin at each corner, for example 1.50 ns to 2.57 ns at SS on revisions B
 and C (run record "Checks restored at every level").

@@ -237,3 +237,8 @@ whole sign-off of release 1.0's top at 12 jobs, 33 passed and 0 failed in 1,973 
 three-lane run of commit 95e675d had taken 2,567 s beside a sign-off, with 1,931, 1,722 and 2,567 s in
 its lanes. Alone, on a clean clone of commit 961dcd8 with an empty HOME, 33 passed and 0 failed in 1,345 s (22.4
 minutes; 22.5 with the package step), over the 20 minutes aimed at.
+
+In that run the lanes took 1,344, 1,202, 1,106 and 819 s. Revision B's bench and the mutants of its change
+(187 s) and revision C's white-box check (25 s) then moved to the fourth lane. On a clean clone of
+commit 82a9ca0 with an empty HOME, alone, 33 passed and 0 failed in 1,128 s (18.8 minutes; 18.9 with the
+package step), the lanes at 1,105, 1,126, 1,113 and 1,038 s.
