@@ -138,22 +138,22 @@ from the edge at the clock pin, so the chip's registers at the other end are
 taken to be clocked with the block's. Every output comes from registers, and
 no path runs from an input to an output.
 
-=======================================  =====  ============  =============
-Ports                                    Clock  Input delay   Output delay
-=======================================  =====  ============  =============
+=======================================  =====  =================  =============
+Ports                                    Clock  Input delay        Output delay
+=======================================  =====  =================  =============
 ``rst_n``, ``rec_valid``, ``rec_data``,  clk    560 ps
 ``root_ready``
-``rec_ready``, ``root_valid``,           clk                  500 ps
+``rec_ready``, ``root_valid``,           clk                       500 ps
 ``root_data``
 ``ahb_*`` inputs                         hclk   1,100 ps
-``ahb_hreadyout``, ``ahb_hresp``,        hclk                 1,000 ps
+``ahb_hreadyout``, ``ahb_hresp``,        hclk                      1,000 ps
 ``ahb_hrdata``
 ``scan_in[0]`` to ``scan_in[10]``        clk    560 ps
-``scan_out[0]`` to ``scan_out[10]``      clk                  100 ps
+``scan_out[0]`` to ``scan_out[10]``      clk                       100 ps
 ``scan_in[11]``                          hclk   1,100 ps
-``scan_out[11]``                         hclk                 100 ps
-``scan_en``, shift mode                  clk    560 ps
-=======================================  =====  ============  =============
+``scan_out[11]``                         hclk                      100 ps
+``scan_en``, shift mode                  clk    1,000 to 2,000 ps
+=======================================  =====  =================  =============
 
 The arrival is that of the register that sign-off's own constraints choose,
 the one nearest the mean over the block's own registers, the tiles' left out.

@@ -289,7 +289,7 @@ own request. The request and the acknowledge each pass a two-stage synchroniser,
 so a read sees typically 5 to 7 wait states. A new request is not raised until
 the previous acknowledge has been seen low, so a counter read that directly
 follows another one sees up to 11. No counter read is held for more than 16
-wait states while ``clk`` runs.
+wait states while ``clk`` runs with a period of 1.25 ns or less.
 
 When a counter update and the snapshot fall on the same ``clk`` edge, the
 snapshot takes the value before the update, and the update appears in the next

@@ -231,14 +231,14 @@ The model is exact by definition. Against a float64 evaluation of f, the
 alignment's step is 2^(E-144), between 2^-18 and 2^-17 of the largest ``|D|``
 or ``|r|``. Where every radius is at least 1/64 of the largest distance
 ``|P_i - O|`` of a control point from the ray origin, root intervals agree
-with a float64 evaluation of f, except at grazing contacts, where f stays
-within about 2^-18 of its largest coefficient of zero around its sign
-changes. There a root can be missed or given to the next interval. Agreement
-means that every float64 sign change of f, sampled on a grid of 4,096 steps,
-falls in a root interval (one change each) or a cluster interval, within
-2^-10 in t. The traversal unit keeps this ratio by moving the origin close to
-the segment. Below it, roots can land on the wrong side of an interval
-boundary by about 0.001 to 0.003 in t. The ratio comes from the model's
+with a float64 evaluation of f, except at grazing contacts, where ``|f|``
+stays within about 2^-15 of the square of the largest ``|D|`` or ``|r|``
+around its sign changes. There a root can be missed or given to the next
+interval. Agreement means that every float64 sign change of f, sampled on a
+grid of 4,096 steps, falls in a root interval (one change each) or a cluster
+interval, within 2^-10 in t. The traversal unit keeps this ratio by moving the
+origin close to the segment. Below it, roots can land on the wrong side of an
+interval boundary by about 0.001 to 0.003 in t. The ratio comes from the model's
 statistics script, which takes 2,000 random cases for each power of two from
 2^-3 to 2^-12, all of them clean: the curve passes within 0.7 of the radius
 (hits) or no nearer than 1.4 of it (misses), and ``|f|`` at both ends is at
