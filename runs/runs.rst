@@ -226,6 +226,10 @@ Records
    Release 1.3's layouts of the grade: the hold lack of each repair step, hold by need, the spare
    islands, the top's runs to a clean global route and the hold buffers before and after.
 
+``grazing_depth.rst``
+   The depth of one grazing contact in float64 against the square of the largest ``|D|`` or ``|r|``,
+   and the model's answer for it.
+
 Pictures
 --------
 
